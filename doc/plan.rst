@@ -1,0 +1,372 @@
+Copepodin-CAL plan
+==================
+
+Copepodin-CAL measures the mutual coupling between the eight antenna panels of the radio unit and turns it into one
+complex correction per panel and pilot bin. One panel transmits a pilot while the other seven capture 128 samples
+each. Correlator lanes reduce every capture to 16 complex bin responses. After eight turns the solver pairs each
+response with its reciprocal, fits delay, phase and gain per panel, and streams 128 coefficient words to the
+beamformer. The ports, registers and protocols are given in the interface document (Copepodin-CAL interface).
+
+The block is hardened as one flat ASAP7 level, ``copepodin_cal``, with one netlist and one layout for the modes
+``func_A``, ``func_B`` and ``scan_shift``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_clocks``
+     - ``cal_clock_ctrl``
+     - raw clocks
+     - Glitch-free core and sample muxes, test muxes, ``clk_cfg`` divider, root clock gates, reset synchronizers
+   * - ``u_cfg``
+     - ``cal_cfg_regs``
+     - ``clk_cfg``
+     - AXI4-Lite slave, registers, interrupt, start and rate requests
+   * - ``u_sched``
+     - ``cal_pilot_sched``
+     - sample root
+     - Turn order, guard and turnaround timers, ``fe_tx_en``, ``fe_rx_win``, capture timeout, event synchronizers
+   * - ``u_capture[0..7]``
+     - ``cal_capture``
+     - gated sample write, gated core read
+     - Input registers, sample writes with the half-word mask, 8-bit Gray write count, registered read data
+   * - ``u_corr``
+     - ``cal_corr_ctrl``
+     - core root and gated core
+     - Round and turn sequencing, Gray count interlock, twiddle address, lane control, response write queue, gate enables
+   * - ``u_lane[0..LANES-1]``
+     - ``cal_corr_lane``
+     - gated core
+     - Three-multiplier complex multiply-accumulate, result rounding
+   * - ``u_solver``
+     - ``cal_solver``
+     - gated core
+     - Twiddle table generation, reciprocal pairing, CORDIC, log gain, least-squares fit, coefficient generation
+   * - ``u_coef``
+     - ``cal_coef_stream``
+     - core root and gated core
+     - Coefficient memory and the 64-bit valid/ready stream
+
+``LANES`` is a parameter of ``copepodin_cal`` with the values 4 (planned) and 8. Capture buffer b is read by lane
+b mod ``LANES`` in pass b / ``LANES``, and the transmitting panel's buffer is skipped. At four lanes a turn has two
+passes of 2,048 cycles.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_capture[p].u_ram``
+     - ``fakeregfile_64x64``
+     - 64 x 64
+     - Sample n in word n/2, bits 31:0 for even n and 63:32 for odd n; written on the sample clock with
+       ``wmask_in``, read on the core clock
+   * - ``u_corr.u_twiddle_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - Twiddle word m (see Arithmetic)
+   * - ``u_solver.u_resp_upper``, ``u_solver.u_resp_lower``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - Responses, pair results and per-bin panel estimates
+   * - ``u_coef.u_coef_ram``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - Coefficient word of panel p and bin k at p x 16 + k
+
+The wrappers are ``cal_capture_ram``, ``cal_twiddle_ram``, ``cal_response_ram`` and ``cal_coef_ram``. Each
+instantiates the kit macro as ``u_macro``. The simulation models in ``rtl/models/`` have the LEF's pin names. The
+fakeram models give read data one clock after the address (``ce_in`` high, ``we_in`` low), and a write replaces the
+whole word. The register file gives read data one ``rclk`` edge after ``raddr_in`` with ``ren_in`` high, and a write
+changes only the bits whose ``wmask_in`` bit is 1.
+
+Arithmetic
+----------
+
+Angles are two's-complement fractions of a turn in 16 bits (65,536 is one turn). ``wrap16`` keeps the low 16 bits
+and reads them as signed. ``>>>`` is an arithmetic shift right that rounds toward minus infinity.
+
+CORDIC
+~~~~~~
+
+The arctangent table is ``ATAN[i] = round(atan(2^-i) / (2 pi) x 65536)`` for i = 0 to 15, that is 8192, 4836, 2555,
+1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Rotation takes an angle ``a`` and returns ``(x, y)``, about 16,384 x (cos, sin) of ``a``. Start with x = 9949, y = 0,
+z = ``a``. If bits 15:14 of ``a`` are 01 or 10, set x = -9949 and z = wrap16(``a`` - 32768). Then for i = 0 to 15:
+if z >= 0, x, y, z become x - (y >>> i), y + (x >>> i), z - ATAN[i]; otherwise x + (y >>> i), y - (x >>> i),
+z + ATAN[i]. All updates of one step use the old x and y. x and y are 18-bit signed, z is 16-bit signed with wrap.
+The result is the final x and y, which fit in 16 bits.
+
+Vectoring takes ``(x, y)`` of 18-bit signed and returns an angle and a magnitude. If x < 0, set x = -x, y = -y and
+z = 32768, else z = 0. Then for i = 0 to 15: if y >= 0, x, y, z become x + (y >>> i), y - (x >>> i), z + ATAN[i];
+otherwise x - (y >>> i), y + (x >>> i), z - ATAN[i]. x and y are 21-bit signed, z wraps in 16 bits. The angle is
+the final z and the magnitude M the final x (20-bit unsigned).
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Word m (0 to 127) holds ``w = c + jd = exp(-j 2 pi m / 128)`` from Rotation of angle wrap16(-512 m). Bits 15:0 are
+c, 31:16 are d, 47:32 are d - c and 63:48 are c + d, each 16-bit signed. The table is generated after every
+``rst_n`` by the solver, in order m = 0 to 127.
+
+Correlation
+~~~~~~~~~~~
+
+Bin k (0 to 15) has tone f = (``BASE`` + k x ``STEP``) mod 128. For sample n (0 to 127), with I and Q the signed
+halves of the sample and w the twiddle word at address (f x n) mod 128::
+
+    k1 = c x (I + Q)          k2 = I x (d - c)          k3 = Q x (c + d)
+    acc_re += k1 - k3         acc_im += k1 + k2
+
+The accumulators are 41-bit signed, cleared at each bin. The bin's response is ``re = (acc_re + 64) >>> 7`` and
+``im = (acc_im + 64) >>> 7``, each kept in 32 bits.
+
+Response memories
+~~~~~~~~~~~~~~~~~
+
+The unordered pair a < b has the index ``pi(a, b) = a (15 - a) / 2 + (b - a - 1)`` (0 to 27). The response H(t, j)
+of transmitter t at receiver j is written to the upper memory at pi(t, j) x 8 + k / 2 if t < j, else to the lower
+memory at pi(j, t) x 8 + k / 2. A word holds two bins: bits 31:0 re and 63:32 im of the even bin, 95:64 re and
+127:96 im of the odd bin.
+
+Reciprocal pairing
+~~~~~~~~~~~~~~~~~~
+
+For pair i < j and bin k, let U = H(i, j) and L = H(j, i). Each is reduced to an angle and a log magnitude:
+
+1. v = max(abs(re), abs(im)) as a 32-bit unsigned value, e the position of its leading one (0 for v = 0), and
+   s = max(0, e - 16).
+2. Vectoring of (re >>> s, im >>> s) gives the angle A and the magnitude M.
+3. With P the position of the leading one of M and F the ten bits below it (zeros shifted in where P < 10),
+   ``LOG = (P + s) x 1024 + F + CORR[F >> 6]``, 16 bits unsigned, and 0 where M is 0.
+
+``CORR`` is 13, 36, 54, 68, 78, 84, 88, 88, 85, 81, 73, 64, 53, 40, 25, 9, that is
+``round((log2(1 + (q + 0.5) / 16) - (q + 0.5) / 16) x 1024)``.
+
+The pair result is ``dphase = wrap16(A_U - A_L)`` and ``dgain = wrap16(LOG_U - LOG_L)``. It replaces the upper word:
+bits 15:0 dphase and 31:16 dgain of the even bin, 79:64 dphase and 95:80 dgain of the odd bin, the other bits 0.
+dphase and dgain estimate phi_i - phi_j and g_i - g_j, where panel p's transmit path over its receive path has phase
+phi_p and log2 gain g_p.
+
+Panel estimates per bin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bin, with d(i, j) the dphase and dg(i, j) the dgain of pair i < j:
+
+1. Seeds: s_0 = 0 and s_j = wrap16(-d(0, j)) for j = 1 to 7.
+2. Residuals: r(i, j) = wrap16(d(i, j) - (s_i - s_j)) for every pair.
+3. Sums, 20-bit signed: R_p = sum of r(p, j) over j > p minus sum of r(i, p) over i < p, and G_p likewise from dg.
+4. Estimates: phi_p = wrap16(s_p + ((R_p - R_0) >>> 3)) and g_p = (G_p - G_0) >>> 3 kept in 16 bits.
+
+phi_0 and g_0 are 0. The estimates of panel p and bin k replace the lower word at p x 16 + k: bits 15:0 phi,
+31:16 g, the other bits 0.
+
+Fit per panel
+~~~~~~~~~~~~~
+
+For panel p, with phi[k] and g[k] from the lower memory:
+
+1. Unwrap, 20-bit signed: u[0] = phi[0] and u[k] = u[k-1] + wrap16(phi[k] - phi[k-1]).
+2. S0 = sum of u[k], S1 = sum of (2k - 15) u[k].
+3. ``DELAY = (S1 x 771) >>> 19`` kept in 16 bits signed. 771 is 2^19 / 680, and 680 = 2 x sum of (k - 7.5)^2.
+4. ``PHASE = wrap16((S0 >>> 4) - ((15 x DELAY) >>> 1))``, the fitted phase at bin 0.
+5. ``GAIN = (sum of g[k]) >>> 4`` kept in 16 bits signed.
+
+The unwrap assumes that the true phase moves by less than half a turn from one bin to the next, so the measurable
+delay is below 32,768 (half a turn) per bin step.
+
+Coefficients
+~~~~~~~~~~~~
+
+For panel p and bin k, theta = wrap16(``PHASE`` + k x ``DELAY``). Rotation of angle wrap16(-theta) gives (x, y).
+The word is x in bits 15:0, y in 31:16, wrap16(-``GAIN``) in 47:32, k in 51:48, p in 54:52 and the round number
+in 63:56, written to the coefficient memory at p x 16 + k.
+
+Round sequence
+--------------
+
+The correlator (``u_corr``) runs a round as eight turns. For each turn t and pass q, lane l reads buffer
+b = q x ``LANES`` + l, unless b is t. In each pass, bin k reads samples 0 to 127 in order, one per core cycle, and
+every lane reads the same twiddle address. Only bin 0 of a pass can stall: sample n of buffer b is read only once the
+synchronized Gray write count of b, minus the buffer's base, is at least (n | 1) + 1 (8-bit difference). This keeps a
+word from being read while its second half is written. After the turn, every base except the transmitter's grows by
+128.
+
+The release event is sent at the start of bin 15 of the last pass of turns 0 to 6. The prepare event is sent
+ceil((G - 2) x r) core cycles before it, with r = 9/4 in mode A and 3 in mode B, so that both events reach the sample
+domain about two sample cycles apart. G is at most 255, so the prepare always falls after the turn's captures.
+
+After every odd bin, each active lane puts one 128-bit word into the write queue, which drains into the response
+memories within ``LANES`` cycles. At the end of each turn, once the queue is empty, the correlator signals the turn to
+the solver. During turn t + 1 the solver pairs (i, t) for every i < t. After turn 7 it pairs (i, 7), computes the
+estimates of each bin, fits each panel, writes the coefficients, updates the results and signals the round as done.
+
+The round must stay under 36,000 core cycles in both modes with a valid sample in every sample cycle and turnarounds
+up to 32 sample cycles.
+
+.. list-table:: Round budget (core cycles, four lanes)
+   :header-rows: 1
+
+   * - Item
+     - Mode A (r = 2.25)
+     - Mode B (r = 3)
+   * - First turn, start synchronization, 32-cycle guard, capture and two passes
+     - about 4,400
+     - about 4,550
+   * - Seven further turns at 4,096 plus the first-bin stall of about (r - 1) x 127 + 40 - 128
+     - about 29,100
+     - about 29,800
+   * - Solve tail (seven pairs, 16 bins of estimates, 8 fits, 128 coefficients)
+     - under 1,200
+     - under 1,200
+   * - Round
+     - about 34,700
+     - about 35,550
+
+Aborts
+~~~~~~
+
+The sample domain aborts a round on a capture timeout or a late release, closes every window, waits until the last
+write has left its pipeline, and then sends the abort event with its cause and ``LATE_PANELS``. The correlator stops,
+tells the solver, and takes the synchronized write counts as its new bases before it accepts a start. A sample reset
+aborts a round in the same way, seen by the core through a synchronizer of ``rst_smp_n``. The bases are reloaded once
+the reset has ended.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period A / B (ps)
+     - Modes
+   * - ``clk_pll_a``, ``clk_pll_b``
+     - ports
+     - 904.22, 1,356.34
+     - all
+   * - ``clk_smp_a``, ``clk_smp_b``
+     - ports
+     - 2,034.51, 4,069.01
+     - all
+   * - ``clk_cfg``
+     - divide-by-2 of the ungated core root, on a buffer after the divider register
+     - 1,808.45 / 2,712.67
+     - func
+   * - ``cfg_clk``
+     - ``clk_cfg`` forwarded on the port ``cfg_clk``
+     - as ``clk_cfg``
+     - func
+   * - ``clk_scan``
+     - port, through the test muxes to every root
+     - 10,000
+     - scan_shift
+
+Each glitch-free mux (``cal_clock_mux``) selects one of two sources. Its select is synchronized into each source with
+two flops, and each side enables its clock only after the other side has stopped. The mux flops reset
+asynchronously from ``rst_n`` to source A selected, so the A clocks run during reset and every synchronous reset sees
+edges. A test mux after each root selects ``clk_scan`` when ``test_mode`` is 1.
+
+The core root feeds the ``clk_cfg`` divider, an always-on branch and three gated branches: the correlator with the
+lanes, capture read ports and twiddle memory (``clk_corr``), the solver with the response memories (``clk_solver``),
+and the coefficient memory with its read and write logic (``clk_coefmem``). The sample root feeds the scheduler
+directly and the capture writers through one gate (``clk_capture``). Each gate's enable comes from one register of
+the controlling unit, is ORed with the domain's synchronized reset and retimed by a flop on the ungated root, placed
+beside the gate. Every gate's test enable is ``scan_en``.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Gate
+     - Enable register
+     - High while
+   * - ``clk_corr``
+     - ``u_corr`` (always-on part)
+     - a round or start is pending or running, or the twiddle table is not ready, and 8 cycles after
+   * - ``clk_solver``
+     - ``u_corr`` (always-on part)
+     - the table is generated, or a round runs until the solver is idle, and 8 cycles after
+   * - ``clk_coefmem``
+     - ``u_coef`` (always-on part)
+     - the solver writes coefficients or a frame is sent, and 8 cycles after
+   * - ``clk_capture``
+     - ``u_sched``
+     - a round runs in the sample domain, and 8 cycles after
+
+``rst_n`` resets the mux flops, the divider and the reset synchronizers asynchronously. The synchronizers assert
+their output at once and release it three edges of their own clock after ``rst_n`` rises. The core and sample
+synchronizers are kept off the scan chains with the mux flops. The configuration reset is the core reset, stretched
+to cover two ``clk_cfg`` edges. ``rst_smp_n`` resets only the sample domain (scheduler and capture writers), through
+its own synchronizer. The event synchronizers between core and sample are reset only by ``rst_n``.
+
+Crossings between core and sample are the start, prepare, release and abort events (toggle synchronizers), the eight
+Gray write counts, the sample reset, and held data: the settings, taken by the sample side on the synchronized start,
+and the abort cause and ``LATE_PANELS``, taken by the core on the synchronized abort. Core and ``clk_cfg`` are timed
+together, so events between them are toggles without synchronizers.
+
+Unit connections
+----------------
+
+Names below are the module ports. ``clk`` and ``rst_n`` of a unit are its domain's clock and synchronous reset.
+
+``cal_clock_ctrl``
+  Inputs: the five clock ports, ``rst_n``, ``rst_smp_n``, ``test_mode``, ``scan_en``, ``rate_b`` (from ``u_cfg``),
+  ``corr_clk_en``, ``solver_clk_en``, ``coefmem_clk_en``, ``capture_clk_en``. Outputs: ``clk_core`` (always-on core
+  root), ``clk_corr``, ``clk_solver``, ``clk_coefmem``, ``clk_smp`` (sample root), ``clk_capture``, ``clk_cfg``,
+  ``cfg_clk`` (port), ``rst_core_n``, ``rst_cfg_n``, ``rst_smp_n_sync`` (``rst_n`` and ``rst_smp_n``),
+  ``rst_smp_top_n`` (``rst_n`` only, for the event synchronizers of the sample side), ``rate_active``,
+  ``switch_busy`` (both core-root synchronous).
+
+``cal_cfg_regs``
+  ``u_corr`` produces ``busy``, ``start_pending``, ``abort_toggle``, ``abort_cause`` and ``late_panels`` for it, and
+  ``u_solver`` produces ``done_toggle``, the results and ``rounds``. Outputs: ``start_toggle`` (toggles once per accepted or held start), ``rate_b``, ``guard[7:0]``,
+  ``timeout[15:0]``, ``pilot_base[6:0]``, ``pilot_step[6:0]``, ``turnaround[63:0]`` (panel p in bits 8p+7 to 8p),
+  ``irq``. Inputs: ``busy``, ``start_pending``, ``table_ready``, ``stream_busy``, ``smp_reset``, ``rate_active``,
+  ``switch_busy``, ``done_toggle``, ``abort_toggle``, ``abort_cause[2:0]`` (timeout, late release, sample reset),
+  ``late_panels[7:0]``, ``delay[127:0]``, ``phase[127:0]``, ``gain[127:0]`` (panel p in bits 16p+15 to 16p),
+  ``rounds[7:0]``.
+
+``cal_pilot_sched``
+  Inputs: ``start_toggle``, ``prepare_toggle``, ``release_toggle`` (raw core-domain toggles), the settings,
+  ``capture_full[7:0]``. Outputs: ``fe_tx_en[7:0]``, ``fe_rx_win[7:0]``, ``capture_arm[7:0]`` (one-cycle pulse on the
+  strobe), ``abort_toggle``, ``abort_cause[1:0]``, ``late_panels[7:0]``, ``capture_clk_en``.
+
+``cal_capture``
+  Write side on ``clk_capture``: ``sample[31:0]``, ``valid``, ``window``, ``arm``; outputs ``full`` and
+  ``wcount_gray[7:0]``. Read side on ``clk_corr``: ``read_en``, ``read_addr[5:0]``; output ``read_data[63:0]``, the
+  register after the macro.
+
+``cal_corr_ctrl``
+  Drives the capture read ports, the lanes' control, the twiddle memory, the response write port
+  (``resp_wr_valid``, ``resp_wr_upper``, ``resp_wr_addr[7:0]``, ``resp_wr_data[127:0]``), ``turn_done``,
+  ``turn_index[2:0]``, ``round_start``, ``round_abort`` (pulses to the solver), ``busy``, ``start_pending``,
+  ``abort_toggle`` and cause toward ``u_cfg``, the events toward ``u_sched``, ``corr_clk_en`` and
+  ``solver_clk_en``. Takes the twiddle write port and ``table_ready`` from the solver.
+
+``cal_corr_lane``
+  Inputs: ``sample_word`` (the read data of the buffers it serves, 64 bits each), ``source_sel``, ``half_sel``,
+  ``twiddle[63:0]``, ``sample_valid``, ``bin_first``, ``bin_last``. Outputs: ``result_valid``, ``result_re[31:0]``,
+  ``result_im[31:0]``, with a fixed latency.
+
+``cal_solver``
+  Inputs: the response write port, ``turn_done``, ``turn_index``, ``round_start``, ``round_abort``.
+  It counts completed rounds in ``rounds[7:0]``, which goes to ``u_cfg``. Outputs: the twiddle write port (``twiddle_wr_en``, ``twiddle_wr_addr[6:0]``, ``twiddle_wr_data[63:0]``),
+  ``table_ready``, the coefficient write port (``coef_wr_en``, ``coef_wr_addr[6:0]``, ``coef_wr_data[63:0]``),
+  ``coef_writing``, ``done_toggle``, ``idle``, and the results ``delay``, ``phase``, ``gain``.
+
+``cal_coef_stream``
+  Inputs: the coefficient write port, ``coef_writing``, ``done_toggle``, ``coef_ready``. Outputs: ``coef_data``,
+  ``coef_valid``, ``coef_last``, ``stream_busy``, ``coefmem_clk_en``.
