@@ -65,6 +65,8 @@ def vector(x, y):
     x = wrap(x, 18)
     y = wrap(y, 18)
     z = 0
+
+    # Negate at 21 bits, so that x = -131,072 turns positive
     if x < 0:
         x = -x
         y = -y
@@ -121,6 +123,8 @@ def correlate(capture, table, base, step):
             k3 = q_part * c_plus_d
             acc_re = wrap(acc_re + k1 - k3, 41)
             acc_im = wrap(acc_im + k1 + k2, 41)
+
+        # Round at full width and keep 32 bits, which never overflows with 16-bit samples
         responses.append((wrap((acc_re + 64) >> 7, 32), wrap((acc_im + 64) >> 7, 32)))
     return responses
 
@@ -166,6 +170,8 @@ def angle_and_log(re, im):
     v = unsigned(max(abs(re), abs(im)), 32)
     s = max(0, leading_one(v) - 16)
     angle, magnitude = vector(re >> s, im >> s)
+
+    # A zero response keeps the angle that the CORDIC leaves (18,182) and gets LOG 0, with no special case
     if magnitude == 0:
         return angle, 0
     p = leading_one(magnitude)
@@ -207,6 +213,8 @@ def fit_panel(phi, gain):
     unwrapped = [phi[0]]
     for k in range(1, BINS):
         unwrapped.append(wrap(unwrapped[-1] + wrap16(phi[k] - phi[k - 1]), 20))
+
+    # Keep S0 and S1 at full width, at most 24 and 27 bits signed
     s0 = sum(unwrapped)
     s1 = sum((2 * k - 15) * u for k, u in enumerate(unwrapped))
     delay = wrap16((s1 * DELAY_SCALE) >> 19)
