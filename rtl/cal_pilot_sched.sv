@@ -89,7 +89,8 @@ module cal_pilot_sched (
   assign turn_next = turn + 3'd1;
   assign strobe = state == GUARD && guard_elapsed == guard_set;
   assign late_release = strobe && turn != 3'd0 && !release_seen && !release_event;
-  assign window_next = window & ~capture_full;
+  // Ignore a full flag left from the last turn in the arming cycle
+  assign window_next = window & ~(capture_full & ~capture_arm);
   assign timed_out = state == CAPTURE && capture_elapsed == timeout_set && window_next != 8'd0;
 
   always_comb begin
