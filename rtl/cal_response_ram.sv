@@ -12,6 +12,7 @@ module cal_response_ram (
 
   logic         ce_q;
   logic         we_q;
+  logic         read_q;
   logic [7:0]   addr_q;
   logic [127:0] wdata_q;
   logic [127:0] macro_rdata;
@@ -21,9 +22,11 @@ module cal_response_ram (
     if (!rst_n) begin
       ce_q <= 1'b0;
       we_q <= 1'b0;
+      read_q <= 1'b0;
     end else begin
       ce_q <= req;
       we_q <= req & write;
+      read_q <= ce_q & ~we_q;
     end
   end
 
@@ -42,8 +45,12 @@ module cal_response_ram (
   );
 
   // Register the read data right after the macro
+  // The register loads only after a read and then holds, because the
+  // macro output is not defined after a write.
   always_ff @(posedge clk) begin
-    rdata <= macro_rdata;
+    if (read_q) begin
+      rdata <= macro_rdata;
+    end
   end
 
 endmodule

@@ -32,19 +32,1161 @@ module cal_solver (
   output logic [127:0] gain
 );
 
-  assign twiddle_wr_en = 1'b0;
-  assign twiddle_wr_addr = '0;
-  assign twiddle_wr_data = '0;
-  assign table_ready = 1'b0;
-  assign coef_wr_en = 1'b0;
-  assign coef_wr_addr = '0;
-  assign coef_wr_data = '0;
-  assign coef_writing = 1'b0;
-  assign done_toggle = 1'b0;
-  assign idle = 1'b1;
-  assign rounds = '0;
-  assign delay = '0;
-  assign phase = '0;
-  assign gain = '0;
+  typedef enum logic [2:0] {
+    PHASE_TABLE,
+    PHASE_IDLE,
+    PHASE_ROUND,
+    PHASE_ESTIMATE,
+    PHASE_FIT,
+    PHASE_FINISH
+  } solver_phase_t;
+
+  typedef enum logic [1:0] {
+    STEP_READ,
+    STEP_DRAIN,
+    STEP_WRITE
+  } estimate_step_t;
+
+  localparam logic [6:0] CORR [16] = '{
+    7'd13, 7'd36, 7'd54, 7'd68, 7'd78, 7'd84, 7'd88, 7'd88,
+    7'd85, 7'd81, 7'd73, 7'd64, 7'd53, 7'd40, 7'd25, 7'd9
+  };
+
+  localparam logic [4:0] PAIR_BASE [8] = '{
+    5'd0, 5'd7, 5'd13, 5'd18, 5'd22, 5'd25, 5'd27, 5'd28
+  };
+
+  function automatic logic [4:0] leading_one32(input logic [31:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 5'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [4:0] leading_one20(input logic [19:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 5'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  solver_phase_t  solver_phase;
+  logic           flush;
+  logic [3:0]     turns_done;
+
+  logic           lane_upper;
+  logic           lane_lower;
+  logic           upper_req;
+  logic           upper_write;
+  logic [7:0]     upper_addr;
+  logic [127:0]   upper_wdata;
+  logic [127:0]   upper_rdata;
+  logic           lower_req;
+  logic           lower_write;
+  logic [7:0]     lower_addr;
+  logic [127:0]   lower_wdata;
+  logic [127:0]   lower_rdata;
+
+  logic           cordic_in_valid;
+  logic           cordic_in_vector;
+  logic [15:0]    cordic_in_angle;
+  logic [13:0]    cordic_in_tag;
+  logic           cordic_out_valid;
+  logic           cordic_out_vector;
+  logic [19:0]    cordic_out_x;
+  logic [15:0]    cordic_out_y;
+  logic [15:0]    cordic_out_angle;
+  logic [13:0]    cordic_out_tag;
+
+  // Round control
+  assign flush = table_ready & (round_start | round_abort);
+
+  // ---------------------------------------------------------------------
+  // Twiddle table generation
+  logic [7:0]     twiddle_count;
+  logic           twiddle_issue;
+  logic [6:0]     twiddle_negated;
+  logic [15:0]    twiddle_angle;
+  logic [15:0]    twiddle_c;
+  logic [15:0]    twiddle_d;
+
+  assign twiddle_issue = (solver_phase == PHASE_TABLE) & ~twiddle_count[7];
+  assign twiddle_negated = 7'd0 - twiddle_count[6:0];
+  assign twiddle_angle = {twiddle_negated, 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      twiddle_count <= '0;
+    end else if (twiddle_issue) begin
+      twiddle_count <= twiddle_count + 8'd1;
+    end
+  end
+
+  // Write each word with its pre-added sums
+  assign twiddle_c = cordic_out_x[15:0];
+  assign twiddle_d = cordic_out_y[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      twiddle_wr_en <= 1'b0;
+    end else begin
+      twiddle_wr_en <= cordic_out_valid & ~cordic_out_vector & (solver_phase == PHASE_TABLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_wr_addr <= cordic_out_tag[6:0];
+    twiddle_wr_data <= {twiddle_c + twiddle_d, twiddle_d - twiddle_c, twiddle_d, twiddle_c};
+  end
+
+  // ---------------------------------------------------------------------
+  // Pair stage: read both directions of a word
+  logic [3:0]     pair_turn;
+  logic [2:0]     pair_first;
+  logic [2:0]     pair_word;
+  logic [1:0]     pair_gap;
+  logic [3:0]     pair_outstanding;
+  logic           pair_work;
+  logic           pair_read_go;
+  logic [4:0]     pair_index;
+  logic [7:0]     pair_addr;
+  logic [2:0]     pair_read_valid;
+  logic [7:0]     pair_read_addr [3];
+  logic [2:0]     writeback_count;
+  logic           writeback_go;
+  logic           pairs_complete;
+
+  assign pair_work = (solver_phase == PHASE_ROUND) & ~pair_turn[3] & (pair_turn < turns_done);
+  assign pair_read_go = pair_work & (pair_gap == 2'd0) & ~resp_wr_valid & (writeback_count == 3'd0);
+  assign pairs_complete = (solver_phase == PHASE_ROUND) & pair_turn[3] & (pair_outstanding == 4'd0);
+  assign pair_index = PAIR_BASE[pair_first] + {2'd0, pair_turn[2:0] - pair_first - 3'd1};
+  assign pair_addr = {pair_index, pair_word};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pair_turn <= 4'd1;
+      pair_first <= '0;
+      pair_word <= '0;
+      pair_gap <= '0;
+    end else if (pair_read_go) begin
+      pair_gap <= 2'd3;
+      pair_word <= pair_word + 3'd1;
+      if (pair_word == 3'd7) begin
+        if (pair_first == pair_turn[2:0] - 3'd1) begin
+          pair_first <= '0;
+          pair_turn <= pair_turn + 4'd1;
+        end else begin
+          pair_first <= pair_first + 3'd1;
+        end
+      end
+    end else if (pair_gap != 2'd0) begin
+      pair_gap <= pair_gap - 2'd1;
+    end
+  end
+
+  // Count words from read to write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pair_outstanding <= '0;
+    end else if (pair_read_go & ~writeback_go) begin
+      pair_outstanding <= pair_outstanding + 4'd1;
+    end else if (writeback_go & ~pair_read_go) begin
+      pair_outstanding <= pair_outstanding - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pair_read_valid <= '0;
+    end else begin
+      pair_read_valid <= {pair_read_valid[1:0], pair_read_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_read_addr[0] <= pair_addr;
+    pair_read_addr[1] <= pair_read_addr[0];
+    pair_read_addr[2] <= pair_read_addr[1];
+  end
+
+  // Pair stage: four vectoring operations per word pair
+  // Reads are at least four cycles apart, so the registered read data stays
+  // in place until the fourth operation has taken it.
+  logic           op_busy;
+  logic [1:0]     op_index;
+  logic [7:0]     op_addr;
+  logic           op_fire;
+  logic [1:0]     op_select;
+  logic [7:0]     op_word_addr;
+  logic [127:0]   op_word;
+  logic [63:0]    op_value;
+
+  assign op_fire = pair_read_valid[2] | op_busy;
+  assign op_select = pair_read_valid[2] ? 2'd0 : op_index;
+  assign op_word_addr = pair_read_valid[2] ? pair_read_addr[2] : op_addr;
+  assign op_word = op_select[0] ? lower_rdata : upper_rdata;
+  assign op_value = op_select[1] ? op_word[127:64] : op_word[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      op_busy <= 1'b0;
+      op_index <= '0;
+    end else if (pair_read_valid[2]) begin
+      op_busy <= 1'b1;
+      op_index <= 2'd1;
+    end else if (op_busy) begin
+      op_index <= op_index + 2'd1;
+      if (op_index == 2'd3) begin
+        op_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_read_valid[2]) begin
+      op_addr <= pair_read_addr[2];
+    end
+  end
+
+  // Normalise: absolute values
+  logic               norm0_valid;
+  logic signed [31:0] norm0_re;
+  logic signed [31:0] norm0_im;
+  logic [9:0]         norm0_tag;
+  logic               norm1_valid;
+  logic signed [31:0] norm1_re;
+  logic signed [31:0] norm1_im;
+  logic [31:0]        norm1_bits;
+  logic [9:0]         norm1_tag;
+  logic               norm2_valid;
+  logic signed [31:0] norm2_re;
+  logic signed [31:0] norm2_im;
+  logic [3:0]         norm2_shift;
+  logic [9:0]         norm2_tag;
+  logic [4:0]         norm_lead;
+  logic               norm3_valid;
+  logic [17:0]        norm3_x;
+  logic [17:0]        norm3_y;
+  logic [3:0]         norm3_shift;
+  logic [9:0]         norm3_tag;
+  logic [31:0]        norm0_abs_re;
+  logic [31:0]        norm0_abs_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      norm0_valid <= 1'b0;
+      norm1_valid <= 1'b0;
+      norm2_valid <= 1'b0;
+      norm3_valid <= 1'b0;
+    end else begin
+      norm0_valid <= op_fire;
+      norm1_valid <= norm0_valid;
+      norm2_valid <= norm1_valid;
+      norm3_valid <= norm2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    norm0_re <= op_value[31:0];
+    norm0_im <= op_value[63:32];
+    norm0_tag <= {op_select, op_word_addr};
+  end
+
+  assign norm0_abs_re = norm0_re[31] ? 32'd0 - norm0_re : norm0_re;
+  assign norm0_abs_im = norm0_im[31] ? 32'd0 - norm0_im : norm0_im;
+
+  always_ff @(posedge clk) begin
+    norm1_re <= norm0_re;
+    norm1_im <= norm0_im;
+    norm1_bits <= norm0_abs_re | norm0_abs_im;
+    norm1_tag <= norm0_tag;
+  end
+
+  // Normalise: shift that leaves 17 magnitude bits
+  assign norm_lead = leading_one32(norm1_bits);
+
+  always_ff @(posedge clk) begin
+    norm2_re <= norm1_re;
+    norm2_im <= norm1_im;
+    norm2_shift <= norm_lead[4] ? norm_lead[3:0] : 4'd0;
+    norm2_tag <= norm1_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    norm3_x <= 18'(norm2_re >>> norm2_shift);
+    norm3_y <= 18'(norm2_im >>> norm2_shift);
+    norm3_shift <= norm2_shift;
+    norm3_tag <= norm2_tag;
+  end
+
+  // ---------------------------------------------------------------------
+  // Coefficient rotations issue
+  logic [3:0]     coef_panel;
+  logic [3:0]     coef_bin;
+  logic           coef_running;
+  logic [15:0]    coef_theta;
+  logic [15:0]    coef_step;
+  logic           coef_issue_valid;
+  logic [15:0]    coef_issue_angle;
+  logic [6:0]     coef_issue_addr;
+  logic [3:0]     fit_ready;
+  logic [15:0]    fit_delay [8];
+  logic [15:0]    fit_phase [8];
+  logic [15:0]    fit_gain [8];
+
+  // ---------------------------------------------------------------------
+  // Shared CORDIC
+  assign cordic_in_valid = twiddle_issue | norm3_valid | coef_issue_valid;
+  assign cordic_in_vector = norm3_valid;
+  assign cordic_in_angle = twiddle_issue ? twiddle_angle : coef_issue_angle;
+
+  always_comb begin
+    if (norm3_valid) begin
+      cordic_in_tag = {norm3_shift, norm3_tag};
+    end else if (twiddle_issue) begin
+      cordic_in_tag = {7'd0, twiddle_count[6:0]};
+    end else begin
+      cordic_in_tag = {7'd0, coef_issue_addr};
+    end
+  end
+
+  cal_cordic #(
+    .TAG_WIDTH (14)
+  ) u_cordic (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush),
+    .in_valid   (cordic_in_valid),
+    .in_vector  (cordic_in_vector),
+    .in_angle   (cordic_in_angle),
+    .in_x       (norm3_x),
+    .in_y       (norm3_y),
+    .in_tag     (cordic_in_tag),
+    .out_valid  (cordic_out_valid),
+    .out_vector (cordic_out_vector),
+    .out_x      (cordic_out_x),
+    .out_y      (cordic_out_y),
+    .out_angle  (cordic_out_angle),
+    .out_tag    (cordic_out_tag)
+  );
+
+  // ---------------------------------------------------------------------
+  // Log magnitude
+  logic           log1_valid;
+  logic [19:0]    log1_magnitude;
+  logic [4:0]     log1_lead;
+  logic           log1_zero;
+  logic [15:0]    log1_angle;
+  logic [3:0]     log1_shift;
+  logic [9:0]     log1_tag;
+  logic           log2_valid;
+  logic [9:0]     log2_fraction;
+  logic [5:0]     log2_exponent;
+  logic           log2_zero;
+  logic [15:0]    log2_angle;
+  logic [9:0]     log2_tag;
+  logic           log3_valid;
+  logic [15:0]    log3_value;
+  logic [15:0]    log3_angle;
+  logic [9:0]     log3_tag;
+  logic [9:0]     log1_fraction;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      log1_valid <= 1'b0;
+      log2_valid <= 1'b0;
+      log3_valid <= 1'b0;
+    end else begin
+      log1_valid <= cordic_out_valid & cordic_out_vector;
+      log2_valid <= log1_valid;
+      log3_valid <= log2_valid;
+    end
+  end
+
+  // Find the leading one of M
+  always_ff @(posedge clk) begin
+    log1_magnitude <= cordic_out_x[19:0];
+    log1_lead <= leading_one20(cordic_out_x[19:0]);
+    log1_zero <= (cordic_out_x[19:0] == 20'd0);
+    log1_angle <= cordic_out_angle;
+    log1_shift <= cordic_out_tag[13:10];
+    log1_tag <= cordic_out_tag[9:0];
+  end
+
+  // Take the ten bits below it
+  assign log1_fraction = 10'({log1_magnitude, 10'd0} >> log1_lead);
+
+  always_ff @(posedge clk) begin
+    log2_fraction <= log1_fraction;
+    log2_exponent <= 6'(log1_lead) + 6'(log1_shift);
+    log2_zero <= log1_zero;
+    log2_angle <= log1_angle;
+    log2_tag <= log1_tag;
+  end
+
+  // Add the table correction
+  always_ff @(posedge clk) begin
+    log3_value <= log2_zero ? 16'd0 : {log2_exponent, log2_fraction} + 16'(CORR[log2_fraction[9:6]]);
+    log3_angle <= log2_angle;
+    log3_tag <= log2_tag;
+  end
+
+  // ---------------------------------------------------------------------
+  // Pair differences and write-back
+  logic [15:0]    upper_angle;
+  logic [15:0]    upper_log;
+  logic           diff_valid;
+  logic           diff_odd;
+  logic [7:0]     diff_addr;
+  logic [15:0]    diff_phase;
+  logic [15:0]    diff_gain;
+  logic [31:0]    even_result;
+  logic [71:0]    writeback_fifo [4];
+  logic [1:0]     writeback_head;
+  logic [1:0]     writeback_tail;
+  logic           writeback_push;
+  logic [71:0]    writeback_entry;
+
+  always_ff @(posedge clk) begin
+    if (log3_valid & ~log3_tag[8]) begin
+      upper_angle <= log3_angle;
+      upper_log <= log3_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      diff_valid <= 1'b0;
+    end else begin
+      diff_valid <= log3_valid & log3_tag[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    diff_phase <= upper_angle - log3_angle;
+    diff_gain <= upper_log - log3_value;
+    diff_odd <= log3_tag[9];
+    diff_addr <= log3_tag[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (diff_valid & ~diff_odd) begin
+      even_result <= {diff_gain, diff_phase};
+    end
+  end
+
+  // Queue the rewritten upper word
+  assign writeback_push = diff_valid & diff_odd;
+  assign writeback_go = (writeback_count != 3'd0) & ~lane_upper;
+  assign writeback_entry = writeback_fifo[writeback_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      writeback_head <= '0;
+      writeback_tail <= '0;
+      writeback_count <= '0;
+    end else begin
+      if (writeback_push) begin
+        writeback_tail <= writeback_tail + 2'd1;
+      end
+      if (writeback_go) begin
+        writeback_head <= writeback_head + 2'd1;
+      end
+      if (writeback_push & ~writeback_go) begin
+        writeback_count <= writeback_count + 3'd1;
+      end else if (writeback_go & ~writeback_push) begin
+        writeback_count <= writeback_count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_push) begin
+      writeback_fifo[writeback_tail] <= {diff_addr, diff_gain, diff_phase, even_result};
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Per-bin panel estimates
+  estimate_step_t estimate_step;
+  logic [2:0]     estimate_bins;
+  logic [2:0]     estimate_first;
+  logic [2:0]     estimate_second;
+  logic [4:0]     estimate_index;
+  logic           estimate_read_go;
+  logic [2:0]     estimate_read_valid;
+  logic [2:0]     estimate_read_first [3];
+  logic [2:0]     estimate_read_second [3];
+  logic           estimate_clear;
+  logic           estimate_drained;
+  logic           estimate_complete;
+
+  logic [15:0]    seed [2][8];
+  logic           est1_valid;
+  logic [2:0]     est1_first;
+  logic [2:0]     est1_second;
+  logic [15:0]    est1_phase [2];
+  logic [15:0]    est1_gain [2];
+  logic [15:0]    est1_seed_first [2];
+  logic [15:0]    est1_seed_second [2];
+  logic           est2_valid;
+  logic [2:0]     est2_first;
+  logic [2:0]     est2_second;
+  logic [15:0]    est2_phase [2];
+  logic [15:0]    est2_gain [2];
+  logic [15:0]    est2_seed_diff [2];
+  logic           est3_valid;
+  logic [2:0]     est3_first;
+  logic [2:0]     est3_second;
+  logic [15:0]    est3_residual [2];
+  logic [15:0]    est3_gain [2];
+  logic [19:0]    phase_sum [2][8];
+  logic [19:0]    gain_sum [2][8];
+
+  logic [4:0]     write_count;
+  logic           write_drained;
+  logic           write_issue;
+  logic           write_stall;
+  logic           write_go;
+  logic           write1_valid;
+  logic [6:0]     write1_addr;
+  logic [19:0]    write1_phase_sum;
+  logic [19:0]    write1_phase_ref;
+  logic [19:0]    write1_gain_sum;
+  logic [19:0]    write1_gain_ref;
+  logic [15:0]    write1_seed;
+  logic           write2_valid;
+  logic [6:0]     write2_addr;
+  logic [15:0]    write2_phase;
+  logic [15:0]    write2_gain;
+  logic [15:0]    write2_seed;
+  logic           write3_valid;
+  logic [6:0]     write3_addr;
+  logic [15:0]    write3_phase;
+  logic [15:0]    write3_gain;
+
+  assign estimate_read_go = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_READ) & ~lane_upper;
+  assign estimate_drained = (estimate_read_valid == 3'd0) & ~est1_valid & ~est2_valid & ~est3_valid;
+  assign write_issue = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & ~write_count[4];
+  assign write_stall = write3_valid & lane_lower;
+  assign write_go = write3_valid & ~lane_lower;
+  assign write_drained = write_count[4] & ~write1_valid & ~write2_valid & ~write3_valid;
+  assign estimate_clear = pairs_complete | ((solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & write_drained);
+
+  // Walk the pairs of one bin pair in index order
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || solver_phase != PHASE_ESTIMATE) begin
+      estimate_step <= STEP_READ;
+      estimate_bins <= '0;
+      estimate_first <= '0;
+      estimate_second <= 3'd1;
+      estimate_index <= '0;
+    end else begin
+      case (estimate_step)
+        STEP_READ: begin
+          if (estimate_read_go) begin
+            estimate_index <= estimate_index + 5'd1;
+            if (estimate_second == 3'd7) begin
+              estimate_first <= estimate_first + 3'd1;
+              estimate_second <= estimate_first + 3'd2;
+            end else begin
+              estimate_second <= estimate_second + 3'd1;
+            end
+            if (estimate_index == 5'd27) begin
+              estimate_step <= STEP_DRAIN;
+            end
+          end
+        end
+        STEP_DRAIN: begin
+          if (estimate_drained) begin
+            estimate_step <= STEP_WRITE;
+          end
+        end
+        default: begin
+          if (write_drained) begin
+            estimate_step <= STEP_READ;
+            estimate_bins <= estimate_bins + 3'd1;
+            estimate_first <= '0;
+            estimate_second <= 3'd1;
+            estimate_index <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign estimate_complete = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & (estimate_bins == 3'd7) &
+                             write_drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      estimate_read_valid <= '0;
+    end else begin
+      estimate_read_valid <= {estimate_read_valid[1:0], estimate_read_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_read_first[0] <= estimate_first;
+    estimate_read_second[0] <= estimate_second;
+    for (int stage = 1; stage < 3; stage++) begin
+      estimate_read_first[stage] <= estimate_read_first[stage-1];
+      estimate_read_second[stage] <= estimate_read_second[stage-1];
+    end
+  end
+
+  // Take the seeds from panel 0 and select those of the pair
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      est1_valid <= 1'b0;
+      est2_valid <= 1'b0;
+      est3_valid <= 1'b0;
+    end else begin
+      est1_valid <= estimate_read_valid[2];
+      est2_valid <= est1_valid;
+      est3_valid <= est2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    est1_first <= estimate_read_first[2];
+    est1_second <= estimate_read_second[2];
+    for (int half = 0; half < 2; half++) begin
+      est1_phase[half] <= upper_rdata[64*half +: 16];
+      est1_gain[half] <= upper_rdata[64*half+16 +: 16];
+      if (estimate_read_first[2] == 3'd0) begin
+        est1_seed_first[half] <= '0;
+        est1_seed_second[half] <= 16'd0 - upper_rdata[64*half +: 16];
+      end else begin
+        est1_seed_first[half] <= seed[half][estimate_read_first[2]];
+        est1_seed_second[half] <= seed[half][estimate_read_second[2]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (estimate_clear) begin
+        seed[half][0] <= '0;
+      end else if (estimate_read_valid[2] & (estimate_read_first[2] == 3'd0)) begin
+        seed[half][estimate_read_second[2]] <= 16'd0 - upper_rdata[64*half +: 16];
+      end
+    end
+  end
+
+  // Residuals against the seeds
+  always_ff @(posedge clk) begin
+    est2_first <= est1_first;
+    est2_second <= est1_second;
+    for (int half = 0; half < 2; half++) begin
+      est2_phase[half] <= est1_phase[half];
+      est2_gain[half] <= est1_gain[half];
+      est2_seed_diff[half] <= est1_seed_first[half] - est1_seed_second[half];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    est3_first <= est2_first;
+    est3_second <= est2_second;
+    for (int half = 0; half < 2; half++) begin
+      est3_residual[half] <= est2_phase[half] - est2_seed_diff[half];
+      est3_gain[half] <= est2_gain[half];
+    end
+  end
+
+  // Add to the lower panel and subtract from the higher one
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int panel = 0; panel < 8; panel++) begin
+        if (estimate_clear) begin
+          phase_sum[half][panel] <= '0;
+          gain_sum[half][panel] <= '0;
+        end else if (est3_valid & (3'(panel) == est3_first)) begin
+          phase_sum[half][panel] <= phase_sum[half][panel] + 20'(signed'(est3_residual[half]));
+          gain_sum[half][panel] <= gain_sum[half][panel] + 20'(signed'(est3_gain[half]));
+        end else if (est3_valid & (3'(panel) == est3_second)) begin
+          phase_sum[half][panel] <= phase_sum[half][panel] - 20'(signed'(est3_residual[half]));
+          gain_sum[half][panel] <= gain_sum[half][panel] - 20'(signed'(est3_gain[half]));
+        end
+      end
+    end
+  end
+
+  // Write the estimates of both bins, panel by panel
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || estimate_step != STEP_WRITE) begin
+      write_count <= '0;
+    end else if (write_issue & ~write_stall) begin
+      write_count <= write_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write1_valid <= 1'b0;
+      write2_valid <= 1'b0;
+      write3_valid <= 1'b0;
+    end else if (!write_stall) begin
+      write1_valid <= write_issue;
+      write2_valid <= write1_valid;
+      write3_valid <= write2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!write_stall) begin
+      write1_addr <= {write_count[3:1], estimate_bins, write_count[0]};
+      write1_phase_sum <= phase_sum[write_count[0]][write_count[3:1]];
+      write1_phase_ref <= phase_sum[write_count[0]][0];
+      write1_gain_sum <= gain_sum[write_count[0]][write_count[3:1]];
+      write1_gain_ref <= gain_sum[write_count[0]][0];
+      write1_seed <= seed[write_count[0]][write_count[3:1]];
+      write2_addr <= write1_addr;
+      write2_phase <= 16'(signed'(write1_phase_sum - write1_phase_ref) >>> 3);
+      write2_gain <= 16'(signed'(write1_gain_sum - write1_gain_ref) >>> 3);
+      write2_seed <= write1_seed;
+      write3_addr <= write2_addr;
+      write3_phase <= write2_seed + write2_phase;
+      write3_gain <= write2_gain;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Fit per panel: unwrap and sums
+  logic [7:0]     fit_addr;
+  logic           fit_read_go;
+  logic [2:0]     fit_read_valid;
+  logic [6:0]     fit_read_addr [3];
+  logic           fit1_valid;
+  logic           fit1_first;
+  logic           fit1_last;
+  logic [2:0]     fit1_panel;
+  logic [15:0]    fit1_step;
+  logic [15:0]    fit1_gain;
+  logic [15:0]    fit_previous;
+  logic           fit2_valid;
+  logic           fit2_first;
+  logic           fit2_last;
+  logic [2:0]     fit2_panel;
+  logic [19:0]    fit_unwrapped;
+  logic [19:0]    fit_gain_sum;
+  logic           fit3_valid;
+  logic           fit3_first;
+  logic           fit3_last;
+  logic [2:0]     fit3_panel;
+  logic [23:0]    fit_sum0;
+  logic [15:0]    fit3_gain;
+  logic [27:0]    fit_prefix_sum;
+
+  assign fit_read_go = (solver_phase == PHASE_FIT) & ~fit_addr[7] & ~lane_lower;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || solver_phase != PHASE_FIT) begin
+      fit_addr <= '0;
+    end else if (fit_read_go) begin
+      fit_addr <= fit_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      fit_read_valid <= '0;
+    end else begin
+      fit_read_valid <= {fit_read_valid[1:0], fit_read_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fit_read_addr[0] <= fit_addr[6:0];
+    fit_read_addr[1] <= fit_read_addr[0];
+    fit_read_addr[2] <= fit_read_addr[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      fit1_valid <= 1'b0;
+      fit2_valid <= 1'b0;
+      fit3_valid <= 1'b0;
+    end else begin
+      fit1_valid <= fit_read_valid[2];
+      fit2_valid <= fit1_valid;
+      fit3_valid <= fit2_valid;
+    end
+  end
+
+  // Step between neighbouring bins
+  always_ff @(posedge clk) begin
+    if (fit_read_valid[2]) begin
+      fit_previous <= lower_rdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fit1_first <= (fit_read_addr[2][3:0] == 4'd0);
+    fit1_last <= (fit_read_addr[2][3:0] == 4'd15);
+    fit1_panel <= fit_read_addr[2][6:4];
+    fit1_step <= lower_rdata[15:0] - ((fit_read_addr[2][3:0] == 4'd0) ? 16'd0 : fit_previous);
+    fit1_gain <= lower_rdata[31:16];
+  end
+
+  // Unwrapped phase and gain sum
+  always_ff @(posedge clk) begin
+    fit2_first <= fit1_first;
+    fit2_last <= fit1_last;
+    fit2_panel <= fit1_panel;
+    if (fit1_valid) begin
+      fit_unwrapped <= (fit1_first ? 20'd0 : fit_unwrapped) + 20'(signed'(fit1_step));
+      fit_gain_sum <= (fit1_first ? 20'd0 : fit_gain_sum) + 20'(signed'(fit1_gain));
+    end
+  end
+
+  // Sum of u[k]
+  always_ff @(posedge clk) begin
+    fit3_first <= fit2_first;
+    fit3_last <= fit2_last;
+    fit3_panel <= fit2_panel;
+    fit3_gain <= fit_gain_sum[19:4];
+    if (fit2_valid) begin
+      fit_sum0 <= (fit2_first ? 24'd0 : fit_sum0) + 24'(signed'(fit_unwrapped));
+    end
+  end
+
+  // Sum of the prefix sums up to bin 14, so that S1 = 15 S0 - 2 Q
+  always_ff @(posedge clk) begin
+    if (fit3_valid) begin
+      fit_prefix_sum <= (fit3_first ? 28'd0 : fit_prefix_sum) + (fit3_last ? 28'd0 : 28'(signed'(fit_sum0)));
+    end
+  end
+
+  // Fit per panel: delay, phase and gain
+  logic                final0_valid;
+  logic [2:0]          final0_panel;
+  logic signed [23:0]  final0_sum0;
+  logic signed [27:0]  final0_prefix;
+  logic [15:0]         final0_gain;
+  logic                final1_valid;
+  logic [2:0]          final1_panel;
+  logic signed [29:0]  final1_sum0_times15;
+  logic signed [29:0]  final1_prefix_times2;
+  logic [15:0]         final1_mean;
+  logic [15:0]         final1_gain;
+  logic                final2_valid;
+  logic [2:0]          final2_panel;
+  logic signed [29:0]  final2_slope;
+  logic [15:0]         final2_mean;
+  logic [15:0]         final2_gain;
+  logic                final3_valid;
+  logic [2:0]          final3_panel;
+  logic signed [31:0]  final3_slope_times3;
+  logic [15:0]         final3_mean;
+  logic [15:0]         final3_gain;
+  logic                final4_valid;
+  logic [2:0]          final4_panel;
+  logic [15:0]         final4_delay;
+  logic [15:0]         final4_mean;
+  logic [15:0]         final4_gain;
+  logic                final5_valid;
+  logic [2:0]          final5_panel;
+  logic [15:0]         final5_delay;
+  logic [15:0]         final5_delay_times15;
+  logic [15:0]         final5_mean;
+  logic [15:0]         final5_gain;
+  logic [16:0]         final_delay_wide;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      final0_valid <= 1'b0;
+      final1_valid <= 1'b0;
+      final2_valid <= 1'b0;
+      final3_valid <= 1'b0;
+      final4_valid <= 1'b0;
+      final5_valid <= 1'b0;
+    end else begin
+      final0_valid <= fit3_valid & fit3_last;
+      final1_valid <= final0_valid;
+      final2_valid <= final1_valid;
+      final3_valid <= final2_valid;
+      final4_valid <= final3_valid;
+      final5_valid <= final4_valid;
+    end
+  end
+
+  // Take the panel's sums as its last bin leaves the loop
+  always_ff @(posedge clk) begin
+    final0_panel <= fit3_panel;
+    final0_sum0 <= fit_sum0;
+    final0_prefix <= fit_prefix_sum;
+    final0_gain <= fit3_gain;
+  end
+
+  always_ff @(posedge clk) begin
+    final1_panel <= final0_panel;
+    final1_sum0_times15 <= (30'(final0_sum0) <<< 4) - 30'(final0_sum0);
+    final1_prefix_times2 <= 30'(final0_prefix) <<< 1;
+    final1_mean <= final0_sum0[19:4];
+    final1_gain <= final0_gain;
+  end
+
+  // S1, then S1 x 771 as 3 S1 x 257
+  always_ff @(posedge clk) begin
+    final2_panel <= final1_panel;
+    final2_slope <= final1_sum0_times15 - final1_prefix_times2;
+    final2_mean <= final1_mean;
+    final2_gain <= final1_gain;
+  end
+
+  always_ff @(posedge clk) begin
+    final3_panel <= final2_panel;
+    final3_slope_times3 <= 32'(final2_slope) + (32'(final2_slope) <<< 1);
+    final3_mean <= final2_mean;
+    final3_gain <= final2_gain;
+  end
+
+  always_ff @(posedge clk) begin
+    final4_panel <= final3_panel;
+    final4_delay <= 16'((final3_slope_times3 + (final3_slope_times3 >>> 8)) >>> 11);
+    final4_mean <= final3_mean;
+    final4_gain <= final3_gain;
+  end
+
+  assign final_delay_wide = 17'(signed'(final4_delay));
+
+  always_ff @(posedge clk) begin
+    final5_panel <= final4_panel;
+    final5_delay <= final4_delay;
+    final5_delay_times15 <= 16'(((final_delay_wide << 4) - final_delay_wide) >> 1);
+    final5_mean <= final4_mean;
+    final5_gain <= final4_gain;
+  end
+
+  always_ff @(posedge clk) begin
+    if (final5_valid) begin
+      fit_delay[final5_panel] <= final5_delay;
+      fit_phase[final5_panel] <= final5_mean - final5_delay_times15;
+      fit_gain[final5_panel] <= final5_gain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || solver_phase != PHASE_FIT) begin
+      fit_ready <= '0;
+    end else if (final5_valid) begin
+      fit_ready <= fit_ready + 4'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Coefficient rotations, one panel after its fit
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || solver_phase != PHASE_FIT) begin
+      coef_panel <= '0;
+      coef_bin <= '0;
+      coef_running <= 1'b0;
+    end else if (coef_running) begin
+      coef_bin <= coef_bin + 4'd1;
+      if (coef_bin == 4'd15) begin
+        coef_running <= 1'b0;
+        coef_panel <= coef_panel + 4'd1;
+      end
+    end else if (~coef_panel[3] & (fit_ready > coef_panel)) begin
+      coef_running <= 1'b1;
+      coef_bin <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_running) begin
+      coef_theta <= coef_theta + coef_step;
+    end else begin
+      coef_theta <= fit_phase[coef_panel[2:0]];
+      coef_step <= fit_delay[coef_panel[2:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      coef_issue_valid <= 1'b0;
+    end else begin
+      coef_issue_valid <= coef_running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_issue_angle <= 16'd0 - coef_theta;
+    coef_issue_addr <= {coef_panel[2:0], coef_bin};
+  end
+
+  // Coefficient words
+  logic           coef1_valid;
+  logic [15:0]    coef1_x;
+  logic [15:0]    coef1_y;
+  logic [6:0]     coef1_addr;
+  logic [15:0]    coef1_gain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      coef1_valid <= 1'b0;
+      coef_wr_en <= 1'b0;
+    end else begin
+      coef1_valid <= cordic_out_valid & ~cordic_out_vector & (solver_phase == PHASE_FIT);
+      coef_wr_en <= coef1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef1_x <= cordic_out_x[15:0];
+    coef1_y <= cordic_out_y[15:0];
+    coef1_addr <= cordic_out_tag[6:0];
+    coef1_gain <= fit_gain[cordic_out_tag[6:4]];
+  end
+
+  always_ff @(posedge clk) begin
+    coef_wr_addr <= coef1_addr;
+    coef_wr_data <= {rounds, 1'b0, coef1_addr[6:4], coef1_addr[3:0], 16'd0 - coef1_gain, coef1_y, coef1_x};
+  end
+
+  // ---------------------------------------------------------------------
+  // Response memories, lane writes first
+  assign lane_upper = resp_wr_valid & resp_wr_upper;
+  assign lane_lower = resp_wr_valid & ~resp_wr_upper;
+
+  always_comb begin
+    upper_req = 1'b1;
+    upper_write = 1'b1;
+    upper_addr = resp_wr_addr;
+    upper_wdata = resp_wr_data;
+    if (!lane_upper) begin
+      upper_req = writeback_go | pair_read_go | estimate_read_go;
+      upper_write = writeback_go;
+      upper_addr = writeback_go ? writeback_entry[71:64] : estimate_read_go ? {estimate_index, estimate_bins} : pair_addr;
+      upper_wdata = {32'd0, writeback_entry[63:32], 32'd0, writeback_entry[31:0]};
+    end
+  end
+
+  always_comb begin
+    lower_req = 1'b1;
+    lower_write = 1'b1;
+    lower_addr = resp_wr_addr;
+    lower_wdata = resp_wr_data;
+    if (!lane_lower) begin
+      lower_req = pair_read_go | write_go | fit_read_go;
+      lower_write = write_go;
+      lower_addr = write_go ? {1'b0, write3_addr} : fit_read_go ? {1'b0, fit_addr[6:0]} : pair_addr;
+      lower_wdata = {96'd0, write3_gain, write3_phase};
+    end
+  end
+
+  cal_response_ram u_resp_upper (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .req   (upper_req),
+    .write (upper_write),
+    .addr  (upper_addr),
+    .wdata (upper_wdata),
+    .rdata (upper_rdata)
+  );
+
+  cal_response_ram u_resp_lower (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .req   (lower_req),
+    .write (lower_write),
+    .addr  (lower_addr),
+    .wdata (lower_wdata),
+    .rdata (lower_rdata)
+  );
+
+  // ---------------------------------------------------------------------
+  // Phase sequence
+  // The solver reports idle two cycles after the done event, so that the
+  // coefficient stream shows busy before a new start can be accepted.
+  logic [1:0]     finish_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solver_phase <= PHASE_TABLE;
+      table_ready <= 1'b0;
+      idle <= 1'b0;
+      turns_done <= '0;
+      coef_writing <= 1'b0;
+      finish_count <= '0;
+    end else if (round_abort & table_ready) begin
+      solver_phase <= PHASE_IDLE;
+      idle <= 1'b1;
+      coef_writing <= 1'b0;
+    end else if (round_start & table_ready) begin
+      solver_phase <= PHASE_ROUND;
+      idle <= 1'b0;
+      turns_done <= '0;
+      coef_writing <= 1'b0;
+    end else begin
+      case (solver_phase)
+        PHASE_TABLE: begin
+          if (twiddle_wr_en & (twiddle_wr_addr == 7'd127)) begin
+            solver_phase <= PHASE_IDLE;
+            table_ready <= 1'b1;
+            idle <= 1'b1;
+          end
+        end
+        PHASE_ROUND: begin
+          if (turn_done) begin
+            turns_done <= {1'b0, turn_index} + 4'd1;
+          end
+          if (pairs_complete) begin
+            solver_phase <= PHASE_ESTIMATE;
+          end
+        end
+        PHASE_ESTIMATE: begin
+          if (estimate_complete) begin
+            solver_phase <= PHASE_FIT;
+            coef_writing <= 1'b1;
+          end
+        end
+        PHASE_FIT: begin
+          if (coef_wr_en & (coef_wr_addr == 7'd127)) begin
+            solver_phase <= PHASE_FINISH;
+            finish_count <= '0;
+          end
+        end
+        PHASE_FINISH: begin
+          finish_count <= finish_count + 2'd1;
+          if (finish_count == 2'd2) begin
+            solver_phase <= PHASE_IDLE;
+            idle <= 1'b1;
+            coef_writing <= 1'b0;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Results, round count and done event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rounds <= '0;
+      done_toggle <= 1'b0;
+      delay <= '0;
+      phase <= '0;
+      gain <= '0;
+    end else if ((solver_phase == PHASE_FINISH) & (finish_count == 2'd0)) begin
+      rounds <= rounds + 8'd1;
+      done_toggle <= ~done_toggle;
+      for (int panel = 0; panel < 8; panel++) begin
+        delay[16*panel +: 16] <= fit_delay[panel];
+        phase[16*panel +: 16] <= fit_phase[panel];
+        gain[16*panel +: 16] <= fit_gain[panel];
+      end
+    end
+  end
 
 endmodule
