@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+# Scan shift check on the final netlist
+
+import csv
+import os
+import re
+import signal
+import subprocess
+import sys
+import threading
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+NAME = "scan_shift"
+TIME_LIMIT_S = 1800
+CHAINS = 16
+
+
+def fail(message):
+    print(f"{NAME}: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
+def read_chains(path):
+    chains = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            chains.setdefault(int(row["chain"]), []).append(row)
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+
+    # Flops set the shift length; lockup latches pass data within the cycle
+    lengths = []
+    inverted = []
+    for index in range(CHAINS):
+        rows = sorted(chains[index], key=lambda row: int(row["position"]))
+        flops = [row for row in rows if row["cell"].startswith("SDF")]
+        if not flops:
+            fail(f"chain {index} holds no scan flop")
+        lengths.append(len(flops))
+        inverted.append(int(flops[-1]["inverted"]))
+    return chains, lengths, inverted
+
+
+def main():
+    command = os.environ.get("SIM_COMMAND")
+    file_list = os.environ.get("FILE_LIST")
+    if not command or not file_list:
+        fail("SIM_COMMAND and FILE_LIST must be set (run it through make check-scan-shift)")
+    netlist = Path(os.environ.get("SCAN_NETLIST") or "")
+    chain_list = Path(os.environ.get("SCAN_CHAINS") or "")
+    if not netlist.is_file():
+        fail(f"no final netlist at '{netlist}', build the layout first")
+    if not chain_list.is_file():
+        fail(f"no chain list at '{chain_list}', build the layout first")
+    work = Path(file_list).parent
+    work.mkdir(parents=True, exist_ok=True)
+    print(f"{NAME}: netlist {netlist}", flush=True)
+    print(f"{NAME}: chains {chain_list}", flush=True)
+
+    chains, lengths, inverted = read_chains(chain_list)
+
+    # Every scan flop of the netlist must be on a chain
+    text = netlist.read_text()
+    netlist_flops = len(re.findall(r"^\s*SDF\w+\s", text, re.MULTILINE))
+    listed_flops = sum(lengths)
+    print(f"{NAME}: {listed_flops} flops listed on chains, {netlist_flops} scan flops in the netlist", flush=True)
+    if netlist_flops != listed_flops:
+        fail(f"the netlist has {netlist_flops} scan flops and the chains list {listed_flops}")
+
+    # Map every threshold flavour to the kit's one set of models
+    models = Path(os.environ.get("KIT_MODELS", ""))
+    cells = sorted(models.glob("asap7sc7p5t_*.v")) + [models / "empty.v"]
+    if not all(path.is_file() for path in cells) or len(cells) < 2:
+        fail(f"no kit cell models in '{models}'")
+    text = re.sub(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b", r"\1_R", text)
+
+    # Cut chain 0 in the middle for the bad run, tying one scan input low
+    if os.environ.get("BAD"):
+        flops = [row for row in chains[0] if row["cell"].startswith("SDF")]
+        victim = flops[len(flops) // 2]["instance"]
+        start = max(text.find("\\" + victim + " "), text.find(" " + victim + " "))
+        pin = text.find(".SI(", start)
+        if start < 0 or pin < 0:
+            fail(f"cannot find {victim} in the netlist to break it")
+        text = text[:pin] + ".SI(1'b0)" + text[text.find(")", pin) + 1:]
+        print(f"{NAME}: BAD given, scan input of {victim} (chain 0) tied low in the copy", flush=True)
+    mapped = work / "netlist.v"
+    mapped.write_text(text)
+
+    # Chain table for the testbench
+    package = work / "scan_chains_pkg.sv"
+    package.write_text(
+        "`timescale 1ns/1ps\n"
+        "package scan_chains_pkg;\n"
+        f"  localparam int CHAINS = {CHAINS};\n"
+        f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(value) for value in lengths)}}};\n"
+        f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(str(value) for value in inverted)}}};\n"
+        "endpackage\n")
+
+    # Simulate
+    macros = sorted((ROOT / "rtl" / "models").glob("*.v"))
+    sources = [package, HERE / "tb_scan_shift.sv", mapped] + macros + cells
+    Path(file_list).write_text("".join(f"{path}\n" for path in sources))
+    print(f"{NAME}: {command}", flush=True)
+    lines = []
+    process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
+    timer = threading.Timer(TIME_LIMIT_S, os.killpg, (process.pid, signal.SIGKILL))
+    timer.start()
+    with open(work / f"{NAME}.log", "w") as log:
+        for line in process.stdout:
+            print(line, end="", flush=True)
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+    code = process.wait()
+    overran = not timer.is_alive()
+    timer.cancel()
+    if overran:
+        fail(f"simulation ran past {TIME_LIMIT_S} s")
+    if code != 0:
+        fail(f"simulator exit code {code}")
+    if f"{NAME}: PASS" not in lines:
+        fail("no pass line from the testbench")
+    print(f"{NAME}: PASS ({CHAINS} chains, {listed_flops} flops)", flush=True)
+
+
+if __name__ == "__main__":
+    main()
