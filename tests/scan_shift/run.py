@@ -79,7 +79,7 @@ def main():
     # Cut chain 0 in the middle for the bad run, tying one scan input low
     if os.environ.get("BAD"):
         flops = [row for row in chains[0] if row["cell"].startswith("SDF")]
-        victim = flops[len(flops) // 2]["instance"]
+        victim = re.sub(r"\\(.)", r"\1", flops[len(flops) // 2]["instance"])
         start = max(text.find("\\" + victim + " "), text.find(" " + victim + " "))
         pin = text.find(".SI(", start)
         if start < 0 or pin < 0:
