@@ -86,7 +86,6 @@ module cal_cfg_regs (
   logic        done_seen;
   logic        abort_seen;
   logic [2:0]  start_settle;
-  logic        smp_reset_sync;
 
   logic        aw_take;
   logic        w_take;
@@ -273,17 +272,9 @@ module cal_cfg_regs (
 
   assign irq = rst_n && |(irq_status & irq_enable);
 
-  // Sample reset status
-  cal_sync u_smp_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (smp_reset),
-    .q     (smp_reset_sync)
-  );
-
   // Read data
   assign pending_shown = start_pending || (settling && !busy);
-  assign status_word = {16'h0000, late_panels, 2'b00, pending_shown, smp_reset_sync, rate_active, stream_busy,
+  assign status_word = {16'h0000, late_panels, 2'b00, pending_shown, smp_reset, rate_active, stream_busy,
                         table_ready, busy};
 
   always_comb begin
@@ -330,7 +321,7 @@ module cal_cfg_regs (
     end
   end
 
-  // Outputs, held low during the configuration reset
+  // Hold the outputs low in reset
   assign s_axi_awready = rst_n && !aw_held && !bvalid;
   assign s_axi_wready = rst_n && !w_held && !bvalid;
   assign s_axi_bvalid = rst_n && bvalid;

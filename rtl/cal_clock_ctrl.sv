@@ -44,7 +44,7 @@ module cal_clock_ctrl (
   // Hold source A until the configuration registers leave reset
   assign rate_select = rate_b && rst_cfg_n;
 
-  // Root muxes
+  // Select the roots
   cal_clock_mux u_core_mux (
     .clk_a     (clk_pll_a),
     .clk_b     (clk_pll_b),
@@ -69,7 +69,7 @@ module cal_clock_ctrl (
     .enabled_b (smp_on_b)
   );
 
-  // Configuration clock
+  // Divide the core root for clk_cfg
   cal_clock_divider u_divider (
     .clk       (clk_core),
     .rst_n     (rst_n),
@@ -79,7 +79,7 @@ module cal_clock_ctrl (
     .clk_port  (cfg_clk)
   );
 
-  // Reset synchronizers
+  // Synchronize the resets
   cal_reset_sync u_core_reset (
     .clk        (clk_core),
     .rst_n      (rst_n),
@@ -107,7 +107,7 @@ module cal_clock_ctrl (
     .rst_sync_n (rst_cfg_n)
   );
 
-  // Root gates
+  // Gate the branches
   cal_clock_gate u_corr_gate (
     .clk         (clk_core),
     .rst_n       (rst_core_n),

@@ -230,7 +230,7 @@ module copepodin_cal #(
     .capture_clk_en (capture_clk_en)
   );
 
-  // Capture buffers
+  // Capture one buffer per panel
   for (genvar panel = 0; panel < 8; panel++) begin : u_capture
     cal_capture u_capture (
       .clk_capture (clk_capture),
@@ -303,7 +303,7 @@ module copepodin_cal #(
     .solver_clk_en       (solver_clk_en)
   );
 
-  // Correlator lanes
+  // Correlate in lanes
   // Lane l reads buffers l, l + LANES and so on, the first of them in the low word.
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     logic [64*PASSES-1:0] sample_word;
