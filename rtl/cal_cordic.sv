@@ -1,7 +1,7 @@
 // Pipelined CORDIC
 
 module cal_cordic #(
-  parameter TAG_WIDTH = 14
+  parameter TAG_WIDTH = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

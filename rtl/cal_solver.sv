@@ -98,13 +98,13 @@ module cal_solver (
   logic           cordic_in_valid;
   logic           cordic_in_vector;
   logic [15:0]    cordic_in_angle;
-  logic [13:0]    cordic_in_tag;
+  logic [3:0]     cordic_in_tag;
   logic           cordic_out_valid;
   logic           cordic_out_vector;
   logic [19:0]    cordic_out_x;
   logic [15:0]    cordic_out_y;
   logic [15:0]    cordic_out_angle;
-  logic [13:0]    cordic_out_tag;
+  logic [3:0]     cordic_out_tag;
 
   // Round control
   assign flush = table_ready & (round_start | round_abort);
@@ -113,6 +113,7 @@ module cal_solver (
   // Twiddle table generation
   logic [7:0]     twiddle_count;
   logic           twiddle_issue;
+  logic           twiddle_output;
   logic [6:0]     twiddle_negated;
   logic [15:0]    twiddle_angle;
   logic [15:0]    twiddle_c;
@@ -134,16 +135,21 @@ module cal_solver (
   assign twiddle_c = cordic_out_x[15:0];
   assign twiddle_d = cordic_out_y[15:0];
 
+  assign twiddle_output = cordic_out_valid & ~cordic_out_vector & (solver_phase == PHASE_TABLE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       twiddle_wr_en <= 1'b0;
+      twiddle_wr_addr <= 7'd127;
     end else begin
-      twiddle_wr_en <= cordic_out_valid & ~cordic_out_vector & (solver_phase == PHASE_TABLE);
+      twiddle_wr_en <= twiddle_output;
+      if (twiddle_output) begin
+        twiddle_wr_addr <= twiddle_wr_addr + 7'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    twiddle_wr_addr <= cordic_out_tag[6:0];
     twiddle_wr_data <= {twiddle_c + twiddle_d, twiddle_d - twiddle_c, twiddle_d, twiddle_c};
   end
 
@@ -159,7 +165,6 @@ module cal_solver (
   logic [4:0]     pair_index;
   logic [7:0]     pair_addr;
   logic [2:0]     pair_read_valid;
-  logic [7:0]     pair_read_addr [3];
   logic [2:0]     writeback_count;
   logic           writeback_go;
   logic           pairs_complete;
@@ -211,27 +216,18 @@ module cal_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pair_read_addr[0] <= pair_addr;
-    pair_read_addr[1] <= pair_read_addr[0];
-    pair_read_addr[2] <= pair_read_addr[1];
-  end
-
   // Pair stage: four vectoring operations per word pair
   // Reads are at least four cycles apart, so the registered read data stays
   // in place until the fourth operation has taken it.
   logic           op_busy;
   logic [1:0]     op_index;
-  logic [7:0]     op_addr;
   logic           op_fire;
   logic [1:0]     op_select;
-  logic [7:0]     op_word_addr;
   logic [127:0]   op_word;
   logic [63:0]    op_value;
 
   assign op_fire = pair_read_valid[2] | op_busy;
   assign op_select = pair_read_valid[2] ? 2'd0 : op_index;
-  assign op_word_addr = pair_read_valid[2] ? pair_read_addr[2] : op_addr;
   assign op_word = op_select[0] ? lower_rdata : upper_rdata;
   assign op_value = op_select[1] ? op_word[127:64] : op_word[63:0];
 
@@ -250,64 +246,42 @@ module cal_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_read_valid[2]) begin
-      op_addr <= pair_read_addr[2];
-    end
-  end
-
   // Normalise: absolute values
-  logic               norm0_valid;
-  logic signed [31:0] norm0_re;
-  logic signed [31:0] norm0_im;
-  logic [9:0]         norm0_tag;
   logic               norm1_valid;
   logic signed [31:0] norm1_re;
   logic signed [31:0] norm1_im;
   logic [31:0]        norm1_bits;
-  logic [9:0]         norm1_tag;
   logic               norm2_valid;
   logic signed [31:0] norm2_re;
   logic signed [31:0] norm2_im;
   logic [3:0]         norm2_shift;
-  logic [9:0]         norm2_tag;
   logic [4:0]         norm_lead;
   logic               norm3_valid;
   logic [17:0]        norm3_x;
   logic [17:0]        norm3_y;
   logic [3:0]         norm3_shift;
-  logic [9:0]         norm3_tag;
-  logic [31:0]        norm0_abs_re;
-  logic [31:0]        norm0_abs_im;
+  logic [31:0]        op_abs_re;
+  logic [31:0]        op_abs_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      norm0_valid <= 1'b0;
       norm1_valid <= 1'b0;
       norm2_valid <= 1'b0;
       norm3_valid <= 1'b0;
     end else begin
-      norm0_valid <= op_fire;
-      norm1_valid <= norm0_valid;
+      norm1_valid <= op_fire;
       norm2_valid <= norm1_valid;
       norm3_valid <= norm2_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    norm0_re <= op_value[31:0];
-    norm0_im <= op_value[63:32];
-    norm0_tag <= {op_select, op_word_addr};
-  end
-
-  assign norm0_abs_re = norm0_re[31] ? 32'd0 - norm0_re : norm0_re;
-  assign norm0_abs_im = norm0_im[31] ? 32'd0 - norm0_im : norm0_im;
+  assign op_abs_re = op_value[31] ? 32'd0 - op_value[31:0] : op_value[31:0];
+  assign op_abs_im = op_value[63] ? 32'd0 - op_value[63:32] : op_value[63:32];
 
   always_ff @(posedge clk) begin
-    norm1_re <= norm0_re;
-    norm1_im <= norm0_im;
-    norm1_bits <= norm0_abs_re | norm0_abs_im;
-    norm1_tag <= norm0_tag;
+    norm1_re <= op_value[31:0];
+    norm1_im <= op_value[63:32];
+    norm1_bits <= op_abs_re | op_abs_im;
   end
 
   // Normalise: shift that leaves 17 magnitude bits
@@ -317,14 +291,12 @@ module cal_solver (
     norm2_re <= norm1_re;
     norm2_im <= norm1_im;
     norm2_shift <= norm_lead[4] ? norm_lead[3:0] : 4'd0;
-    norm2_tag <= norm1_tag;
   end
 
   always_ff @(posedge clk) begin
     norm3_x <= 18'(norm2_re >>> norm2_shift);
     norm3_y <= 18'(norm2_im >>> norm2_shift);
     norm3_shift <= norm2_shift;
-    norm3_tag <= norm2_tag;
   end
 
   // ---------------------------------------------------------------------
@@ -336,7 +308,6 @@ module cal_solver (
   logic [15:0]    coef_step;
   logic           coef_issue_valid;
   logic [15:0]    coef_issue_angle;
-  logic [6:0]     coef_issue_addr;
   logic [3:0]     fit_ready;
   logic [15:0]    fit_delay [8];
   logic [15:0]    fit_phase [8];
@@ -348,18 +319,10 @@ module cal_solver (
   assign cordic_in_vector = norm3_valid;
   assign cordic_in_angle = twiddle_issue ? twiddle_angle : coef_issue_angle;
 
-  always_comb begin
-    if (norm3_valid) begin
-      cordic_in_tag = {norm3_shift, norm3_tag};
-    end else if (twiddle_issue) begin
-      cordic_in_tag = {7'd0, twiddle_count[6:0]};
-    end else begin
-      cordic_in_tag = {7'd0, coef_issue_addr};
-    end
-  end
+  assign cordic_in_tag = norm3_shift;
 
   cal_cordic #(
-    .TAG_WIDTH (14)
+    .TAG_WIDTH (4)
   ) u_cordic (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -386,17 +349,15 @@ module cal_solver (
   logic           log1_zero;
   logic [15:0]    log1_angle;
   logic [3:0]     log1_shift;
-  logic [9:0]     log1_tag;
   logic           log2_valid;
   logic [9:0]     log2_fraction;
   logic [5:0]     log2_exponent;
   logic           log2_zero;
   logic [15:0]    log2_angle;
-  logic [9:0]     log2_tag;
   logic           log3_valid;
   logic [15:0]    log3_value;
   logic [15:0]    log3_angle;
-  logic [9:0]     log3_tag;
+  logic [1:0]     log3_op;
   logic [9:0]     log1_fraction;
 
   always_ff @(posedge clk) begin
@@ -417,8 +378,7 @@ module cal_solver (
     log1_lead <= leading_one20(cordic_out_x[19:0]);
     log1_zero <= (cordic_out_x[19:0] == 20'd0);
     log1_angle <= cordic_out_angle;
-    log1_shift <= cordic_out_tag[13:10];
-    log1_tag <= cordic_out_tag[9:0];
+    log1_shift <= cordic_out_tag;
   end
 
   // Take the ten bits below it
@@ -429,14 +389,21 @@ module cal_solver (
     log2_exponent <= 6'(log1_lead) + 6'(log1_shift);
     log2_zero <= log1_zero;
     log2_angle <= log1_angle;
-    log2_tag <= log1_tag;
   end
 
   // Add the table correction
   always_ff @(posedge clk) begin
     log3_value <= log2_zero ? 16'd0 : {log2_exponent, log2_fraction} + 16'(CORR[log2_fraction[9:6]]);
     log3_angle <= log2_angle;
-    log3_tag <= log2_tag;
+  end
+
+  // Count results in the order U even, L even, U odd, L odd
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      log3_op <= '0;
+    end else if (log3_valid) begin
+      log3_op <= log3_op + 2'd1;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -445,18 +412,21 @@ module cal_solver (
   logic [15:0]    upper_log;
   logic           diff_valid;
   logic           diff_odd;
-  logic [7:0]     diff_addr;
   logic [15:0]    diff_phase;
   logic [15:0]    diff_gain;
   logic [31:0]    even_result;
-  logic [71:0]    writeback_fifo [4];
+  logic [63:0]    writeback_fifo [4];
   logic [1:0]     writeback_head;
   logic [1:0]     writeback_tail;
   logic           writeback_push;
-  logic [71:0]    writeback_entry;
+  logic [2:0]     writeback_turn;
+  logic [2:0]     writeback_first;
+  logic [2:0]     writeback_word;
+  logic [7:0]     writeback_addr;
+  logic [63:0]    writeback_entry;
 
   always_ff @(posedge clk) begin
-    if (log3_valid & ~log3_tag[8]) begin
+    if (log3_valid & ~log3_op[0]) begin
       upper_angle <= log3_angle;
       upper_log <= log3_value;
     end
@@ -466,15 +436,14 @@ module cal_solver (
     if (!rst_n || flush) begin
       diff_valid <= 1'b0;
     end else begin
-      diff_valid <= log3_valid & log3_tag[8];
+      diff_valid <= log3_valid & log3_op[0];
     end
   end
 
   always_ff @(posedge clk) begin
     diff_phase <= upper_angle - log3_angle;
     diff_gain <= upper_log - log3_value;
-    diff_odd <= log3_tag[9];
-    diff_addr <= log3_tag[7:0];
+    diff_odd <= log3_op[1];
   end
 
   always_ff @(posedge clk) begin
@@ -482,6 +451,27 @@ module cal_solver (
       even_result <= {diff_gain, diff_phase};
     end
   end
+
+  // Follow the read order for the write-back address
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      writeback_turn <= 3'd1;
+      writeback_first <= '0;
+      writeback_word <= '0;
+    end else if (writeback_go) begin
+      writeback_word <= writeback_word + 3'd1;
+      if (writeback_word == 3'd7) begin
+        if (writeback_first == writeback_turn - 3'd1) begin
+          writeback_first <= '0;
+          writeback_turn <= writeback_turn + 3'd1;
+        end else begin
+          writeback_first <= writeback_first + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign writeback_addr = {PAIR_BASE[writeback_first] + {2'd0, writeback_turn - writeback_first - 3'd1}, writeback_word};
 
   // Queue the rewritten upper word
   assign writeback_push = diff_valid & diff_odd;
@@ -510,7 +500,7 @@ module cal_solver (
 
   always_ff @(posedge clk) begin
     if (writeback_push) begin
-      writeback_fifo[writeback_tail] <= {diff_addr, diff_gain, diff_phase, even_result};
+      writeback_fifo[writeback_tail] <= {diff_gain, diff_phase, even_result};
     end
   end
 
@@ -535,19 +525,12 @@ module cal_solver (
   logic [2:0]     est1_second;
   logic [15:0]    est1_phase [2];
   logic [15:0]    est1_gain [2];
-  logic [15:0]    est1_seed_first [2];
-  logic [15:0]    est1_seed_second [2];
+  logic [15:0]    est1_seed_diff [2];
   logic           est2_valid;
   logic [2:0]     est2_first;
   logic [2:0]     est2_second;
-  logic [15:0]    est2_phase [2];
+  logic [15:0]    est2_residual [2];
   logic [15:0]    est2_gain [2];
-  logic [15:0]    est2_seed_diff [2];
-  logic           est3_valid;
-  logic [2:0]     est3_first;
-  logic [2:0]     est3_second;
-  logic [15:0]    est3_residual [2];
-  logic [15:0]    est3_gain [2];
   logic [19:0]    phase_sum [2][8];
   logic [19:0]    gain_sum [2][8];
 
@@ -574,7 +557,7 @@ module cal_solver (
   logic [15:0]    write3_gain;
 
   assign estimate_read_go = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_READ) & ~lane_upper;
-  assign estimate_drained = (estimate_read_valid == 3'd0) & ~est1_valid & ~est2_valid & ~est3_valid;
+  assign estimate_drained = (estimate_read_valid == 3'd0) & ~est1_valid & ~est2_valid;
   assign write_issue = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & ~write_count[4];
   assign write_stall = write3_valid & lane_lower;
   assign write_go = write3_valid & ~lane_lower;
@@ -643,16 +626,15 @@ module cal_solver (
     end
   end
 
-  // Take the seeds from panel 0 and select those of the pair
+  // Take the seeds from panel 0 and difference those of the pair
+  // For a pair with panel 0 the seed difference is d itself, so its residual is 0.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       est1_valid <= 1'b0;
       est2_valid <= 1'b0;
-      est3_valid <= 1'b0;
     end else begin
       est1_valid <= estimate_read_valid[2];
       est2_valid <= est1_valid;
-      est3_valid <= est2_valid;
     end
   end
 
@@ -663,11 +645,9 @@ module cal_solver (
       est1_phase[half] <= upper_rdata[64*half +: 16];
       est1_gain[half] <= upper_rdata[64*half+16 +: 16];
       if (estimate_read_first[2] == 3'd0) begin
-        est1_seed_first[half] <= '0;
-        est1_seed_second[half] <= 16'd0 - upper_rdata[64*half +: 16];
+        est1_seed_diff[half] <= upper_rdata[64*half +: 16];
       end else begin
-        est1_seed_first[half] <= seed[half][estimate_read_first[2]];
-        est1_seed_second[half] <= seed[half][estimate_read_second[2]];
+        est1_seed_diff[half] <= seed[half][estimate_read_first[2]] - seed[half][estimate_read_second[2]];
       end
     end
   end
@@ -687,18 +667,8 @@ module cal_solver (
     est2_first <= est1_first;
     est2_second <= est1_second;
     for (int half = 0; half < 2; half++) begin
-      est2_phase[half] <= est1_phase[half];
+      est2_residual[half] <= est1_phase[half] - est1_seed_diff[half];
       est2_gain[half] <= est1_gain[half];
-      est2_seed_diff[half] <= est1_seed_first[half] - est1_seed_second[half];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    est3_first <= est2_first;
-    est3_second <= est2_second;
-    for (int half = 0; half < 2; half++) begin
-      est3_residual[half] <= est2_phase[half] - est2_seed_diff[half];
-      est3_gain[half] <= est2_gain[half];
     end
   end
 
@@ -709,12 +679,12 @@ module cal_solver (
         if (estimate_clear) begin
           phase_sum[half][panel] <= '0;
           gain_sum[half][panel] <= '0;
-        end else if (est3_valid & (3'(panel) == est3_first)) begin
-          phase_sum[half][panel] <= phase_sum[half][panel] + 20'(signed'(est3_residual[half]));
-          gain_sum[half][panel] <= gain_sum[half][panel] + 20'(signed'(est3_gain[half]));
-        end else if (est3_valid & (3'(panel) == est3_second)) begin
-          phase_sum[half][panel] <= phase_sum[half][panel] - 20'(signed'(est3_residual[half]));
-          gain_sum[half][panel] <= gain_sum[half][panel] - 20'(signed'(est3_gain[half]));
+        end else if (est2_valid & (3'(panel) == est2_first)) begin
+          phase_sum[half][panel] <= phase_sum[half][panel] + 20'(signed'(est2_residual[half]));
+          gain_sum[half][panel] <= gain_sum[half][panel] + 20'(signed'(est2_gain[half]));
+        end else if (est2_valid & (3'(panel) == est2_second)) begin
+          phase_sum[half][panel] <= phase_sum[half][panel] - 20'(signed'(est2_residual[half]));
+          gain_sum[half][panel] <= gain_sum[half][panel] - 20'(signed'(est2_gain[half]));
         end
       end
     end
@@ -1021,7 +991,6 @@ module cal_solver (
 
   always_ff @(posedge clk) begin
     coef_issue_angle <= 16'd0 - coef_theta;
-    coef_issue_addr <= {coef_panel[2:0], coef_bin};
   end
 
   // Coefficient words
@@ -1029,7 +998,6 @@ module cal_solver (
   logic [15:0]    coef1_x;
   logic [15:0]    coef1_y;
   logic [6:0]     coef1_addr;
-  logic [15:0]    coef1_gain;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -1044,13 +1012,19 @@ module cal_solver (
   always_ff @(posedge clk) begin
     coef1_x <= cordic_out_x[15:0];
     coef1_y <= cordic_out_y[15:0];
-    coef1_addr <= cordic_out_tag[6:0];
-    coef1_gain <= fit_gain[cordic_out_tag[6:4]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      coef1_addr <= '0;
+    end else if (coef1_valid) begin
+      coef1_addr <= coef1_addr + 7'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     coef_wr_addr <= coef1_addr;
-    coef_wr_data <= {rounds, 1'b0, coef1_addr[6:4], coef1_addr[3:0], 16'd0 - coef1_gain, coef1_y, coef1_x};
+    coef_wr_data <= {rounds, 1'b0, coef1_addr[6:4], coef1_addr[3:0], 16'd0 - fit_gain[coef1_addr[6:4]], coef1_y, coef1_x};
   end
 
   // ---------------------------------------------------------------------
@@ -1066,7 +1040,7 @@ module cal_solver (
     if (!lane_upper) begin
       upper_req = writeback_go | pair_read_go | estimate_read_go;
       upper_write = writeback_go;
-      upper_addr = writeback_go ? writeback_entry[71:64] : estimate_read_go ? {estimate_index, estimate_bins} : pair_addr;
+      upper_addr = writeback_go ? writeback_addr : estimate_read_go ? {estimate_index, estimate_bins} : pair_addr;
       upper_wdata = {32'd0, writeback_entry[63:32], 32'd0, writeback_entry[31:0]};
     end
   end
