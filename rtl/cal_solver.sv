@@ -504,6 +504,10 @@ module cal_solver (
     end
   end
 
+  // Lane bursts are at most eight words long, so four entries always suffice
+  writeback_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(writeback_push & (writeback_count == 3'd4) & ~writeback_go));
+
   // ---------------------------------------------------------------------
   // Per-bin panel estimates
   estimate_step_t estimate_step;
@@ -1143,6 +1147,10 @@ module cal_solver (
       endcase
     end
   end
+
+  // Turns end only inside a round
+  turn_in_round : assert property (@(posedge clk) disable iff (!rst_n)
+    turn_done |-> (solver_phase == PHASE_ROUND));
 
   // Results, round count and done event
   always_ff @(posedge clk) begin
