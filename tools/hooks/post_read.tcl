@@ -1,0 +1,2 @@
+# Layout tool settings after the design is read
+set_effort normal
