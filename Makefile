@@ -1,0 +1,123 @@
+# Copepodin-CAL implementation flow
+
+include flow/config.mk
+include tools/tools.mk
+
+B      := $(BUILD_DIR)
+STAMPS := $(B)/stamps
+LOGS   := $(B)/logs
+FLOW   := flow
+
+export DESIGN THREADS FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS
+export DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_SCOPE SYNTH_EFFORT SDC_HELPER_DIR HOOK_DIR RC_RULES
+export RTL_FILES FLOW_SDC CELL_GDS LAYER_MAP
+export FLOW_DIR  := $(FLOW)
+export STAGE_DIR := $(B)
+export SYNTH_DIR := $(B)/synth
+export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SLOW_LIBS FAST_LIBS TYP_LIBS
+export NETLIST   := $(B)/synth/$(DESIGN).v
+
+COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW_SDC) $(wildcard $(HOOK_DIR)/*.tcl) flow/config.mk tools/tools.mk
+
+synth_inputs     := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
+floorplan_inputs := $(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl $(FLOW)/pins.tcl \
+                    $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl
+gpl_inputs       := $(B)/2_floorplan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl
+place_inputs     := $(B)/3_1_gpl.odb $(COMMON) $(FLOW)/place.tcl
+cts_inputs       := $(B)/3_place.odb $(COMMON) $(FLOW)/cts.tcl
+route_inputs     := $(B)/4_cts.odb $(COMMON) $(FLOW)/route.tcl
+final_inputs     := $(B)/5_route.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/scripts/merge_gds.py $(FLOW)/picture.tcl
+views_inputs     := $(B)/6_final.odb $(B)/6_final.spef $(COMMON) $(FLOW)/views.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan gpl place cts route final views signoff ci-flow clean FORCE
+all: final
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+gpl:       $(STAMPS)/gpl.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+views:     $(STAMPS)/views.done
+
+# Input stamps hold content hashes, so a stage is redone only when what it reads has changed.
+$(STAMPS)/synth.inputs: FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(synth_inputs)
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(floorplan_inputs)
+$(STAMPS)/gpl.inputs: $(STAMPS)/floorplan.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(gpl_inputs)
+$(STAMPS)/place.inputs: $(STAMPS)/gpl.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(place_inputs)
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(cts_inputs)
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(route_inputs)
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(final_inputs)
+$(STAMPS)/views.inputs: $(STAMPS)/final.done FORCE
+	@python3 $(FLOW)/scripts/stamp.py $@ $(views_inputs)
+
+# Run one stage, with its log and its time
+define run_stage
+	@mkdir -p $(LOGS) $(SYNTH_DIR)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	  $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOGS)/times.txt; \
+	  tail -n 3 $(LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ]; then echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; fi
+	@echo "flow: $(1) done, $$(tail -n 1 $(LOGS)/times.txt)"
+endef
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(call run_stage,synth,$(SYNTH_CMD) $(SYNTH_SCRIPT))
+	@touch $@
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(call run_stage,floorplan,$(PNR_CMD) $(FLOW)/floorplan.tcl)
+	@touch $@
+$(STAMPS)/gpl.done: $(STAMPS)/gpl.inputs
+	$(call run_stage,gpl,$(PNR_CMD) $(FLOW)/global_place.tcl)
+	@touch $@
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(call run_stage,place,$(PNR_CMD) $(FLOW)/place.tcl)
+	@touch $@
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(call run_stage,cts,$(PNR_CMD) $(FLOW)/cts.tcl)
+	@touch $@
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(call run_stage,route,$(PNR_CMD) $(FLOW)/route.tcl)
+	@touch $@
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(call run_stage,final,$(PNR_CMD) $(FLOW)/final.tcl)
+	$(call run_stage,gds,$(STREAM_CMD) $(FLOW)/scripts/merge_gds.py -rd layout_def=$(B)/6_final.def -rd gds_out=$(B)/6_final.gds)
+	$(call run_stage,picture,$(VIEW_CMD) $(FLOW)/picture.tcl)
+	@touch $@
+VIEW_MODES   ?= func_A func_B scan_shift
+VIEW_CORNERS ?= slow fast
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  echo "flow: views of $$mode at $$corner"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_CMD) $(FLOW)/views.tcl > $(LOGS)/views-$$mode-$$corner.log 2>&1 \
+	    || { echo "flow: views failed, see $(LOGS)/views-$$mode-$$corner.log"; exit 1; }; \
+	done; done
+	@touch $@
+
+# Flow check for every landing: through global placement, then the placed design's checks
+ci-flow: $(STAMPS)/gpl.done
+	$(call run_stage,ci-check,$(PNR_CMD) $(FLOW)/check_placed.tcl)
+
+# Full sign-off of the routed block, then the project's own checks, which scripts/checks.mk adds as targets
+OWN_CHECKS ?=
+-include scripts/checks.mk
+signoff: final views
+	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml --out $(B)/signoff
+	@for check in $(OWN_CHECKS); do echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || exit 1; done
+
+clean:
+	rm -rf $(B)
+
+FORCE:

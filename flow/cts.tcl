@@ -1,0 +1,137 @@
+# Clock tree and timing repair
+
+source [file join $::env(FLOW_DIR) common.tcl]
+load_stage 3_place
+flow_hook pre_cts
+set block [ord::get_db_block]
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk rclk wclk}} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return [expr {[info exists found] ? $found : {}}]
+}
+
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+# The tree builder would put the macros on a tree of their own, clocked far ahead of the registers, so
+# each macro clock pin is taken off and later joined to the leaf net of its nearest register.
+set macro_links {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [clock_iterm $inst] {
+    set net [$iterm getNet]
+    set nearest ""
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || [$other isOutputSignal]} {
+        continue
+      }
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        continue
+      }
+      if {$nearest eq "" || [distance $inst $cell] < [distance $inst [$nearest getInst]]} {
+        set nearest $other
+      }
+    }
+    if {$nearest ne ""} {
+      lappend macro_links $iterm $nearest
+      $iterm disconnect
+    } else {
+      puts "flow: [$inst getName]/[[$iterm getMTerm] getName] stays on its own tree"
+    }
+  }
+}
+
+# Registers that time a clock gate's enable, and the divider, take the root clock ahead of the tree.
+proc feeds_gate_enable {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set frontier [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          set master [[$cell getMaster] getName]
+          if {[string match ICG* $master] && [[$load getMTerm] getName] eq "ENA"} {
+            return 1
+          }
+          if {[regexp {^(BUF|INV|HB)} $master] && [$load isInputSignal]} {
+            foreach output [$cell getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return 0
+}
+
+set early_links {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set early [feeds_gate_enable $inst]
+  foreach pattern $unbalanced_sinks {
+    if {[string match $pattern [$inst getName]]} {
+      set early 1
+    }
+  }
+  if {$early} {
+    set iterm [$inst findITerm CLK]
+    lappend early_links $iterm [$iterm getNet]
+    $iterm disconnect
+    puts "flow: [$inst getName] left out of tree balancing"
+  }
+}
+
+# Build the tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+  -max_skew $cts_max_skew
+flow_hook post_cts
+
+# Join the macros to the register leaves, and the early registers to the roots
+foreach {iterm register} $macro_links {
+  $iterm connect [$register getNet]
+}
+foreach {iterm net} $early_links {
+  $iterm connect $net
+}
+repair_clock_nets
+
+# Time with the built tree from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_1_cts
+
+# Repair setup at the slow corner, then hold at both
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_skew > [file join $::env(STAGE_DIR) reports 4_cts_skew.txt]

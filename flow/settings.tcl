@@ -1,0 +1,77 @@
+# Layout settings by stage
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set capture_channel 23.0
+set capture_gap 2.0
+set response_gap 2.0
+set solver_band 34.0
+set coef_full_width 129.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_span 20.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set top_strap_width 1.6
+set top_strap_spacing 1.0
+set top_strap_pitch 21.6
+set top_strap_offset 2.0
+set m7_width 0.544
+set m7_spacing 0.4
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 16
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# Placement
+set place_density 0.60
+set dont_touch_clock_cells 1
+
+# Clock tree
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 30
+set unbalanced_sinks {u_clocks.u_divider.* u_clocks.u_core_mux.* u_clocks.u_smp_mux.*}
+set clock_wire_layer M5
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 10.0
+set hold_buffer BUFx2_ASAP7_75t_L
+set repair_max_utilization 80
+
+# Finishing
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
+set picture_width 800
