@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# Damaged copies of netlists and parasitics, for the checks' bad runs
+
+import argparse
+import re
+import sys
+
+
+def say(message):
+    print(f"damage: {message}", flush=True)
+
+
+# Every RVT and LVT cell becomes its SLVT twin
+def slvt(text):
+    text, count = re.subn(r"\b(\w+_ASAP7_75t)_(?:L|R)\b", r"\1_SL", text)
+    say(f"{count} cells moved to SLVT")
+    return text
+
+
+# Every tenth standard cell gets a twin, which adds about a tenth to the cell area
+def grow(text):
+    lines = text.split("\n")
+    out = []
+    added = 0
+    for index, line in enumerate(lines):
+        out.append(line)
+        match = re.match(r"^(\s*)(\w+_ASAP7_75t_(?:L|R|SL))\s+(\\\S+|\w+)\s*\((.*)$", line)
+        if match and index % 10 == 0:
+            out.append(f"{match.group(1)}{match.group(2)} damage_twin_{added} ();")
+            added += 1
+    say(f"{added} cells added")
+    return "\n".join(out)
+
+
+# Hold the root clock gates open, as if their enables were stuck
+def gates_open(text):
+    count = 0
+
+    def open_gate(match):
+        nonlocal count
+        count += 1
+        return re.sub(r"\.ENA\s*\([^)]*\)", ".ENA(1'b1)", match.group(0))
+
+    text = re.sub(r"ICG\w+\s+\\?u_clocks\.u_\w+_gate\.\S+\s*\(.*?\);", open_gate, text, flags=re.S)
+    say(f"{count} root clock gates held open")
+    return text
+
+
+# Make one leaf clock net a hundred times as resistive
+def slow_clock_net(text):
+    nets = list(re.finditer(r"\*D_NET\s+(\S+)\s+\S+(.*?)\*END", text, flags=re.S))
+    names = re.findall(r"^\*(\d+)\s+(\S+)", text, flags=re.M)
+    index_to_name = dict(names)
+    for match in nets:
+        name = index_to_name.get(match.group(1).lstrip("*"), match.group(1))
+        if "clknet" not in name or "/CLK" not in match.group(2):
+            continue
+        body = match.group(2)
+        section = re.search(r"\*RES\n(.*?)\n(?=\*END|\Z)", body + "\n", flags=re.S)
+        if not section:
+            continue
+        slowed = re.sub(r"^(\d+\s+\S+\s+\S+\s+)(\S+)", lambda item: item.group(1) + f"{float(item.group(2)) * 100:g}",
+                        section.group(1), flags=re.M)
+        say(f"clock net {name} made a hundred times as resistive")
+        start = match.start(2) + section.start(1)
+        return text[:start] + slowed + text[start + len(section.group(1)):]
+    raise SystemExit("damage: no leaf clock net with resistances found")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["slvt", "grow", "gates-open", "slow-clock"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    change = {"slvt": slvt, "grow": grow, "gates-open": gates_open, "slow-clock": slow_clock_net}[args.kind]
+    text = open(args.source).read()
+    with open(args.target, "w") as handle:
+        handle.write(change(text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

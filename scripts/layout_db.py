@@ -1,0 +1,159 @@
+# Layout reading for the own checks
+
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(message):
+    print(message, flush=True)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def need_file(path, what):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"{what} not found: {path}")
+    return path
+
+
+# Read the technology, cell and macro LEFs, then the DEF
+def read_layout(lefs, def_path):
+    need_file(def_path, "layout DEF")
+    database = odb.dbDatabase.create()
+    for lef in lefs:
+        need_file(lef, "LEF")
+        odb.read_lef(database, lef)
+    chip = odb.read_def(database.getTech(), def_path)
+    if chip is None or database.getChip() is None:
+        raise CheckError(f"cannot read {def_path}")
+    block = database.getChip().getBlock()
+    say(f"layout: {def_path}, {len(block.getInsts())} instances, {len(block.getNets())} nets")
+    return database, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area_um2(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def is_physical(master):
+    # Taps, fill, decaps and end caps carry no logic
+    kind = master.getType()
+    return kind in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL") or master.isEndCap() or master.isFiller() \
+        or master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def is_flop(master):
+    return master.getName().startswith(("DFF", "SDF"))
+
+
+def is_latch(master):
+    return master.getName().startswith(("DLL", "DHL"))
+
+
+# Settings are plain Tcl assignments; a value in braces is a list
+def read_settings(path):
+    need_file(path, "flow settings")
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise CheckError(f"the flow settings have no {name}")
+    return settings[name]
+
+
+def read_limits(path):
+    import tomllib
+    need_file(path, "limits")
+    with open(path, "rb") as handle:
+        return tomllib.load(handle)
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise CheckError(f"unknown routing layer {name}")
+    return int(match.group(1))
+
+
+def driver_of(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def input_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    return None if iterm is None else iterm.getNet()
+
+
+def clock_pins(inst):
+    found = []
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if not iterm.isInputSignal() and mterm.getSigType() != "CLOCK":
+            continue
+        if mterm.getSigType() == "CLOCK" or mterm.getName() in ("clk", "rclk", "wclk"):
+            found.append(iterm)
+    return found
+
+
+# Follow a clock pin back through buffers, inverters and clock gates to the first cell that is none of
+# these (a root's test mux) or to a port. Returns the root's name and the first clock gate passed.
+def clock_root(iterm):
+    net = iterm.getNet()
+    gate = ""
+    for _ in range(200):
+        if net is None:
+            return ("unconnected", gate)
+        driver = driver_of(net)
+        if driver is None:
+            terms = list(net.getBTerms())
+            return (terms[0].getName() if terms else "undriven " + unescape(net.getName()), gate)
+        cell = driver.getInst()
+        master = cell.getMaster().getName()
+        if master.startswith("ICG"):
+            if not gate:
+                gate = unescape(cell.getName())
+            net = input_net(cell, "CLK")
+        elif re.match(r"^(BUF|HB|INV|CKINV)", master):
+            net = input_net(cell, "A")
+        else:
+            return (unescape(cell.getName()), gate)
+    raise CheckError(f"clock path of {unescape(iterm.getInst().getName())} does not end")
+
+
+def matches_any(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def run(main):
+    try:
+        status = main()
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        status = 2
+    sys.stdout.flush()
+    sys.exit(status)
