@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, with the requirements and the plan
+alone. Each finding below has a failing case that was worked through by hand, the fix that the plan took, and the
+test or run that shows the fix. A second reading of the plan added the cases R2-1 to R2-5. The status column says
+what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A strobe that had to wait for the release left the first sample about 1,700 sample cycles after it, and a
+       strobe timed from the release cost up to 96 core cycles a turn.
+     - A prepare event ahead of the release starts the guard timer. ``fe_tx_en`` rises G minus the turnaround later,
+       the strobe ends the guard, and a late release aborts the round.
+     - Bench assertion that the strobe follows ``fe_tx_en`` by exactly the turnaround in every turn; own latency
+       script (strobe to first write, at most five sample cycles); ``round_cycles`` in both modes.
+   * - DR-2
+     - high
+     - Turn 0 of a second round followed write counts that still read 128 and correlated old samples. Clearing a
+       Gray count from 128 to 0 can be sampled as 127.
+     - Free-running 8-bit Gray counts that grow by exactly 128 a capture. The correlator waits for its base plus
+       the sample's need.
+     - Bench runs ``workload`` (two rounds with different data) and ``gaps`` (delayed first sample).
+   * - DR-3
+     - high
+     - Averaging wrapped pair differences directly put panels 45 degrees off for phases near plus and minus 180
+       degrees, and a ramp across the wrap gave a delay of the wrong sign.
+     - Angles as fractions of a turn, seeds from panel 0 with averaged wrapped residuals, unwrap across bins before
+       the fit. The measurable delay is below half a turn per bin step.
+     - Model self-check and bench run ``wrap``.
+   * - DR-4
+     - medium
+     - A start in the first cycle after ``rst_n`` let the correlator read the twiddle memory before the table was
+       written.
+     - ``TABLE_READY`` status. A start waits in the core, and the correlator stays off the port during generation.
+     - Bench run ``resets`` (start in the first ``cfg_clk`` cycle, status read before and after).
+   * - DR-5
+     - high
+     - Root gates that reset closed gave the flops behind them no edge during their synchronous reset.
+     - The synchronized reset is ORed into every gate enable ahead of the retiming flop.
+     - Own four-state simulation (no unknown control output after each reset); sign-off gate simulation from random
+       starts.
+   * - DR-6
+     - high
+     - ``rst_smp_n`` alone cleared the sample side of the start toggle, which made a spurious start or lost one.
+     - Event synchronizers reset only by ``rst_n``. The sample side reloads its edge history during its reset. The
+       core aborts, holds a new start and reloads its bases.
+     - Bench runs ``resets`` and ``events``.
+   * - DR-7
+     - high
+     - A synchronously reset divider stopped ``clk_cfg`` during ``rst_n``, so the AXI slave and ``cfg_irq`` were
+       never reset.
+     - Divider and mux flops reset asynchronously and release first. The configuration reset is the core reset
+       stretched over two ``clk_cfg`` edges. AXI outputs and ``cfg_irq`` are low during it.
+     - Bench run ``resets`` (AXI access in the first ``cfg_clk`` cycle); own four-state simulation.
+   * - DR-8
+     - high
+     - Only the first pass waited on the write counts, so a gap on a second-pass panel read stale words, and a
+       silent panel stalled the round with ``fe_tx_en`` high.
+     - Every pass's first bin waits on its buffers. A capture timeout closes the windows, drops ``fe_tx_en`` and
+       aborts with the late panels in status.
+     - Bench runs ``gaps`` and ``timeout``.
+   * - DR-9
+     - none
+     - The coefficient stream outputs seemed to miss the 452 ps budget by 115 ps with a 350 ps insertion delay.
+     - None needed. Port budgets count from the mean clock arrival at the port registers, and those registers stay
+       within 5% of the period of the domain's mean.
+     - Sign-off timing in ``func_A`` (``coef_*`` output slack) and the clocks check.
+   * - DR-10
+     - high
+     - A divider on the balanced always-on branch started ``clk_cfg`` at about 350 ps, and the north trunk gave 500
+       to 600 ps against 420 ps.
+     - The divider is clocked from the ungated core root beside the muxes and left out of balancing.
+     - Own insertion-delay script on the routed layout at the slow corner.
+   * - DR-11
+     - medium
+     - A 15 um capture channel left 11 um rows beside the halos, and the units needed 129 um of width against
+       121 to 126 um.
+     - A channel of about 23 um, the twiddle macro south of the capture columns, and the coefficient macro in the
+       north band if the outline is too narrow.
+     - First floorplan and placement run in runs/, floorplan check script.
+   * - DR-12
+     - medium
+     - Five to seven lanes still need two passes, so extra lanes only add cells.
+     - ``LANES`` is 4 or 8, whichever comes nearer 50,000 placed cells.
+     - First synthesis and placement records in runs/.
+   * - R2-1
+     - high
+     - A capture timeout after 100 of 128 samples left a count that no later base matched, so the next round read
+       old words or waited forever.
+     - After every abort the correlator reloads all bases from the synchronized counts once the windows are closed,
+       and the write address restarts at 0 on each strobe.
+     - Bench run ``timeout`` (a panel stops after 100 samples, then a good round without reset).
+   * - R2-2
+     - high
+     - With both roots stopped during ``rst_n``, registers with synchronous reset kept their state and outputs stayed
+       active.
+     - The mux flops reset to source A selected, so the A clocks run during reset. The reset synchronizers assert
+       asynchronously, and the outputs are forced low while they are asserted.
+     - Bench run ``resets``; own four-state simulation.
+   * - R2-3
+     - high
+     - A frame still being sent could be overwritten by a new round, moved to another clock by a rate switch, or cut
+       by a sample reset.
+     - No start or rate switch is accepted until ``coef_last`` has been transferred, and a sample reset does not
+       touch the stream.
+     - Bench run ``backpressure``.
+   * - R2-4
+     - medium
+     - A word of the capture memory could be read while its other half was being written.
+     - Sample n is read only once the count has passed (n | 1) + 1, so both halves of its word are written.
+     - Bench runs in mode B (``mode_b``) and ``gaps``; reference model agreement.
+   * - R2-5
+     - high
+     - A prepare sent guard plus synchronization plus two cycles ahead of the release put the strobe before the
+       release, so every round aborted at its second turn.
+     - The prepare is sent G - 2 sample cycles before the release, because both events cross the same synchronizer.
+       G is at least 4.
+     - Every bench run that completes a round (no ``ABORT_LATE_RELEASE``).
