@@ -109,7 +109,6 @@ module cal_solver (
   // Round control
   assign flush = table_ready & (round_start | round_abort);
 
-  // ---------------------------------------------------------------------
   // Twiddle table generation
   logic [7:0]     twiddle_count;
   logic           twiddle_issue;
@@ -153,8 +152,7 @@ module cal_solver (
     twiddle_wr_data <= {twiddle_c + twiddle_d, twiddle_d - twiddle_c, twiddle_d, twiddle_c};
   end
 
-  // ---------------------------------------------------------------------
-  // Pair stage: read both directions of a word
+  // Read both directions of a pair word
   logic [3:0]     pair_turn;
   logic [2:0]     pair_first;
   logic [2:0]     pair_word;
@@ -216,7 +214,7 @@ module cal_solver (
     end
   end
 
-  // Pair stage: four vectoring operations per word pair
+  // Issue four vectoring operations per word
   // Reads are at least four cycles apart, so the registered read data stays
   // in place until the fourth operation has taken it.
   logic           op_busy;
@@ -246,7 +244,7 @@ module cal_solver (
     end
   end
 
-  // Normalise: absolute values
+  // Normalise to absolute values
   logic               norm1_valid;
   logic signed [31:0] norm1_re;
   logic signed [31:0] norm1_im;
@@ -284,7 +282,7 @@ module cal_solver (
     norm1_bits <= op_abs_re | op_abs_im;
   end
 
-  // Normalise: shift that leaves 17 magnitude bits
+  // Shift to 17 magnitude bits
   assign norm_lead = leading_one32(norm1_bits);
 
   always_ff @(posedge clk) begin
@@ -299,8 +297,7 @@ module cal_solver (
     norm3_shift <= norm2_shift;
   end
 
-  // ---------------------------------------------------------------------
-  // Coefficient rotations issue
+  // Coefficient rotations
   logic [3:0]     coef_panel;
   logic [3:0]     coef_bin;
   logic           coef_running;
@@ -313,7 +310,6 @@ module cal_solver (
   logic [15:0]    fit_phase [8];
   logic [15:0]    fit_gain [8];
 
-  // ---------------------------------------------------------------------
   // Shared CORDIC
   assign cordic_in_valid = twiddle_issue | norm3_valid | coef_issue_valid;
   assign cordic_in_vector = norm3_valid;
@@ -341,7 +337,6 @@ module cal_solver (
     .out_tag    (cordic_out_tag)
   );
 
-  // ---------------------------------------------------------------------
   // Log magnitude
   logic           log1_valid;
   logic [19:0]    log1_magnitude;
@@ -406,7 +401,6 @@ module cal_solver (
     end
   end
 
-  // ---------------------------------------------------------------------
   // Pair differences and write-back
   logic [15:0]    upper_angle;
   logic [15:0]    upper_log;
@@ -504,11 +498,11 @@ module cal_solver (
     end
   end
 
-  // Lane bursts are at most eight words long, so four entries always suffice
+  // Four entries are enough because lane bursts are at most eight words long
+  // and write-backs come at most every fourth cycle.
   writeback_room : assert property (@(posedge clk) disable iff (!rst_n)
     !(writeback_push & (writeback_count == 3'd4) & ~writeback_go));
 
-  // ---------------------------------------------------------------------
   // Per-bin panel estimates
   estimate_step_t estimate_step;
   logic [2:0]     estimate_bins;
@@ -733,8 +727,7 @@ module cal_solver (
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Fit per panel: unwrap and sums
+  // Unwrap each panel and sum
   logic [7:0]     fit_addr;
   logic           fit_read_go;
   logic [2:0]     fit_read_valid;
@@ -833,14 +826,15 @@ module cal_solver (
     end
   end
 
-  // Sum of the prefix sums up to bin 14, so that S1 = 15 S0 - 2 Q
+  // Sum the prefix sums of bins 0 to 14 into Q
+  // S1 is then 15 S0 - 2 Q, which needs no multiplier for the weights 2k - 15.
   always_ff @(posedge clk) begin
     if (fit3_valid) begin
       fit_prefix_sum <= (fit3_first ? 28'd0 : fit_prefix_sum) + (fit3_last ? 28'd0 : 28'(signed'(fit_sum0)));
     end
   end
 
-  // Fit per panel: delay, phase and gain
+  // Fit delay, phase and gain per panel
   logic                final0_valid;
   logic [2:0]          final0_panel;
   logic signed [23:0]  final0_sum0;
@@ -957,7 +951,6 @@ module cal_solver (
     end
   end
 
-  // ---------------------------------------------------------------------
   // Coefficient rotations, one panel after its fit
   always_ff @(posedge clk) begin
     if (!rst_n || flush || solver_phase != PHASE_FIT) begin
@@ -1031,7 +1024,6 @@ module cal_solver (
     coef_wr_data <= {rounds, 1'b0, coef1_addr[6:4], coef1_addr[3:0], 16'd0 - fit_gain[coef1_addr[6:4]], coef1_y, coef1_x};
   end
 
-  // ---------------------------------------------------------------------
   // Response memories, lane writes first
   assign lane_upper = resp_wr_valid & resp_wr_upper;
   assign lane_lower = resp_wr_valid & ~resp_wr_upper;
@@ -1082,7 +1074,6 @@ module cal_solver (
     .rdata (lower_rdata)
   );
 
-  // ---------------------------------------------------------------------
   // Phase sequence
   // The solver reports idle two cycles after the done event, so that the
   // coefficient stream shows busy before a new start can be accepted.
