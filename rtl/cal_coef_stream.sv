@@ -154,11 +154,11 @@ module cal_coef_stream (
     end
   end
 
-  buffer_room : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(buffer_push & (buffer_count == 3'(BUFFER_DEPTH)) & ~output_load));
 
   // The solver writes the memory only between frames
-  write_between_frames : assert property (@(posedge clk) disable iff (!rst_n)
+  write_between_frames : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(coef_wr_en & frame_active));
 
   // Stream registers, held until taken

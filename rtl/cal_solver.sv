@@ -500,7 +500,7 @@ module cal_solver (
 
   // Four entries are enough because lane bursts are at most eight words long
   // and write-backs come at most every fourth cycle.
-  writeback_room : assert property (@(posedge clk) disable iff (!rst_n)
+  writeback_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(writeback_push & (writeback_count == 3'd4) & ~writeback_go));
 
   // Per-bin panel estimates
@@ -1140,7 +1140,7 @@ module cal_solver (
   end
 
   // Turns end only inside a round
-  turn_in_round : assert property (@(posedge clk) disable iff (!rst_n)
+  turn_in_round : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     turn_done |-> (solver_phase == PHASE_ROUND));
 
   // Results, round count and done event
