@@ -16,10 +16,10 @@ proc clock_iterm {inst} {
   return [expr {[info exists found] ? $found : {}}]
 }
 
-proc distance {a b} {
-  set box_a [$a getBBox]
-  set box_b [$b getBBox]
-  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+proc distance {pin inst} {
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
 # The tree builder would put the macros on a tree of their own, clocked far ahead of the registers, so
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
       if {[string match ICG* [[$cell getMaster] getName]]} {
         continue
       }
-      if {$nearest eq "" || [distance $inst $cell] < [distance $inst [$nearest getInst]]} {
+      if {$nearest eq "" || [distance $iterm $cell] < [distance $iterm [$nearest getInst]]} {
         set nearest $other
       }
     }
@@ -127,7 +127,10 @@ report_stage 4_1_cts
 
 # Repair setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+# Delay cells give more hold delay for their area than buffers, so hold repair alone may use them.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

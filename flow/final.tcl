@@ -4,6 +4,8 @@ source [file join $::env(FLOW_DIR) common.tcl]
 load_stage 5_route 1
 flow_hook pre_final
 
+# Fill the rows after routing; fillers carry only the rails, so the wires stay as routed.
+filler_placement $fill_cells
 global_connect
 check_placement
 save_stage 6_final

@@ -64,13 +64,13 @@ set clock_wire_layer M5
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
-set hold_buffer BUFx2_ASAP7_75t_L
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_max_utilization 80
 
 # Finishing
 set fill_cells {}
 foreach vt {L R SL} {
-  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach base {FILLERxp5 FILLER} {
     lappend fill_cells ${base}_ASAP7_75t_$vt
   }
 }
