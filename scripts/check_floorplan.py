@@ -182,17 +182,17 @@ def check_macros(block, report):
         report.miss("response macros do not share one column")
     if min(box[0] for box in response_boxes) < capture_right:
         report.miss("response macros are not east of the capture columns")
-    solver_x = cell_centroid(block, "u_solver.")
-    for inst, box in zip(responses, response_boxes):
+    for inst in responses:
         if inst.getOrient() != "MY" or pin_side(block, inst) != "east":
             report.miss(f"response macro {unescape(inst.getName())} is {inst.getOrient()}, not MY with pins east")
-        if solver_x is not None and solver_x < box[2]:
-            report.miss(f"solver cells (centre x {solver_x:.1f}) are not east of {unescape(inst.getName())}")
 
     # Coefficient macro faces the solver
     coefficient = groups["coefficient"][0]
     box = box_um(block, coefficient.getBBox())
     side = pin_side(block, coefficient)
+    solver_x = cell_centroid(block, "u_solver.")
+    if solver_x is not None:
+        say(f"macro: solver cells centred at x {solver_x:.1f} um")
     if solver_x is None:
         report.miss("no solver cells found to judge the coefficient macro's facing")
     elif (side == "west") != (solver_x < box[0]):

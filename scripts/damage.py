@@ -46,25 +46,27 @@ def gates_open(text):
     return text
 
 
-# Make one leaf clock net a hundred times as resistive
+# Make the leaf clock net with the most register pins two hundred times as resistive
 def slow_clock_net(text):
-    nets = list(re.finditer(r"\*D_NET\s+(\S+)\s+\S+(.*?)\*END", text, flags=re.S))
-    names = re.findall(r"^\*(\d+)\s+(\S+)", text, flags=re.M)
-    index_to_name = dict(names)
-    for match in nets:
-        name = index_to_name.get(match.group(1).lstrip("*"), match.group(1))
-        if "clknet" not in name or "/CLK" not in match.group(2):
-            continue
-        body = match.group(2)
-        section = re.search(r"\*RES\n(.*?)\n(?=\*END|\Z)", body + "\n", flags=re.S)
-        if not section:
-            continue
-        slowed = re.sub(r"^(\d+\s+\S+\s+\S+\s+)(\S+)", lambda item: item.group(1) + f"{float(item.group(2)) * 100:g}",
-                        section.group(1), flags=re.M)
-        say(f"clock net {name} made a hundred times as resistive")
-        start = match.start(2) + section.start(1)
-        return text[:start] + slowed + text[start + len(section.group(1)):]
-    raise SystemExit("damage: no leaf clock net with resistances found")
+    names = dict(re.findall(r"^\*(\d+)\s+(\S+)$", text, flags=re.M))
+    best = None
+    for match in re.finditer(r"^\*D_NET\s+\*?(\S+)\s+\S+\n(.*?)^\*END", text, flags=re.S | re.M):
+        name = names.get(match.group(1), match.group(1))
+        sinks = len(re.findall(r"^\*I\s+\S+:CLK\s+I", match.group(2), flags=re.M))
+        if "clknet" in name and sinks and (best is None or sinks > best[0]):
+            best = (sinks, name, match)
+    if best is None:
+        raise SystemExit("damage: no leaf clock net found")
+    sinks, name, match = best
+    body = match.group(2)
+    section = re.search(r"^\*RES\n(.*)", body, flags=re.S | re.M)
+    if not section:
+        raise SystemExit(f"damage: clock net {name} has no resistances")
+    slowed = re.sub(r"^(\d+\s+\S+\s+\S+\s+)(\S+)$", lambda item: item.group(1) + f"{float(item.group(2)) * 200:g}",
+                    section.group(1), flags=re.M)
+    say(f"clock net {name} with {sinks} register pins made two hundred times as resistive")
+    start = match.start(2) + section.start(1)
+    return text[:start] + slowed + text[start + len(section.group(1)):]
 
 
 def main():
