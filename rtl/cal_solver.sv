@@ -41,12 +41,6 @@ module cal_solver (
     PHASE_FINISH
   } solver_phase_t;
 
-  typedef enum logic [1:0] {
-    STEP_READ,
-    STEP_DRAIN,
-    STEP_WRITE
-  } estimate_step_t;
-
   localparam logic [6:0] CORR [16] = '{
     7'd13, 7'd36, 7'd54, 7'd68, 7'd78, 7'd84, 7'd88, 7'd88,
     7'd85, 7'd81, 7'd73, 7'd64, 7'd53, 7'd40, 7'd25, 7'd9
@@ -503,109 +497,102 @@ module cal_solver (
   writeback_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(writeback_push & (writeback_count == 3'd4) & ~writeback_go));
 
-  // Per-bin panel estimates
-  estimate_step_t estimate_step;
+  // Per-bin panel estimates, one panel at a time
+  // Each panel reads the seven pair words that hold it and keeps one sum per
+  // bin, so every pair word is read twice for each bin pair.
   logic [2:0]     estimate_bins;
-  logic [2:0]     estimate_first;
-  logic [2:0]     estimate_second;
-  logic [4:0]     estimate_index;
+  logic [2:0]     estimate_panel;
+  logic [2:0]     estimate_other;
+  logic           estimate_reading;
   logic           estimate_read_go;
-  logic [2:0]     estimate_read_valid;
-  logic [2:0]     estimate_read_first [3];
-  logic [2:0]     estimate_read_second [3];
-  logic           estimate_clear;
-  logic           estimate_drained;
+  logic           estimate_low_other;
+  logic [2:0]     estimate_low;
+  logic [2:0]     estimate_high;
+  logic [4:0]     estimate_index;
+  logic           estimate_first;
+  logic           estimate_last;
+  logic [2:0]     estimate_next;
   logic           estimate_complete;
+
+  logic [2:0]     estimate_read_valid;
+  logic [2:0]     estimate_read_low [3];
+  logic [2:0]     estimate_read_high [3];
+  logic [2:0]     estimate_read_panel [3];
+  logic [2:0]     estimate_read_bins [3];
+  logic [2:0]     estimate_read_add;
+  logic [2:0]     estimate_read_first;
+  logic [2:0]     estimate_read_last;
 
   logic [15:0]    seed [2][8];
   logic           est1_valid;
-  logic [2:0]     est1_first;
-  logic [2:0]     est1_second;
+  logic [2:0]     est1_panel;
+  logic [2:0]     est1_bins;
+  logic           est1_add;
+  logic           est1_first;
+  logic           est1_last;
   logic [15:0]    est1_phase [2];
   logic [15:0]    est1_gain [2];
   logic [15:0]    est1_seed_diff [2];
   logic           est2_valid;
-  logic [2:0]     est2_first;
-  logic [2:0]     est2_second;
+  logic [2:0]     est2_panel;
+  logic [2:0]     est2_bins;
+  logic           est2_add;
+  logic           est2_first;
+  logic           est2_last;
   logic [15:0]    est2_residual [2];
   logic [15:0]    est2_gain [2];
-  logic [19:0]    phase_sum [2][8];
-  logic [19:0]    gain_sum [2][8];
+  logic [19:0]    panel_phase_sum [2];
+  logic [19:0]    panel_gain_sum [2];
+  logic [19:0]    reference_phase_sum [2];
+  logic [19:0]    reference_gain_sum [2];
+  logic           est3_valid;
+  logic [2:0]     est3_panel;
+  logic [2:0]     est3_bins;
+  logic           final_valid;
+  logic [2:0]     final_panel;
+  logic [2:0]     final_bins;
+  logic [15:0]    final_phase [2];
+  logic [15:0]    final_gain [2];
+  logic [1:0]     estimate_pending;
+  logic [5:0]     estimate_out_addr;
+  logic [15:0]    estimate_out_phase [2];
+  logic [15:0]    estimate_out_gain [2];
+  logic           estimate_write_go;
+  logic [6:0]     estimate_write_addr;
+  logic [31:0]    estimate_write_data;
 
-  logic [4:0]     write_count;
-  logic           write_drained;
-  logic           write_issue;
-  logic           write_stall;
-  logic           write_go;
-  logic           write1_valid;
-  logic [6:0]     write1_addr;
-  logic [19:0]    write1_phase_sum;
-  logic [19:0]    write1_phase_ref;
-  logic [19:0]    write1_gain_sum;
-  logic [19:0]    write1_gain_ref;
-  logic [15:0]    write1_seed;
-  logic           write2_valid;
-  logic [6:0]     write2_addr;
-  logic [15:0]    write2_phase;
-  logic [15:0]    write2_gain;
-  logic [15:0]    write2_seed;
-  logic           write3_valid;
-  logic [6:0]     write3_addr;
-  logic [15:0]    write3_phase;
-  logic [15:0]    write3_gain;
+  // Walk panel by panel, the other panel in rising order
+  assign estimate_low_other = (estimate_other < estimate_panel);
+  assign estimate_low = estimate_low_other ? estimate_other : estimate_panel;
+  assign estimate_high = estimate_low_other ? estimate_panel : estimate_other;
+  assign estimate_index = PAIR_BASE[estimate_low] + {2'd0, estimate_high - estimate_low - 3'd1};
+  assign estimate_first = (estimate_other == ((estimate_panel == 3'd0) ? 3'd1 : 3'd0));
+  assign estimate_last = (estimate_other == ((estimate_panel == 3'd7) ? 3'd6 : 3'd7));
+  assign estimate_next = (estimate_other + 3'd1 == estimate_panel) ? estimate_other + 3'd2 : estimate_other + 3'd1;
+  assign estimate_read_go = (solver_phase == PHASE_ESTIMATE) & estimate_reading & ~lane_upper;
 
-  assign estimate_read_go = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_READ) & ~lane_upper;
-  assign estimate_drained = (estimate_read_valid == 3'd0) & ~est1_valid & ~est2_valid;
-  assign write_issue = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & ~write_count[4];
-  assign write_stall = write3_valid & lane_lower;
-  assign write_go = write3_valid & ~lane_lower;
-  assign write_drained = write_count[4] & ~write1_valid & ~write2_valid & ~write3_valid;
-  assign estimate_clear = pairs_complete | ((solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & write_drained);
-
-  // Walk the pairs of one bin pair in index order
   always_ff @(posedge clk) begin
     if (!rst_n || flush || solver_phase != PHASE_ESTIMATE) begin
-      estimate_step <= STEP_READ;
+      estimate_reading <= 1'b1;
       estimate_bins <= '0;
-      estimate_first <= '0;
-      estimate_second <= 3'd1;
-      estimate_index <= '0;
-    end else begin
-      case (estimate_step)
-        STEP_READ: begin
-          if (estimate_read_go) begin
-            estimate_index <= estimate_index + 5'd1;
-            if (estimate_second == 3'd7) begin
-              estimate_first <= estimate_first + 3'd1;
-              estimate_second <= estimate_first + 3'd2;
-            end else begin
-              estimate_second <= estimate_second + 3'd1;
-            end
-            if (estimate_index == 5'd27) begin
-              estimate_step <= STEP_DRAIN;
-            end
-          end
+      estimate_panel <= '0;
+      estimate_other <= 3'd1;
+    end else if (estimate_read_go) begin
+      if (!estimate_last) begin
+        estimate_other <= estimate_next;
+      end else if (estimate_panel != 3'd7) begin
+        estimate_panel <= estimate_panel + 3'd1;
+        estimate_other <= '0;
+      end else begin
+        estimate_panel <= '0;
+        estimate_other <= 3'd1;
+        estimate_bins <= estimate_bins + 3'd1;
+        if (estimate_bins == 3'd7) begin
+          estimate_reading <= 1'b0;
         end
-        STEP_DRAIN: begin
-          if (estimate_drained) begin
-            estimate_step <= STEP_WRITE;
-          end
-        end
-        default: begin
-          if (write_drained) begin
-            estimate_step <= STEP_READ;
-            estimate_bins <= estimate_bins + 3'd1;
-            estimate_first <= '0;
-            estimate_second <= 3'd1;
-            estimate_index <= '0;
-          end
-        end
-      endcase
+      end
     end
   end
-
-  assign estimate_complete = (solver_phase == PHASE_ESTIMATE) & (estimate_step == STEP_WRITE) & (estimate_bins == 3'd7) &
-                             write_drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -616,11 +603,18 @@ module cal_solver (
   end
 
   always_ff @(posedge clk) begin
-    estimate_read_first[0] <= estimate_first;
-    estimate_read_second[0] <= estimate_second;
+    estimate_read_low[0] <= estimate_low;
+    estimate_read_high[0] <= estimate_high;
+    estimate_read_panel[0] <= estimate_panel;
+    estimate_read_bins[0] <= estimate_bins;
+    estimate_read_add <= {estimate_read_add[1:0], ~estimate_low_other};
+    estimate_read_first <= {estimate_read_first[1:0], estimate_first};
+    estimate_read_last <= {estimate_read_last[1:0], estimate_last};
     for (int stage = 1; stage < 3; stage++) begin
-      estimate_read_first[stage] <= estimate_read_first[stage-1];
-      estimate_read_second[stage] <= estimate_read_second[stage-1];
+      estimate_read_low[stage] <= estimate_read_low[stage-1];
+      estimate_read_high[stage] <= estimate_read_high[stage-1];
+      estimate_read_panel[stage] <= estimate_read_panel[stage-1];
+      estimate_read_bins[stage] <= estimate_read_bins[stage-1];
     end
   end
 
@@ -630,102 +624,134 @@ module cal_solver (
     if (!rst_n || flush) begin
       est1_valid <= 1'b0;
       est2_valid <= 1'b0;
+      est3_valid <= 1'b0;
+      final_valid <= 1'b0;
     end else begin
       est1_valid <= estimate_read_valid[2];
       est2_valid <= est1_valid;
+      est3_valid <= est2_valid & est2_last;
+      final_valid <= est3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    est1_panel <= estimate_read_panel[2];
+    est1_bins <= estimate_read_bins[2];
+    est1_add <= estimate_read_add[2];
     est1_first <= estimate_read_first[2];
-    est1_second <= estimate_read_second[2];
+    est1_last <= estimate_read_last[2];
     for (int half = 0; half < 2; half++) begin
       est1_phase[half] <= upper_rdata[64*half +: 16];
       est1_gain[half] <= upper_rdata[64*half+16 +: 16];
-      if (estimate_read_first[2] == 3'd0) begin
+      if (estimate_read_low[2] == 3'd0) begin
         est1_seed_diff[half] <= upper_rdata[64*half +: 16];
       end else begin
-        est1_seed_diff[half] <= seed[half][estimate_read_first[2]] - seed[half][estimate_read_second[2]];
+        est1_seed_diff[half] <= seed[half][estimate_read_low[2]] - seed[half][estimate_read_high[2]];
       end
     end
   end
 
+  // The last panel's seed is read two cycles after its last pair word, while
+  // the next bin pair rewrites that seed no earlier than seven reads later.
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
-      if (estimate_clear) begin
+      if (pairs_complete) begin
         seed[half][0] <= '0;
-      end else if (estimate_read_valid[2] & (estimate_read_first[2] == 3'd0)) begin
-        seed[half][estimate_read_second[2]] <= 16'd0 - upper_rdata[64*half +: 16];
+      end else if (estimate_read_valid[2] & (estimate_read_panel[2] == 3'd0)) begin
+        seed[half][estimate_read_high[2]] <= 16'd0 - upper_rdata[64*half +: 16];
       end
     end
   end
 
   // Residuals against the seeds
   always_ff @(posedge clk) begin
+    est2_panel <= est1_panel;
+    est2_bins <= est1_bins;
+    est2_add <= est1_add;
     est2_first <= est1_first;
-    est2_second <= est1_second;
+    est2_last <= est1_last;
     for (int half = 0; half < 2; half++) begin
       est2_residual[half] <= est1_phase[half] - est1_seed_diff[half];
       est2_gain[half] <= est1_gain[half];
     end
   end
 
-  // Add to the lower panel and subtract from the higher one
+  // Add where the panel is the lower of the pair, subtract where it is the higher
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int panel = 0; panel < 8; panel++) begin
-        if (estimate_clear) begin
-          phase_sum[half][panel] <= '0;
-          gain_sum[half][panel] <= '0;
-        end else if (est2_valid & (3'(panel) == est2_first)) begin
-          phase_sum[half][panel] <= phase_sum[half][panel] + 20'(signed'(est2_residual[half]));
-          gain_sum[half][panel] <= gain_sum[half][panel] + 20'(signed'(est2_gain[half]));
-        end else if (est2_valid & (3'(panel) == est2_second)) begin
-          phase_sum[half][panel] <= phase_sum[half][panel] - 20'(signed'(est2_residual[half]));
-          gain_sum[half][panel] <= gain_sum[half][panel] - 20'(signed'(est2_gain[half]));
+    if (est2_valid) begin
+      for (int half = 0; half < 2; half++) begin
+        if (est2_add) begin
+          panel_phase_sum[half] <= (est2_first ? 20'd0 : panel_phase_sum[half]) + 20'(signed'(est2_residual[half]));
+          panel_gain_sum[half] <= (est2_first ? 20'd0 : panel_gain_sum[half]) + 20'(signed'(est2_gain[half]));
+        end else begin
+          panel_phase_sum[half] <= (est2_first ? 20'd0 : panel_phase_sum[half]) - 20'(signed'(est2_residual[half]));
+          panel_gain_sum[half] <= (est2_first ? 20'd0 : panel_gain_sum[half]) - 20'(signed'(est2_gain[half]));
         end
       end
     end
   end
 
-  // Write the estimates of both bins, panel by panel
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || estimate_step != STEP_WRITE) begin
-      write_count <= '0;
-    end else if (write_issue & ~write_stall) begin
-      write_count <= write_count + 5'd1;
+    est3_panel <= est2_panel;
+    est3_bins <= est2_bins;
+  end
+
+  // Refer every panel to panel 0, which comes first
+  always_ff @(posedge clk) begin
+    if (est3_valid & (est3_panel == 3'd0)) begin
+      reference_phase_sum <= panel_phase_sum;
+      reference_gain_sum <= panel_gain_sum;
     end
   end
 
+  always_ff @(posedge clk) begin
+    final_panel <= est3_panel;
+    final_bins <= est3_bins;
+    for (int half = 0; half < 2; half++) begin
+      if (est3_panel == 3'd0) begin
+        final_phase[half] <= '0;
+        final_gain[half] <= '0;
+      end else begin
+        final_phase[half] <= 16'(signed'(panel_phase_sum[half] - reference_phase_sum[half]) >>> 3);
+        final_gain[half] <= 16'(signed'(panel_gain_sum[half] - reference_gain_sum[half]) >>> 3);
+      end
+    end
+  end
+
+  // Write both bins of the panel to the lower memory
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      write1_valid <= 1'b0;
-      write2_valid <= 1'b0;
-      write3_valid <= 1'b0;
-    end else if (!write_stall) begin
-      write1_valid <= write_issue;
-      write2_valid <= write1_valid;
-      write3_valid <= write2_valid;
+      estimate_pending <= '0;
+    end else if (final_valid) begin
+      estimate_pending <= 2'b11;
+    end else if (estimate_write_go & estimate_pending[0]) begin
+      estimate_pending[0] <= 1'b0;
+    end else if (estimate_write_go) begin
+      estimate_pending[1] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!write_stall) begin
-      write1_addr <= {write_count[3:1], estimate_bins, write_count[0]};
-      write1_phase_sum <= phase_sum[write_count[0]][write_count[3:1]];
-      write1_phase_ref <= phase_sum[write_count[0]][0];
-      write1_gain_sum <= gain_sum[write_count[0]][write_count[3:1]];
-      write1_gain_ref <= gain_sum[write_count[0]][0];
-      write1_seed <= seed[write_count[0]][write_count[3:1]];
-      write2_addr <= write1_addr;
-      write2_phase <= 16'(signed'(write1_phase_sum - write1_phase_ref) >>> 3);
-      write2_gain <= 16'(signed'(write1_gain_sum - write1_gain_ref) >>> 3);
-      write2_seed <= write1_seed;
-      write3_addr <= write2_addr;
-      write3_phase <= write2_seed + write2_phase;
-      write3_gain <= write2_gain;
+    if (final_valid) begin
+      estimate_out_addr <= {final_panel, final_bins};
+      for (int half = 0; half < 2; half++) begin
+        estimate_out_phase[half] <= seed[half][final_panel] + final_phase[half];
+        estimate_out_gain[half] <= final_gain[half];
+      end
     end
   end
+
+  assign estimate_write_go = (estimate_pending != 2'd0) & ~lane_lower;
+  assign estimate_write_addr = {estimate_out_addr, ~estimate_pending[0]};
+  assign estimate_write_data = estimate_pending[0] ? {estimate_out_gain[0], estimate_out_phase[0]} :
+                                                     {estimate_out_gain[1], estimate_out_phase[1]};
+
+  assign estimate_complete = (solver_phase == PHASE_ESTIMATE) & ~estimate_reading & (estimate_read_valid == 3'd0) &
+                             ~est1_valid & ~est2_valid & ~est3_valid & ~final_valid & (estimate_pending == 2'd0);
+
+  // Panel results are at least seven cycles apart and need two write cycles
+  estimate_write_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(final_valid & (estimate_pending != 2'd0) & ~estimate_write_go));
 
   // Unwrap each panel and sum
   logic [7:0]     fit_addr;
@@ -1047,10 +1073,10 @@ module cal_solver (
     lower_addr = resp_wr_addr;
     lower_wdata = resp_wr_data;
     if (!lane_lower) begin
-      lower_req = pair_read_go | write_go | fit_read_go;
-      lower_write = write_go;
-      lower_addr = write_go ? {1'b0, write3_addr} : fit_read_go ? {1'b0, fit_addr[6:0]} : pair_addr;
-      lower_wdata = {96'd0, write3_gain, write3_phase};
+      lower_req = pair_read_go | estimate_write_go | fit_read_go;
+      lower_write = estimate_write_go;
+      lower_addr = estimate_write_go ? {1'b0, estimate_write_addr} : fit_read_go ? {1'b0, fit_addr[6:0]} : pair_addr;
+      lower_wdata = {96'd0, estimate_write_data};
     end
   end
 
