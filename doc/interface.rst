@@ -108,7 +108,8 @@ Configuration registers
 -----------------------
 
 Registers are 32 bits wide. Writes honour ``wstrb`` byte by byte. Unused bits read 0 and ignore writes. An access to an
-address that is not in the table completes with ``SLVERR`` (2'b10) and has no effect. Reads of write-only bits return 0.
+address that is not in the table, or whose bits 1:0 are not zero, completes with ``SLVERR`` (2'b10) and has no
+effect. A write to a read-only register completes with ``OKAY`` and has no effect. Reads of write-only bits return 0.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,8 @@ coefficient stream.
 A start is accepted when no round runs, no frame is being sent (``STREAM_BUSY`` is 0), and no rate switch is in
 progress. A start written while the twiddle table is not ready, or while the sample domain is in reset, is held
 (``START_PENDING``) and begins as soon as both conditions clear. A start that is not accepted or held sets
-``REFUSED`` and has no other effect.
+``REFUSED`` and has no other effect. This includes a start written while another is still pending, and a start or
+rate change within four ``cfg_clk`` cycles after an accepted start, before ``BUSY`` shows it.
 
 Turn timing
 ~~~~~~~~~~~

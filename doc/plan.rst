@@ -85,7 +85,7 @@ Memories
      - 128 x 64
      - Coefficient word of panel p and bin k at p x 16 + k
 
-The wrappers are ``cal_capture_ram``, ``cal_twiddle_ram``, ``cal_response_ram`` and ``cal_coef_ram``. Each
+The memory wrappers are ``cal_capture_ram``, ``cal_twiddle_ram``, ``cal_response_ram`` and ``cal_coef_ram``. Each
 instantiates the kit macro as ``u_macro``. The simulation models in ``rtl/models/`` have the LEF's pin names. The
 fakeram models give read data one clock after the address (``ce_in`` high, ``we_in`` low), and a write replaces the
 whole word. The register file gives read data one ``rclk`` edge after ``raddr_in`` with ``ren_in`` high, and a write
@@ -216,24 +216,27 @@ estimates of each bin, fits each panel, writes the coefficients, updates the res
 The round must stay under 36,000 core cycles in both modes with a valid sample in every sample cycle and turnarounds
 up to 32 sample cycles.
 
-.. list-table:: Round budget (core cycles, four lanes)
+.. list-table:: Round budget (core cycles, four lanes, 32-cycle guard)
    :header-rows: 1
 
    * - Item
      - Mode A (r = 2.25)
      - Mode B (r = 3)
-   * - First turn, start synchronization, 32-cycle guard, capture and two passes
-     - about 4,400
-     - about 4,550
-   * - Seven further turns at 4,096 plus the first-bin stall of about (r - 1) x 127 + 40 - 128
-     - about 29,100
-     - about 29,800
-   * - Solve tail (seven pairs, 16 bins of estimates, 8 fits, 128 coefficients)
-     - under 1,200
-     - under 1,200
-   * - Round
-     - about 34,700
-     - about 35,550
+   * - Turn 0, from the core's start to the end of its correlation
+     - 4,364
+     - 4,487
+   * - Turns 1 to 7, each 4,096 reads, a 2-cycle settle and the first-bin stall
+     - 7 x 4,151
+     - 7 x 4,256
+   * - Solve tail after turn 7 (pairs of turn 7: 253, estimates: 458, fit and coefficients: 184)
+     - 896
+     - 896
+   * - Round, from the start write's response to the interrupt, as the testbench counts it
+     - 34,346
+     - about 35,180
+
+The margin against 36,000 is about 1,650 cycles in mode A and 820 in mode B. A guard of 255 sample cycles in mode B
+would exceed the limit, which the requirements allow because they fix the turnarounds at up to 32 sample cycles.
 
 Aborts
 ~~~~~~
@@ -274,6 +277,11 @@ Clocks and resets
      - port, through the test muxes to every root
      - 10,000
      - scan_shift
+
+Every kit cell on a clock path stands in a wrapper: ``cal_clock_mux`` (the glitch-free mux and its test mux),
+``cal_clock_divider`` (the divider register, the buffer that defines ``clk_cfg``, its test mux and the ``cfg_clk``
+port buffer) and ``cal_clock_gate`` (the enable retiming flop and the ICG cell). Synchronizers are ``cal_sync`` and
+``cal_reset_sync``. ASAP7 has no two-input mux cell, so each test mux is an inverter and an AO22 cell.
 
 Each glitch-free mux (``cal_clock_mux``) selects one of two sources. Its select is synchronized into each source with
 two flops, and each side enables its clock only after the other side has stopped. The mux flops reset
@@ -350,7 +358,9 @@ Names below are the module ports. ``clk`` and ``rst_n`` of a unit are its domain
   register after the macro.
 
 ``cal_corr_ctrl``
-  Drives the capture read ports, the lanes' control, the twiddle memory, the response write port
+  Takes ``cfg_start_toggle`` from ``u_cfg`` and passes each start on to ``u_sched`` as ``start_toggle`` once the
+  table is ready and the sample domain is out of reset. Takes ``solver_idle`` and ``solver_done_toggle`` from the
+  solver, and gives ``smp_reset`` (the synchronized sample reset) to ``u_cfg``. Drives the capture read ports, the lanes' control, the twiddle memory, the response write port
   (``resp_wr_valid``, ``resp_wr_upper``, ``resp_wr_addr[7:0]``, ``resp_wr_data[127:0]``), ``turn_done``,
   ``turn_index[2:0]``, ``round_start``, ``round_abort`` (pulses to the solver), ``busy``, ``start_pending``,
   ``abort_toggle`` and cause toward ``u_cfg``, the events toward ``u_sched``, ``corr_clk_en`` and
