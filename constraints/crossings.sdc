@@ -2,7 +2,12 @@
 
 # Every crossing is bounded from its source registers to the first stage of its synchronizer, or to the registers
 # that take held data, by one period of the destination clock at rate A. That is the shortest period the
-# destination has in any mode, so the same bounds serve mode B and scan shift. Hold is not checked on them.
+# destination has in any mode, so the same bounds serve mode B and scan shift.
+#
+# Hold is not checked on these paths. A first stage that takes a new value one cycle early only shortens the
+# synchronizer's latency by a cycle, and held data stays stable for cycles on both sides of the edge that takes
+# it. In scan shift every register runs on clk_scan, so the paths lie inside one clock there, and they are false
+# in that mode because scan_en makes every flop take SI instead of D.
 set core_bound 904.224
 set sample_bound 2034.505
 
@@ -70,8 +75,7 @@ set settings_taken [get_pins {u_sched.guard_set*/D u_sched.timeout_set*/D u_sche
 # The guard, timeout and turnaround settings change only with an accepted start, before its toggle, and the
 # scheduler takes them on the synchronized start event.
 set_max_delay -ignore_clock_latency $sample_bound -from $settings -to $settings_taken
-# Same crossing, no hold check. In scan shift both ends run on clk_scan, and the path is false there because
-# scan_en selects SI at every flop.
+# Same crossing, no hold check
 set_false_path -hold -from $settings -to $settings_taken
 
 # Sample to core
@@ -86,8 +90,7 @@ set abort_taken [get_pins {u_corr.abort_cause*/D u_corr.late_panels*/D}]
 # The abort cause and the late panels are held from before the abort toggle until the next round, and the core
 # takes them on the synchronized toggle.
 set_max_delay -ignore_clock_latency $core_bound -from $abort_details -to $abort_taken
-# Same crossing, no hold check. In scan shift both ends run on clk_scan, and the path is false there because
-# scan_en selects SI at every flop.
+# Same crossing, no hold check
 set_false_path -hold -from $abort_details -to $abort_taken
 
 set gray_counts [get_cells {u_capture*.u_capture.wcount_gray*}]

@@ -53,12 +53,15 @@ set_output_delay {*}$forwarded -max $axi_max $axi_outputs
 set_output_delay {*}$forwarded -min 0 $axi_outputs
 
 # Scan ports
-# The scan ports carry nothing while scan_en is 0, and the scan mode times them against clk_scan. Here they are
-# only bounded by one core period, so that no path is left without a limit.
-set_max_delay -ignore_clock_latency 904.224 -from [get_ports {scan_in[*]}]
-# Same ports, no hold check while scan_en is 0
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# The last flop of each chain reaches its scan_out port, likewise bounded only
-set_max_delay -ignore_clock_latency 904.224 -to [get_ports {scan_out[*]}]
-# Same ports, no hold check while scan_en is 0
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The scan ports carry nothing while scan_en is 0, and the scan mode times them against clk_scan. Once the chains
+# are stitched, the ports are bounded here by one core period, so that no path is left without a limit.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]] > 0} {
+  # Bound scan_in to the first flop of each chain
+  set_max_delay -ignore_clock_latency 904.224 -from [get_ports {scan_in[*]}]
+  # Same ports, no hold check while scan_en is 0
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # Bound the last flop of each chain to scan_out
+  set_max_delay -ignore_clock_latency 904.224 -to [get_ports {scan_out[*]}]
+  # Same ports, no hold check while scan_en is 0
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}

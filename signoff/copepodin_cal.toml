@@ -32,6 +32,64 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_corr.start_toggle", "u_corr.prepare_toggle", "u_corr.release_toggle", "u_sched.abort_toggle"]
+reason = "start, prepare, release and abort are toggles, each taken through a two-flop synchronizer to an edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture[*].u_capture.wcount_gray"]
+to = ["u_corr.g_count[*].u_count_sync.stage"]
+reason = "the write counts are Gray coded, so one bit changes per written sample, and are decoded after two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.guard", "u_cfg.timeout", "u_cfg.turnaround"]
+to = ["u_sched.guard_set", "u_sched.timeout_set", "u_sched.turnaround_set", "u_sched.tx_delay"]
+reason = "the settings change only with an accepted start, ahead of its toggle, and the scheduler takes them on the synchronized start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sched.abort_cause", "u_sched.late_panels"]
+to = ["u_corr.abort_cause", "u_corr.late_panels"]
+reason = "the abort cause and late panels are held from before the abort toggle to the next round, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.rate_b", "u_clocks.u_cfg_reset.stage[1]", "u_clocks.u_core_mux.sync_a[1]", "u_clocks.u_core_mux.sync_b[1]",
+        "u_clocks.u_smp_mux.sync_a[1]", "u_clocks.u_smp_mux.sync_b[1]"]
+to = ["u_clocks.u_core_mux.sync_a", "u_clocks.u_core_mux.sync_b", "u_clocks.u_smp_mux.sync_a", "u_clocks.u_smp_mux.sync_b"]
+gated_by = ["u_cfg.rate_b", "u_clocks.u_cfg_reset.stage[1]", "u_clocks.u_core_mux.sync_a[1]", "u_clocks.u_core_mux.sync_b[1]",
+            "u_clocks.u_smp_mux.sync_a[1]", "u_clocks.u_smp_mux.sync_b[1]"]
+reason = "each side of a root mux takes the rate request, gated by the other side's enable, through two flops on its own source; request and enable never change together, because each waits for the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_smp_mux.sync_a[1]", "u_clocks.u_smp_mux.sync_b[1]"]
+to = ["u_clocks.u_mux_state_sync.stage"]
+reason = "the sample mux enables reach the core root through a two-flop synchronizer each, for rate_active and switch_busy; the core mux enables cross there only while a switch runs, and are constant in either mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_smp_reset.stage[2]"]
+to = ["u_corr.u_smp_reset_sync.stage"]
+reason = "the synchronized sample reset reaches the core as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_smp_n"]
+to = ["u_clocks.u_core_reset.stage", "u_clocks.u_smp_reset.stage", "u_clocks.u_smp_top_reset.stage"]
+reason = "the resets assert at once and release through the synchronizer's own flops on the domain's root"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clocks.u_core_mux.sync_a", "u_clocks.u_core_mux.sync_b", "u_clocks.u_smp_mux.sync_a", "u_clocks.u_smp_mux.sync_b",
+      "u_clocks.u_divider.divider"]
+reason = "the mux flops reset to the values their inputs hold while the configuration reset lasts, so their release changes nothing; the divider's first edge after release falls while the configuration domain is still held in reset by the core reset, three core edges longer"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
