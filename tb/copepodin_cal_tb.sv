@@ -134,7 +134,6 @@ module copepodin_cal_tb;
     .cfg_clk(cfg_clk)
   );
 
-  // ---------------------------------------------------------------------------
   // Run control and reporting
 
   string test_name = "workload";
@@ -191,7 +190,6 @@ module copepodin_cal_tb;
     return low + int'(value % 32'(high - low + 1));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Clocks
 
   real period_pll_a = 0.904224;
@@ -269,10 +267,6 @@ module copepodin_cal_tb;
   wire fe_clk = rate_b_bench ? clk_smp_b : clk_smp_a;
   wire core_clk = rate_b_bench ? clk_pll_b : clk_pll_a;
 
-  function automatic longint core_edges();
-    return rate_b_bench ? edges_pll_b : edges_pll_a;
-  endfunction
-
   function automatic real core_period();
     return rate_b_bench ? PERIOD_PLL_B : period_pll_a;
   endfunction
@@ -284,7 +278,6 @@ module copepodin_cal_tb;
   longint cfg_cycles = 0;
   always @(posedge cfg_clk) cfg_cycles++;
 
-  // ---------------------------------------------------------------------------
   // Test cases
 
   string case_names [CASES] = '{"nominal", "second", "wrap", "zero", "weak"};
@@ -292,15 +285,7 @@ module copepodin_cal_tb;
   logic [31:0] case_samples [CASES * 8192];
   logic [31:0] case_results [CASES * 24];
   logic [63:0] case_coef [CASES * 128];
-  bit case_loaded [CASES];
-
-  function automatic bit file_exists(input string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0) return 1'b0;
-    $fclose(fd);
-    return 1'b1;
-  endfunction
+  bit case_loaded [CASES] = '{default: 1'b0};
 
   task automatic load_case(input int index);
     string folder;
@@ -308,13 +293,7 @@ module copepodin_cal_tb;
     folder = {"tests/cases/", case_names[index], "/"};
     if (case_loaded[index]) return;
     complete = 1'b1;
-    if (!file_exists({folder, "params.hex"}) || !file_exists({folder, "samples.hex"}) ||
-        !file_exists({folder, "results.hex"}) || !file_exists({folder, "coef.hex"})) begin
-      fail($sformatf("case %s is missing from %s", case_names[index], folder));
-      stop_run();
-    end
-
-    // Fill with markers, so that a short file shows
+    // Fill with markers, so that a missing or short file shows
     for (int i = 0; i < 16; i++) case_params[index * 16 + i] = 32'hDEAD_BEEF;
     for (int i = 0; i < 8192; i++) case_samples[index * 8192 + i] = 32'hDEAD_BEEF;
     for (int i = 0; i < 24; i++) case_results[index * 24 + i] = 32'hDEAD_BEEF;
@@ -344,7 +323,7 @@ module copepodin_cal_tb;
       if (word[63:48] !== {9'h0, i[6:0]}) complete = 1'b0;
     end
     if (!complete) begin
-      fail($sformatf("case %s in %s is short or malformed", case_names[index], folder));
+      fail($sformatf("case %s in %s is missing, short or malformed", case_names[index], folder));
       stop_run();
     end
     case_loaded[index] = 1'b1;
@@ -357,19 +336,18 @@ module copepodin_cal_tb;
   int sweep_half = 3;
   int release_half = 1;
 
-  // ---------------------------------------------------------------------------
   // Settings that the registers hold, and those taken by the running round
 
-  logic [7:0] set_guard;
-  logic [15:0] set_timeout;
-  logic [14:0] set_pilot;
-  logic [7:0] set_turnaround [8];
-  logic [4:0] set_irq_enable;
-  logic set_rate_b;
+  logic [7:0] set_guard = 8'd32;
+  logic [15:0] set_timeout = 16'd1024;
+  logic [14:0] set_pilot = 15'h0401;
+  logic [7:0] set_turnaround [8] = '{default: 8'd16};
+  logic [4:0] set_irq_enable = 5'h0;
+  logic set_rate_b = 1'b0;
 
-  logic [7:0] round_guard;
-  logic [15:0] round_timeout;
-  logic [7:0] round_turnaround [8];
+  logic [7:0] round_guard = 8'd32;
+  logic [15:0] round_timeout = 16'd1024;
+  logic [7:0] round_turnaround [8] = '{default: 8'd16};
 
   task automatic reset_settings();
     set_guard = 8'd32;
@@ -380,7 +358,6 @@ module copepodin_cal_tb;
     set_rate_b = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------------------
   // Round bookkeeping shared with the monitors
 
   bit round_active = 1'b0;
@@ -392,37 +369,33 @@ module copepodin_cal_tb;
   real smp_reset_fall_time = 0.0;
   bit timeout_expected = 1'b0;
   longint tx_rise_total = 0;
-  longint strobe_total = 0;
   bit frame_armed = 1'b0;
   int frame_case = 0;
   int frame_round = 0;
   int frame_words = 0;
   int frame_mismatches = 0;
-  longint frames_sent = 0;
-  real frame_end_time = 0.0;
 
-  // ---------------------------------------------------------------------------
   // Front end: one sample a cycle per open window, with optional gaps and junk
 
   longint smp_cycle = 0;
-  int fe_first_delay [8];
-  int fe_gap_percent [8];
-  int fe_hole_at [8];
-  int fe_hole_length [8];
-  int fe_stop_after [8];
+  int fe_first_delay [8] = '{default: 0};
+  int fe_gap_percent [8] = '{default: 0};
+  int fe_hole_at [8] = '{default: -1};
+  int fe_hole_length [8] = '{default: 0};
+  int fe_stop_after [8] = '{default: 128};
   int fe_stop_turn = -1;
   bit fe_junk = 1'b0;
 
-  int fe_count [8];
-  int fe_limit [8];
-  int fe_wait [8];
-  int fe_hole_left [8];
-  bit fe_hole_done [8];
-  int fe_junk_left [8];
-  longint fe_last_drive [8];
+  int fe_count [8] = '{default: 0};
+  int fe_limit [8] = '{default: 128};
+  int fe_wait [8] = '{default: 0};
+  int fe_hole_left [8] = '{default: 0};
+  bit fe_hole_done [8] = '{default: 1'b0};
+  int fe_junk_left [8] = '{default: 0};
+  longint fe_last_drive [8] = '{default: 0};
   logic [7:0] win_prev = '0;
   logic [7:0] tx_prev = '0;
-  longint tx_rise_cycle [8];
+  longint tx_rise_cycle [8] = '{default: 0};
   longint strobe_cycle = 0;
   int tx_current = -1;
   bit turn_opened = 1'b0;
@@ -486,7 +459,6 @@ module copepodin_cal_tb;
 
       // Check the strobe against the transmitter's turnaround
       if (window_rise != 8'h0) begin
-        strobe_total++;
         strobe_cycle = smp_cycle;
         if (tx_current < 0 || transmit[tx_current] !== 1'b1) begin
           fail($sformatf("fe_rx_win %b opened with no transmitter", window_rise));
@@ -555,25 +527,34 @@ module copepodin_cal_tb;
         fe_hole_done[j] = 1'b0;
       end
       if (window[j] !== 1'b1 && win_prev[j] === 1'b1) fe_junk_left[j] = 12;
-      if (window[j] === 1'b1) begin
-        if (fe_count[j] >= fe_limit[j]) begin
-          next_valid[j] = fe_junk && fe_count[j] == 128;
-        end else if (fe_wait[j] > 0) begin
+
+      // Send the next sample while the window is open, unless a delay, hole or gap holds it
+      if (window[j] === 1'b1 && fe_count[j] < fe_limit[j]) begin
+        if (fe_wait[j] > 0) begin
           fe_wait[j]--;
         end else if (fe_hole_left[j] > 0) begin
           fe_hole_left[j]--;
         end else if (fe_count[j] == fe_hole_at[j] && !fe_hole_done[j]) begin
           fe_hole_left[j] = fe_hole_length[j] - 1;
           fe_hole_done[j] = 1'b1;
-        end else if (fe_gap_percent[j] > 0 && random_range(rng_fe, 0, 99) < fe_gap_percent[j]) begin
-        end else if (tx_current >= 0) begin
+        end else if (tx_current >= 0 &&
+                     !(fe_gap_percent[j] > 0 && random_range(rng_fe, 0, 99) < fe_gap_percent[j])) begin
           data = case_samples[round_case * 8192 + (tx_current * 8 + j) * 128 + fe_count[j]];
           next_valid[j] = 1'b1;
           fe_count[j]++;
           if (fe_count[j] == 128) fe_last_drive[j] = smp_cycle;
         end
-      end else if (fe_junk && fe_junk_left[j] > 0) begin
+      end
+
+      // Send junk after the last sample, after the window, and during resets, which the design must ignore
+      if (window[j] === 1'b1 && fe_count[j] == 128 && !next_valid[j]) begin
+        next_valid[j] = fe_junk;
+      end else if (window[j] !== 1'b1 && fe_junk && fe_junk_left[j] > 0) begin
         fe_junk_left[j]--;
+        next_valid[j] = 1'b1;
+      end
+      if (rst_n !== 1'b1 || rst_smp_n !== 1'b1) begin
+        data = next_random(rng_fe);
         next_valid[j] = 1'b1;
       end
       next_sample[32 * j +: 32] = data;
@@ -586,7 +567,6 @@ module copepodin_cal_tb;
     fe_sample = next_sample;
   end
 
-  // ---------------------------------------------------------------------------
   // Coefficient stream: ready pattern and monitor
 
   localparam int READY_HIGH = 0;
@@ -598,8 +578,8 @@ module copepodin_cal_tb;
   int ready_credit = 0;
 
   logic stream_stalled = 1'b0;
-  logic [63:0] stream_held_data;
-  logic stream_held_last;
+  logic [63:0] stream_held_data = '0;
+  logic stream_held_last = 1'b0;
 
   // Monitor the stream, then drive coef_ready for the next cycle
   always @(posedge core_clk) begin : stream_monitor
@@ -639,8 +619,6 @@ module copepodin_cal_tb;
           frame_words++;
           if (frame_words == 128) begin
             frame_armed = 1'b0;
-            frames_sent++;
-            frame_end_time = $realtime;
             if (frame_mismatches > 6) fail($sformatf("%0d coefficient words differ in all", frame_mismatches));
             note($sformatf("frame of round %0d received, %0d of 128 words differ", frame_round,
                            frame_mismatches));
@@ -664,7 +642,6 @@ module copepodin_cal_tb;
     coef_ready = next_ready;
   end
 
-  // ---------------------------------------------------------------------------
   // Reset checks: outputs low while each reset is asserted
 
   task automatic check_reset_outputs(input string which);
@@ -693,7 +670,6 @@ module copepodin_cal_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite monitor
 
   bit aw_pending = 1'b0;
@@ -701,9 +677,9 @@ module copepodin_cal_tb;
   bit ar_pending = 1'b0;
   bit b_stalled = 1'b0;
   bit r_stalled = 1'b0;
-  logic [1:0] b_held_resp;
-  logic [1:0] r_held_resp;
-  logic [31:0] r_held_data;
+  logic [1:0] b_held_resp = '0;
+  logic [1:0] r_held_resp = '0;
+  logic [31:0] r_held_data = '0;
 
   always @(posedge cfg_clk) begin : axi_monitor
     if (checks_on && rst_n === 1'b1) begin
@@ -760,7 +736,6 @@ module copepodin_cal_tb;
     irq_rise_edges_b = edges_pll_b;
   end
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite master on cfg_clk
 
   localparam int AXI_WAIT_LIMIT = 400;
@@ -768,22 +743,20 @@ module copepodin_cal_tb;
   real last_b_time = 0.0;
   longint last_b_edges_a = 0;
   longint last_b_edges_b = 0;
-  longint last_b_cycle = 0;
-  longint last_b_smp = 0;
   longint last_w_accept_cycle = 0;
   longint last_ar_accept_cycle = 0;
 
   // Requests to the write and read ports, which run as processes of their own
   bit write_go = 1'b0;
-  logic [11:0] write_address;
-  logic [31:0] write_data;
-  logic [3:0] write_strobe;
-  logic [1:0] write_result;
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  logic [1:0] write_result = '0;
   bit read_go = 1'b0;
   bit read_check = 1'b0;
-  logic [11:0] read_address;
-  logic [31:0] read_data;
-  logic [1:0] read_result;
+  logic [11:0] read_address = '0;
+  logic [31:0] read_data = '0;
+  logic [1:0] read_result = '0;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
@@ -869,8 +842,6 @@ module copepodin_cal_tb;
       last_b_time = $realtime;
       last_b_edges_a = edges_pll_a;
       last_b_edges_b = edges_pll_b;
-      last_b_cycle = cfg_cycles;
-      last_b_smp = smp_cycle;
       #(DRIVE_DELAY);
       s_axi_bready = 1'b0;
       write_go = 1'b0;
@@ -965,7 +936,6 @@ module copepodin_cal_tb;
     if (response !== RESP_OKAY) fail($sformatf("write of %h to %h answered %b", data, address, response));
   endtask
 
-
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     reg_read(address, data);
@@ -1012,7 +982,6 @@ module copepodin_cal_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Rounds
 
   task automatic write_settings();
@@ -1053,19 +1022,24 @@ module copepodin_cal_tb;
   endtask
 
   longint start_edges = 0;
-  real start_time = 0.0;
   bit start_rate_b = 1'b0;
+  longint longest_round = 0;
 
-  // Write START and check that it was accepted
-  task automatic start_now(input int index);
-    logic [31:0] status;
-    logic [31:0] irq_bits;
+  // Write START and note the time of its response
+  task automatic start_write(input int index);
     arm_round(index);
     note($sformatf("round %0d: START with case %s", rounds_done, case_names[index]));
     reg_write(REG_CTRL, {30'h0, set_rate_b, 1'b1});
     start_rate_b = rate_b_bench;
     start_edges = rate_b_bench ? last_b_edges_b : last_b_edges_a;
-    start_time = last_b_time;
+  endtask
+
+  // Write START and check that it was accepted
+  task automatic start_now(input int index);
+    logic [31:0] status;
+    logic [31:0] irq_bits;
+    start_write(index);
+    repeat (4) @(posedge cfg_clk);
     reg_read(REG_STATUS, status);
     if (status[ST_BUSY] !== 1'b1) fail($sformatf("STATUS %h after START, expected BUSY", status));
     if (cfg_irq === 1'b1) begin
@@ -1133,6 +1107,7 @@ module copepodin_cal_tb;
     if (print_figure) begin
       note($sformatf("round %0d done after %0d core cycles", rounds_done, cycles));
       $display("FIGURE round_cycles %0d", cycles);
+      if (cycles > longest_round) longest_round = cycles;
     end else begin
       note($sformatf("round %0d done", rounds_done));
     end
@@ -1171,7 +1146,6 @@ module copepodin_cal_tb;
     if (status[ST_BUSY] !== 1'b0) fail($sformatf("%s: STATUS %h after the abort, expected BUSY 0", what, status));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   task automatic pulse_rst_n(input real low_ns);
@@ -1219,7 +1193,6 @@ module copepodin_cal_tb;
     reg_write(REG_IRQ_ENABLE, IRQ_ALL);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   // Two rounds with an idle gap between them, for throughput and power
@@ -1239,11 +1212,21 @@ module copepodin_cal_tb;
     wait_frame(20000);
   endtask
 
+  task automatic check_cfg_period(input real core_ns);
+    real edge_time;
+    @(posedge cfg_clk);
+    edge_time = $realtime;
+    @(posedge cfg_clk);
+    if ($realtime - edge_time < 1.98 * core_ns || $realtime - edge_time > 2.02 * core_ns) begin
+      fail($sformatf("cfg_clk period %0.3f ns, expected %0.3f", $realtime - edge_time, 2.0 * core_ns));
+    end
+  endtask
+
   // Rate switch to B, a round in B, refused switches, and the way back to A
   task automatic test_mode_b();
     logic [31:0] status;
     logic [31:0] irq_bits;
-    real edge_time;
+    check_cfg_period(period_pll_a);
 
     // Switch to B while idle
     note("switching to mode B");
@@ -1253,13 +1236,7 @@ module copepodin_cal_tb;
     rate_b_bench = 1'b1;
     expect_read(REG_CTRL, 32'h2, "CTRL in mode B");
     expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after an accepted switch");
-    @(posedge cfg_clk);
-    edge_time = $realtime;
-    @(posedge cfg_clk);
-    if ($realtime - edge_time < 1.98 * PERIOD_PLL_B || $realtime - edge_time > 2.02 * PERIOD_PLL_B) begin
-      fail($sformatf("cfg_clk period %0.3f ns in mode B, expected %0.3f", $realtime - edge_time,
-                     2.0 * PERIOD_PLL_B));
-    end
+    check_cfg_period(PERIOD_PLL_B);
 
     // Run a round in B and try to switch back while it runs
     program_case(CASE_SECOND);
@@ -1299,12 +1276,12 @@ module copepodin_cal_tb;
       fail($sformatf("STATUS %h after a refused START, expected idle", status));
     end
     expect_read(REG_CTRL, 32'h0, "CTRL back in mode A");
+    check_cfg_period(period_pll_a);
     repeat (200) @(posedge fe_clk);
 
     // Run a round in A after the switch
     run_round(CASE_NOMINAL, 1'b1);
   endtask
-
 
   // Wait until the windows of one turn are open and a receiver has some samples
   task automatic wait_capture(input int turn, input int samples);
@@ -1343,7 +1320,7 @@ module copepodin_cal_tb;
     logic [31:0] old_data;
     logic [1:0] write_response;
     logic [1:0] read_response;
-    logic [11:0] unmapped [7];
+    logic [11:0] unmapped [10];
     int unmapped_count;
     logic [31:0] patterns [3];
 
@@ -1413,8 +1390,8 @@ module copepodin_cal_tb;
     reset_settings();
     write_settings();
     reg_write(REG_IRQ_ENABLE, 32'h0);
-    unmapped = '{12'h040, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h400, 12'hFFC};
-    unmapped_count = 7;
+    unmapped = '{12'h040, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h400, 12'hFFC, 12'h001, 12'h012, 12'h10B};
+    unmapped_count = 10;
     for (int i = 0; i < unmapped_count; i++) begin
       axi_read(unmapped[i], data, read_response);
       if (read_response !== RESP_SLVERR) fail($sformatf("read of unmapped %h answered %b", unmapped[i],
@@ -1431,6 +1408,16 @@ module copepodin_cal_tb;
     expect_read(REG_PILOT, 32'h0401, "PILOT after unmapped writes");
     for (int p = 0; p < panel_count; p++) expect_read(REG_TURNAROUND + 12'(4 * p), 32'd16, "TURNAROUND after unmapped writes");
     expect_read(REG_STATUS, 32'h2, "STATUS after unmapped writes");
+
+    note("writes to read-only registers");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_ROUNDS, 32'hFFFF_FFFF);
+    for (int p = 0; p < panel_count; p++) begin
+      for (int field = 0; field < field_count; field++) reg_write(REG_RESULTS + 12'(16 * p + 4 * field), 32'hFFFF_FFFF);
+    end
+    expect_read(REG_STATUS, 32'h2, "STATUS after a write to it");
+    expect_read(REG_ROUNDS, 32'h0, "ROUNDS after a write to it");
+    check_results_zero();
   endtask
 
   // Pulse rst_smp_n during a round and write START while the core sees it
@@ -1459,6 +1446,7 @@ module copepodin_cal_tb;
         reg_write(REG_CTRL, 32'h1);
         start_rate_b = rate_b_bench;
         start_edges = rate_b_bench ? last_b_edges_b : last_b_edges_a;
+        repeat (4) @(posedge cfg_clk);
         if (rst_smp_n === 1'b0) begin
           reg_read(REG_STATUS, status);
           if (rst_smp_n === 1'b0 && (status[ST_START_PENDING] !== 1'b1 || status[ST_BUSY] !== 1'b0)) begin
@@ -1500,19 +1488,19 @@ module copepodin_cal_tb;
     note("rst_smp_n in mid-correlation, START during it");
     program_case(CASE_NOMINAL);
     start_now(CASE_NOMINAL);
-    wait_after_capture(5, 400);
+    wait_after_capture(0, 400);
     pulse_with_start(CASE_NOMINAL, "rst_smp_n in mid-correlation");
 
     note("rst_smp_n in mid-capture, START during it");
     program_case(CASE_SECOND);
     start_now(CASE_SECOND);
-    wait_capture(6, 90);
+    wait_capture(3, 90);
     pulse_with_start(CASE_SECOND, "rst_smp_n in mid-capture");
 
     note("rst_smp_n in mid-correlation");
     program_case(CASE_NOMINAL);
     start_now(CASE_NOMINAL);
-    wait_after_capture(3, 300);
+    wait_after_capture(1, 300);
     pulse_rst_smp();
     expect_abort(IRQ_ABORT_SMP, "rst_smp_n in mid-correlation");
     check_results(CASE_SECOND);
@@ -1549,6 +1537,9 @@ module copepodin_cal_tb;
     end
     expect_read(REG_CTRL, 32'h0, "CTRL after a switch while a start is pending");
     expect_read(REG_IRQ_STATUS, IRQ_REFUSED, "IRQ_STATUS after a switch while a start is pending");
+    reg_write(REG_IRQ_STATUS, IRQ_REFUSED);
+    reg_write(REG_CTRL, 32'h1);
+    expect_read(REG_IRQ_STATUS, IRQ_REFUSED, "IRQ_STATUS after a second START while one is pending");
     reg_write(REG_IRQ_STATUS, IRQ_REFUSED);
     wait_status(ST_TABLE_READY, 1'b1, 200, "TABLE_READY", status);
     expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
@@ -1605,9 +1596,14 @@ module copepodin_cal_tb;
     check_results(CASE_NOMINAL);
     expect_read(REG_ROUNDS, 32'h1, "ROUNDS after an aborted round");
 
-    note("good round after the timeout, settings changed while it runs");
+    note("good round after the timeout, a second START at once, settings changed while it runs");
     program_case(CASE_SECOND);
-    start_now(CASE_SECOND);
+    start_write(CASE_SECOND);
+    reg_write(REG_CTRL, 32'h1);
+    wait_irq(100, "REFUSED", irq_bits);
+    if (irq_bits !== IRQ_REFUSED) fail($sformatf("IRQ_STATUS %h after a second START at once, expected REFUSED",
+                                                 irq_bits));
+    clear_irq(irq_bits);
     while (expect_turn < 1) @(posedge fe_clk);
     set_guard = 8'd48;
     set_timeout = 16'd2000;
@@ -1798,7 +1794,6 @@ module copepodin_cal_tb;
     run_round(CASE_ZERO, 1'b1);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main
 
   int test_id = 0;
@@ -1833,9 +1828,14 @@ module copepodin_cal_tb;
     endcase
     wait (test_done);
     repeat (20) @(posedge cfg_clk);
+
+    // Repeat the longest round last, because the sign-off takes the last figure of each run
+    if (longest_round > 0) begin
+      note($sformatf("longest round of the run: %0d core cycles", longest_round));
+      $display("FIGURE round_cycles %0d", longest_round);
+    end
     finish_run();
   end
-
 
   // Each run is a process of its own, started by the main process
   initial begin : run_workload
