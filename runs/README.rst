@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner, hold at the worst corner, both in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS func_A
+     - TNS func_A
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - GDS, full sign-off
+     - +0.013
+     - 0
+     - -0.076 (scan_shift)
+     - 0
+     - 0
+     - 9,613
+     - run01_first_layout.rst
