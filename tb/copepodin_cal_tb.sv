@@ -1024,6 +1024,7 @@ module copepodin_cal_tb;
   longint start_edges = 0;
   bit start_rate_b = 1'b0;
   longint longest_round = 0;
+  longint last_round_cycles = 0;
 
   // Write START and note the time of its response
   task automatic start_write(input int index);
@@ -1108,6 +1109,7 @@ module copepodin_cal_tb;
       note($sformatf("round %0d done after %0d core cycles", rounds_done, cycles));
       $display("FIGURE round_cycles %0d", cycles);
       if (cycles > longest_round) longest_round = cycles;
+      last_round_cycles = cycles;
     end else begin
       note($sformatf("round %0d done", rounds_done));
     end
@@ -1555,7 +1557,9 @@ module copepodin_cal_tb;
   task automatic test_timeout();
     logic [31:0] status;
     logic [31:0] irq_bits;
+    longint first_cycles;
     run_round(CASE_NOMINAL, 1'b1);
+    first_cycles = last_round_cycles;
 
     note("panel 5 sends 100 samples in turn 0");
     set_timeout = 16'd300;
@@ -1605,15 +1609,36 @@ module copepodin_cal_tb;
                                                  irq_bits));
     clear_irq(irq_bits);
     while (expect_turn < 1) @(posedge fe_clk);
-    set_guard = 8'd48;
+    set_guard = 8'd4;
     set_timeout = 16'd2000;
     set_pilot = 15'h0205;
-    for (int p = 0; p < 8; p++) set_turnaround[p] = 8'(40 - p);
+    for (int p = 0; p < panel_count; p++) set_turnaround[p] = 8'(4 - p % 3);
     write_settings();
     finish_round(1'b1, 1'b1);
+
+    // A guard of 4 taken at once would send later prepare events and stretch the round.
+    if (last_round_cycles > first_cycles + 16 || last_round_cycles + 16 < first_cycles) begin
+      fail($sformatf("round with settings written during it took %0d core cycles, the same settings before %0d",
+                     last_round_cycles, first_cycles));
+    end
     reg_read(REG_STATUS, status);
     if (status[15:8] !== 8'h20) fail($sformatf("LATE_PANELS %h after a good round, expected 20", status[15:8]));
-    expect_read(REG_GUARD, 32'd48, "GUARD written during the round");
+    expect_read(REG_GUARD, 32'd4, "GUARD written during the round");
+
+    // Reset the idle block: registers return to their reset values and no round starts on its own
+    note("rst_n while idle");
+    pulse_rst_n(RESET_CYCLES * PERIOD_SMP_A);
+    wait_status(ST_TABLE_READY, 1'b1, 200, "TABLE_READY", status);
+    repeat (3000) @(posedge core_clk);
+    expect_read(REG_STATUS, 32'h2, "STATUS after rst_n while idle");
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
+    expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+    expect_read(REG_GUARD, 32'd32, "GUARD after rst_n");
+    expect_read(REG_TIMEOUT, 32'd1024, "TIMEOUT after rst_n");
+    expect_read(REG_PILOT, 32'h0401, "PILOT after rst_n");
+    expect_read(REG_ROUNDS, 32'h0, "ROUNDS after rst_n");
+    for (int p = 0; p < panel_count; p++) expect_read(REG_TURNAROUND + 12'(4 * p), 32'd16, "TURNAROUND after rst_n");
+    check_results_zero();
   endtask
 
   // Valid gaps, a late first sample, a long hole, and junk outside the windows
