@@ -10,7 +10,7 @@ FLOW   := flow
 
 export DESIGN THREADS FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS
 export DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_SCOPE SYNTH_EFFORT SDC_HELPER_DIR HOOK_DIR RC_RULES
-export RTL_FILES FLOW_SDC CELL_GDS LAYER_MAP
+export RTL_FILES FLOW_SDC SCAN_SDC CELL_GDS LAYER_MAP
 export FLOW_DIR  := $(FLOW)
 export STAGE_DIR := $(B)
 export SYNTH_DIR := $(B)/synth
@@ -23,10 +23,10 @@ COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW_SDC) $(wildcard $(HOOK_
 
 synth_inputs     := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
 floorplan_inputs := $(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl $(FLOW)/pins.tcl \
-                    $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl
+                    $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl $(FLOW)/clock_region.tcl
 gpl_inputs       := $(B)/2_floorplan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl
 place_inputs     := $(B)/3_1_gpl.odb $(COMMON) $(FLOW)/place.tcl
-cts_inputs       := $(B)/3_place.odb $(COMMON) $(FLOW)/cts.tcl
+cts_inputs       := $(B)/3_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/scan_hold.tcl $(SCAN_SDC)
 route_inputs     := $(B)/4_cts.odb $(COMMON) $(FLOW)/route.tcl
 final_inputs     := $(B)/5_route.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/scripts/merge_gds.py $(FLOW)/picture.tcl
 views_inputs     := $(B)/6_final.odb $(B)/6_final.spef $(COMMON) $(FLOW)/views.tcl $(wildcard constraints/*.sdc)
@@ -78,6 +78,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	@touch $@
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(call run_stage,floorplan,$(PNR_CMD) $(FLOW)/floorplan.tcl)
+	$(call run_stage,floorplan-picture,PICTURE_STAGE=2_floorplan $(VIEW_CMD) $(FLOW)/picture.tcl)
 	@touch $@
 $(STAMPS)/gpl.done: $(STAMPS)/gpl.inputs
 	$(call run_stage,gpl,$(PNR_CMD) $(FLOW)/global_place.tcl)
@@ -87,6 +88,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	@touch $@
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(call run_stage,cts,$(PNR_CMD) $(FLOW)/cts.tcl)
+	$(call run_stage,scan-hold,$(PNR_CMD) $(FLOW)/scan_hold.tcl)
 	@touch $@
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(call run_stage,route,$(PNR_CMD) $(FLOW)/route.tcl)
@@ -111,8 +113,8 @@ ci-flow: $(STAMPS)/gpl.done
 	$(call run_stage,ci-check,$(PNR_CMD) $(FLOW)/check_placed.tcl)
 
 # Full sign-off of the routed block, then the project's own checks, which scripts/checks.mk adds as targets
-OWN_CHECKS ?=
 -include scripts/checks.mk
+OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks)
 signoff: final views
 	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml --out $(B)/signoff
 	@for check in $(OWN_CHECKS); do echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || exit 1; done

@@ -7,6 +7,7 @@ BUILD_DIR ?= build/$(DESIGN)
 # Sources and constraints
 RTL_FILES ?= $(shell python3 flow/scripts/rtl_files.py)
 FLOW_SDC  ?= constraints/$(DESIGN)_flow.sdc
+SCAN_SDC  ?= constraints/scan_shift.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 # Kit

@@ -53,6 +53,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A forwarded clock port takes its clock from the tree of the register nearest to it, one level above that
+# register's leaf to make up for the port buffers, so that it arrives with the registers that the port's interface
+# is timed against.
+set port_links {}
+proc clock_registers {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {[$load isInputSignal] && [[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock] &&
+        ![string match ICG* [[$cell getMaster] getName]]} {
+      lappend found $load
+    }
+  }
+  return $found
+}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+
+  # Walk back through the port's buffers to the net that clocks registers
+  set chain {}
+  set registers {}
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+    set registers [clock_registers $net]
+    if {[llength $registers] > 0} {
+      break
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach load $registers {
+    set box [[$load getInst] getBBox]
+    set gap [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $load
+      set best $gap
+    }
+  }
+  set input [[lindex $chain end] findITerm A]
+  puts "flow: [$term getName] forwarded from the leaf of [[$nearest getInst] getName]"
+  $input disconnect
+  lappend port_links $input $nearest $pin_x $pin_y $chain
+}
+
 # Registers that time a clock gate's enable, and the divider, take the root clock ahead of the tree.
 proc feeds_gate_enable {inst} {
   foreach iterm [$inst getITerms] {
@@ -115,6 +178,51 @@ foreach {iterm register} $macro_links {
 }
 foreach {iterm net} $early_links {
   $iterm connect $net
+}
+set core_box [$block getCoreArea]
+foreach {input register x y chain} $port_links {
+  set source [$register getNet]
+  for {set level 0} {$level < $forward_levels} {incr level} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  $input connect $source
+  foreach buffer $chain {
+    set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [[$buffer getMaster] getWidth]))}]
+    set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setLocation $x $y
+  }
+}
+
+# The tree builder drives each clock pin's few loads (mux gates and flops beside the pin) through a large root
+# buffer, which costs insertion delay. A small buffer at the pin takes its place.
+foreach clock_port $clock_ports {
+  set term [$block findBTerm $clock_port]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set root_buffers {}
+  foreach load [[$term getNet] getITerms] {
+    if {[string match clkbuf* [[$load getInst] getName]]} {
+      lappend root_buffers [$load getInst]
+    }
+  }
+  if {[llength $root_buffers] > 0} {
+    remove_buffers $root_buffers
+  }
+  set pin_box [[lindex [$term getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $clock_port_buffer -net [[$term getNet] getName] \
+    -location [list [microns [$pin_box xMin]] [microns [expr {[$pin_box yMax] + [dbu 1.0]}]]] \
+    -buffer_name ${clock_port}_buffer -net_name ${clock_port}_buffered
+  puts "flow: $clock_port takes a $clock_port_buffer at its pin"
 }
 repair_clock_nets
 

@@ -60,6 +60,9 @@ source [file join $::env(FLOW_DIR) macros.tcl]
 # Place the pins by edge
 source [file join $::env(FLOW_DIR) pins.tcl]
 
+# Hold the clock controller beside the clock pins
+source [file join $::env(FLOW_DIR) clock_region.tcl]
+
 # Cut rows round the macros and add taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

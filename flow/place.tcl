@@ -6,6 +6,27 @@ flow_hook pre_place
 
 # Buffer every port that switches, then repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
+
+# Inputs that the port buffering passed over (the reset, scan inputs stitched after synthesis) get one by hand.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [lsearch $clock_ports [$term getName]] >= 0} {
+    continue
+  }
+  set bare 0
+  foreach load [$net getITerms] {
+    if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] _} [$term getName]]
+    puts "flow: buffer at input [$term getName]"
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name input_buffer_$name \
+      -net_name ${name}_buffered
+  }
+}
 estimate_parasitics -placement
 repair_design -max_utilization $repair_max_utilization
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]

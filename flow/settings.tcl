@@ -17,6 +17,10 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_pin_span 20.0
+set clock_region_width 24.0
+set clock_region_height 12.0
+set clock_region_cells u_clocks.*
+set clock_region_outside {u_clocks.u_divider.u_port_buffer}
 
 # Routing layers
 set signal_layers M2-M7
@@ -51,13 +55,16 @@ set lockup_cell DLLx1_ASAP7_75t_L
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
 set dont_touch_clock_cells 1
 
 # Clock tree
-set cts_buffer BUFx12_ASAP7_75t_L
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_port_buffer BUFx6f_ASAP7_75t_SL
+set forward_levels 1
 set cts_max_skew 30
+set clock_ports {clk_pll_a clk_pll_b clk_smp_a clk_smp_b clk_scan}
 set unbalanced_sinks {u_clocks.u_divider.* u_clocks.u_core_mux.* u_clocks.u_smp_mux.*}
 set clock_wire_layer M5
 
@@ -74,4 +81,4 @@ foreach vt {L R SL} {
     lappend fill_cells ${base}_ASAP7_75t_$vt
   }
 }
-set picture_width 800
+set picture_width 600
