@@ -334,6 +334,7 @@ module copepodin_cal_tb;
   int panel_count = 8;
   int field_count = 3;
   int sweep_half = 3;
+  int start_lead = 9;
   int release_half = 1;
 
   // Settings that the registers hold, and those taken by the running round
@@ -1785,6 +1786,7 @@ module copepodin_cal_tb;
     longint base;
     longint start_offset;
     longint prepare_offset;
+    longint round_length;
 
     note("calibration round");
     program_case(CASE_NOMINAL);
@@ -1797,9 +1799,10 @@ module copepodin_cal_tb;
     note($sformatf("start reaches the scheduler %0d and prepare %0d sample cycles after the write begins",
                    start_offset, prepare_offset));
     finish_round(1'b1, 1'b1);
+    round_length = last_round_cycles;
 
-    for (int k = -sweep_half; k <= sweep_half; k++) begin
-      event_case(int'(start_offset) + k, 0.29 * (k + 3) - $floor(0.29 * (k + 3)),
+    for (int k = -start_lead; k <= sweep_half; k++) begin
+      event_case(int'(start_offset) + k, 0.29 * (k + 9) - $floor(0.29 * (k + 9)),
                  $sformatf("start event %0d", k));
     end
     for (int k = -sweep_half; k <= sweep_half; k++) begin
@@ -1812,6 +1815,13 @@ module copepodin_cal_tb;
     end
     event_case(-RESET_CYCLES - 1, 0.5, "start just after rst_smp_n");
     event_case(-8, 0.2, "start during rst_smp_n");
+
+    // Reset the sample domain in the solve tail, which must not abort the round
+    note("rst_smp_n 400 core cycles before DONE is due");
+    start_now(CASE_NOMINAL);
+    while (edges_pll_a < start_edges + round_length - 400) @(posedge core_clk);
+    pulse_rst_smp();
+    finish_round(1'b1, 1'b1);
   endtask
 
   task automatic test_wrap();
