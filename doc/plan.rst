@@ -380,3 +380,80 @@ Names below are the module ports. ``clk`` and ``rst_n`` of a unit are its domain
 ``cal_coef_stream``
   Inputs: the coefficient write port, ``coef_writing``, ``done_toggle``, ``coef_ready``. Outputs: ``coef_data``,
   ``coef_valid``, ``coef_last``, ``stream_busy``, ``coefmem_clk_en``.
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis of the full design. Its standard cells take 8,047 um2 and the 12
+macros 5,404 um2, so at the starting utilization of 52% the core needs 25,867 um2. With a height of 1.5 times the
+width that gives a core of 131.3 x 197.1 um.
+
+The macros follow the data flow from west to east:
+
+- The eight capture buffers stand in two columns of four on the west edge. The outer column is flush with the core
+  edge and mirrored so that its pins face east. The inner column is not mirrored, so its pins face west. The 23 um
+  channel between them holds the input registers, the write pipelines, the read registers and the macro hold
+  buffers, with rows of 19 um beside the 2 um halos. Buffer p lies opposite buffer p + 4, and the front-end pins of
+  panel p are on the west edge beside its buffer.
+- The twiddle memory is south of the capture columns, with the correlator control beside its pins.
+- The lanes fill the centre, between the capture channel and the response memories.
+- The two response memories stand in one column 34 um from the east edge, mirrored so that their pins face the
+  solver. Lane writes cross over them on M5 to M7.
+- The solver and the coefficient memory fill the east band, and the stream registers sit beside the east pins.
+- The configuration registers are in the north band beside the AXI4-Lite pins and ``cfg_clk``. The clock controller
+  is held in a 24 x 12 um region at the south centre beside the clock pins.
+
+The width needed across the floor is about 44 um for the capture columns and channel, 30 um or more for the lanes,
+21 um for the response column and 34 um for the solver band, 129 um in all, which the 131.3 um core holds. The
+power grid and the settings of each stage are given in the flow's own document (Implementation flow).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mode A
+     - Mode B
+     - Derivation
+   * - Core period
+     - 904.22 ps
+     - 1,356.34 ps
+     - 1 / 1,105.92 MHz and 1 / 737.28 MHz
+   * - Setup uncertainty, core
+     - 27.1 ps
+     - 40.7 ps
+     - 3% of the period
+   * - Accumulator loop
+     - 904 ps
+     - 1,356 ps
+     - One 41-bit add with nothing else in the loop, after 27 ps of uncertainty and 5% OCV
+   * - ``coef_*`` outside delay
+     - 452 ps
+     - 678 ps
+     - 50% of the core period, counted from the mean arrival at the port registers
+   * - Front-end input / output delay
+     - 916 / 814 ps
+     - 1,831 / 1,628 ps
+     - 45% and 40% of the sample period
+   * - AXI4-Lite and ``cfg_irq`` delay
+     - 995 ps
+     - 1,492 ps
+     - 55% of the ``clk_cfg`` period
+   * - Port register spread
+     - 45 ps
+     - 68 ps
+     - 5% of the core period around the domain's mean arrival
+   * - Insertion delay, core and sample roots
+     - 350 ps
+     - 350 ps
+     - Measured at the slow corner with extracted parasitics
+   * - Insertion delay, ``clk_cfg`` and ``cfg_clk``
+     - 420 ps
+     - 420 ps
+     - The divider sits on the ungated root beside the muxes, so its tree starts early
+   * - Skew per domain
+     - 80 ps
+     - 80 ps
+     - Register and macro clock pins, without the excluded flops
