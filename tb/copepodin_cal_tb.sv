@@ -728,11 +728,9 @@ module copepodin_cal_tb;
   end
 
   // Record when the interrupt rises, in edges of both core sources
-  real irq_rise_time = 0.0;
   longint irq_rise_edges_a = 0;
   longint irq_rise_edges_b = 0;
   always @(posedge cfg_irq) begin
-    irq_rise_time = $realtime;
     irq_rise_edges_a = edges_pll_a;
     irq_rise_edges_b = edges_pll_b;
   end
@@ -1320,7 +1318,6 @@ module copepodin_cal_tb;
   // Reset values, read-back of every RW register, byte strobes and unmapped addresses
   task automatic check_registers();
     logic [31:0] data;
-    logic [31:0] old_data;
     logic [1:0] write_response;
     logic [1:0] read_response;
     logic [11:0] unmapped [10];
@@ -1427,14 +1424,10 @@ module copepodin_cal_tb;
   task automatic pulse_with_start(input int index, input string what);
     logic [31:0] status;
     logic [31:0] irq_bits;
-    real reset_end;
-    bit wrote;
-    wrote = 1'b0;
+    bit in_reset;
+    in_reset = 1'b0;
     fork
-      begin
-        pulse_rst_smp();
-        reset_end = $realtime;
-      end
+      pulse_rst_smp();
       begin
         for (int i = 0; i < 6; i++) begin
           reg_read(REG_STATUS, status);
@@ -1447,6 +1440,7 @@ module copepodin_cal_tb;
         arm_round(index);
         note($sformatf("%s: START during rst_smp_n", what));
         reg_write(REG_CTRL, 32'h1);
+        in_reset = rst_smp_n === 1'b0;
         start_rate_b = rate_b_bench;
         start_edges = rate_b_bench ? last_b_edges_b : last_b_edges_a;
         repeat (4) @(posedge cfg_clk);
@@ -1456,11 +1450,10 @@ module copepodin_cal_tb;
             fail($sformatf("%s: STATUS %h after START during rst_smp_n, expected START_PENDING", what,
                            status));
           end
-          wrote = 1'b1;
         end
       end
     join
-    if (!wrote) fail($sformatf("%s: START could not be written within rst_smp_n", what));
+    if (!in_reset) fail($sformatf("%s: the START write was answered only after rst_smp_n ended", what));
     wait_irq(1000, "ABORT_SMP_RESET", irq_bits);
     if (irq_bits !== IRQ_ABORT_SMP) fail($sformatf("%s: IRQ_STATUS %h, expected ABORT_SMP_RESET", what, irq_bits));
     clear_irq(irq_bits);
@@ -1470,8 +1463,6 @@ module copepodin_cal_tb;
   // Sample resets in mid-capture and mid-correlation, then rst_n in mid-round
   task automatic test_resets();
     logic [31:0] status;
-    logic [31:0] irq_bits;
-    logic [31:0] data;
     logic [1:0] write_response;
     logic [1:0] read_response;
     real reset_length;
@@ -1824,9 +1815,11 @@ module copepodin_cal_tb;
     finish_round(1'b1, 1'b1);
   endtask
 
+  // Phases across the wrap, zero and tiny responses, and a weak panel
   task automatic test_wrap();
     run_round(CASE_WRAP, 1'b1);
     run_round(CASE_ZERO, 1'b1);
+    run_round(CASE_WEAK, 1'b1);
   endtask
 
   // Main
