@@ -19,9 +19,10 @@ export SYNTH_LIBS := $(SLOW_LIBS)
 export SLOW_LIBS FAST_LIBS TYP_LIBS
 export NETLIST   := $(B)/synth/$(DESIGN).v
 
-COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW_SDC) $(wildcard $(HOOK_DIR)/*.tcl) flow/config.mk tools/tools.mk
+SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(SDC_FILES) $(wildcard $(HOOK_DIR)/*.tcl) flow/config.mk tools/tools.mk
 
-synth_inputs     := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
+synth_inputs     := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/config.mk tools/tools.mk
 floorplan_inputs := $(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl $(FLOW)/pins.tcl \
                     $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl $(FLOW)/clock_region.tcl
 gpl_inputs       := $(B)/2_floorplan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl

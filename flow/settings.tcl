@@ -8,7 +8,7 @@ set macro_halo 2.0
 set capture_channel 23.0
 set capture_gap 2.0
 set response_gap 2.0
-set solver_band 34.0
+set solver_band 36.0
 set coef_full_width 129.0
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
