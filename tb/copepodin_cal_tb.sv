@@ -730,9 +730,15 @@ module copepodin_cal_tb;
   // Record when the interrupt rises, in edges of both core sources
   longint irq_rise_edges_a = 0;
   longint irq_rise_edges_b = 0;
+  longint irq_rises = 0;
+  longint irq_rise_cycle = 0;
+  real irq_rise_time = 0.0;
   always @(posedge cfg_irq) begin
+    irq_rise_time = $realtime;
     irq_rise_edges_a = edges_pll_a;
     irq_rise_edges_b = edges_pll_b;
+    irq_rise_cycle = cfg_cycles;
+    irq_rises++;
   end
 
   // AXI4-Lite master on cfg_clk
@@ -742,8 +748,9 @@ module copepodin_cal_tb;
   real last_b_time = 0.0;
   longint last_b_edges_a = 0;
   longint last_b_edges_b = 0;
-  longint last_w_accept_cycle = 0;
-  longint last_ar_accept_cycle = 0;
+  longint last_b_cycle = 0;
+  real last_w_accept_time = 0.0;
+  real last_ar_accept_time = 0.0;
 
   // Requests to the write and read ports, which run as processes of their own
   bit write_go = 1'b0;
@@ -810,7 +817,7 @@ module copepodin_cal_tb;
         @(posedge cfg_clk);
         if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
         if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1'b1;
-        if (aw_done && w_done) last_w_accept_cycle = cfg_cycles;
+        if (aw_done && w_done) last_w_accept_time = $realtime;
         waited++;
         if (waited > AXI_WAIT_LIMIT) begin
           fail($sformatf("write to %h not accepted within %0d cycles", write_address, AXI_WAIT_LIMIT));
@@ -841,6 +848,7 @@ module copepodin_cal_tb;
       last_b_time = $realtime;
       last_b_edges_a = edges_pll_a;
       last_b_edges_b = edges_pll_b;
+      last_b_cycle = cfg_cycles;
       #(DRIVE_DELAY);
       s_axi_bready = 1'b0;
       write_go = 1'b0;
@@ -867,7 +875,7 @@ module copepodin_cal_tb;
           stop_run();
         end
       end
-      last_ar_accept_cycle = cfg_cycles;
+      last_ar_accept_time = $realtime;
       #(DRIVE_DELAY);
       s_axi_arvalid = 1'b0;
       repeat (response_delay) @(posedge cfg_clk);
@@ -1021,6 +1029,7 @@ module copepodin_cal_tb;
   endtask
 
   longint start_edges = 0;
+  longint start_cycle = 0;
   bit start_rate_b = 1'b0;
   longint longest_round = 0;
   longint last_round_cycles = 0;
@@ -1032,6 +1041,7 @@ module copepodin_cal_tb;
     reg_write(REG_CTRL, {30'h0, set_rate_b, 1'b1});
     start_rate_b = rate_b_bench;
     start_edges = rate_b_bench ? last_b_edges_b : last_b_edges_a;
+    start_cycle = last_b_cycle;
   endtask
 
   // Write START and check that it was accepted
@@ -1378,9 +1388,9 @@ module copepodin_cal_tb;
     join
     if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
       fail($sformatf("GUARD write and read together answered %b and %b", write_response, read_response));
-    end else if (last_ar_accept_cycle <= last_w_accept_cycle && data !== 32'd32) begin
+    end else if (last_ar_accept_time <= last_w_accept_time && data !== 32'd32) begin
       fail($sformatf("read of GUARD with a write in the same cycle gave %h, expected the old value 20", data));
-    end else if (last_ar_accept_cycle >= last_w_accept_cycle + 2 && data !== 32'h55) begin
+    end else if (last_ar_accept_time > last_w_accept_time + 3.0 * period_pll_a && data !== 32'h55) begin
       fail($sformatf("read of GUARD after a write gave %h, expected 55", data));
     end
     expect_read(REG_GUARD, 32'h55, "GUARD after the write");
@@ -1550,6 +1560,11 @@ module copepodin_cal_tb;
     logic [31:0] status;
     logic [31:0] irq_bits;
     longint first_cycles;
+    longint abort_delay;
+    longint rises;
+    longint aim;
+    int miss;
+    bit hit;
     run_round(CASE_NOMINAL, 1'b1);
     first_cycles = last_round_cycles;
 
@@ -1561,6 +1576,7 @@ module copepodin_cal_tb;
     timeout_expected = 1'b1;
     start_now(CASE_NOMINAL);
     wait_irq(20000, "ABORT_TIMEOUT", irq_bits);
+    abort_delay = irq_rise_cycle - start_cycle;
     if (irq_bits !== IRQ_ABORT_TIMEOUT) fail($sformatf("IRQ_STATUS %h, expected ABORT_TIMEOUT", irq_bits));
     if (fe_tx_en !== 8'h0 || fe_rx_win !== 8'h0) begin
       fail($sformatf("fe_tx_en %b fe_rx_win %b after the timeout, expected 0", fe_tx_en, fe_rx_win));
@@ -1587,6 +1603,40 @@ module copepodin_cal_tb;
     if (cfg_irq !== 1'b1) fail("cfg_irq low with ABORT_TIMEOUT enabled again");
     clear_irq(IRQ_ABORT_TIMEOUT);
     disarm_round();
+
+    // Aim one clear of ABORT_TIMEOUT at the cycle of its event, moving the aim by the miss of each trial
+    note("W1C of ABORT_TIMEOUT in the cycle of its event");
+    axi_random_order = 1'b0;
+    aim = abort_delay - 2;
+    hit = 1'b0;
+    for (int trial = 0; trial < 8 && !hit; trial++) begin
+      rises = irq_rises;
+      start_write(CASE_NOMINAL);
+      while (cfg_cycles < start_cycle + aim) @(posedge cfg_clk);
+      reg_write(REG_IRQ_STATUS, IRQ_ABORT_TIMEOUT);
+      repeat (20) @(posedge cfg_clk);
+      reg_read(REG_IRQ_STATUS, irq_bits);
+      if (fe_tx_en !== 8'h0 || fe_rx_win !== 8'h0) fail($sformatf("W1C trial %0d: no timeout", trial));
+      if (irq_rises == rises) begin
+        if (irq_bits !== IRQ_ABORT_TIMEOUT) fail($sformatf("W1C trial %0d: ABORT_TIMEOUT lost, IRQ_STATUS %h", trial,
+                                                           irq_bits));
+        aim++;
+      end else begin
+        miss = $rtoi($floor((last_w_accept_time - irq_rise_time) / (2.0 * period_pll_a) + 1.5));
+        note($sformatf("W1C trial %0d: clear %0d cycles after the event, ABORT_TIMEOUT %s", trial, miss,
+                       irq_bits[1] ? "kept" : "cleared"));
+        if (miss <= 0 && irq_bits !== IRQ_ABORT_TIMEOUT) begin
+          fail($sformatf("W1C trial %0d: a clear %0d cycles after the event left IRQ_STATUS %h", trial, miss,
+                         irq_bits));
+        end
+        hit = miss == 0;
+        aim -= miss;
+      end
+      if (irq_bits != 0) clear_irq(irq_bits);
+      disarm_round();
+    end
+    if (!hit) fail("no clear of ABORT_TIMEOUT fell in the cycle of its event in 8 trials");
+    axi_random_order = 1'b1;
     fe_stop_turn = -1;
     timeout_expected = 1'b0;
     check_results(CASE_NOMINAL);
