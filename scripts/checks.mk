@@ -1,0 +1,109 @@
+# Own layout and power checks
+
+OWN_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ifndef TECH_LEF
+include $(OWN_DIR)/../flow/config.mk
+endif
+ifndef SIM_GATE
+include $(OWN_DIR)/../tools/sim.mk
+endif
+
+OWNCHECK_BUILD ?= build/owncheck
+LAYOUT_DIR     ?= $(BUILD_DIR)
+# The latest placement, detailed or global (CI stops after global placement)
+PLACED_DEF     ?= $(firstword $(shell ls -t $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_1_gpl.def 2>/dev/null) \
+                  $(LAYOUT_DIR)/3_1_gpl.def)
+SYNTH_NETLIST  ?= $(LAYOUT_DIR)/synth/$(DESIGN).v
+SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
+FINAL_DEF      ?= $(LAYOUT_DIR)/6_final.def
+FINAL_NETLIST  ?= $(LAYOUT_DIR)/6_final.v
+FINAL_SPEF     ?= $(LAYOUT_DIR)/6_final.spef
+FLOW_SETTINGS  ?= flow/settings.tcl
+LIMITS         ?= signoff/$(DESIGN).limits.toml
+KIT_MODELS     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_THREADS    ?= 2
+
+OWN_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+OPENROAD_PY = openroad -no_init -no_splash -threads $(OWN_THREADS) -python -exit
+OPENROAD_TCL = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
+EXPECT_MISS = python3 $(OWN_DIR)/expect_miss.py
+
+# Clock and power runs read the layout's own views and the mode's constraints
+CLOCK_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+            SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
+POWER_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+            TYP_LIBS="$(TYP_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
+
+floorplan_args = --def $(1) --netlist $(SYNTH_NETLIST) --chains $(2) --settings $(3) --limits $(LIMITS) \
+                 --lef $(OWN_LEFS)
+clock_tree_run = $(CLOCK_ENV) CLOCK_MODE=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(2) \
+                 CLOCK_SDC=constraints/$(1).sdc $(OPENROAD_TCL) $(OWN_DIR)/clock_tree.tcl
+idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(2)/files.f,)' \
+                 python3 $(OWN_DIR)/idle_power.py --netlist $(1) --layout $(FINAL_DEF) \
+                 --spef $(FINAL_SPEF) --sdc constraints/func_A.sdc --kit-models $(KIT_MODELS) --work $(2) \
+                 --threads $(OWN_THREADS)
+
+.PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
+.PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
+.PHONY: check-idle-power-bad
+
+own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
+
+# Placed design against the floorplan and scan targets
+check-floorplan:
+	$(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py \
+	  $(call floorplan_args,$(PLACED_DEF),$(SCAN_CHAIN_LIST),$(FLOW_SETTINGS))
+
+check-utilization:
+	$(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS)
+
+# Routed layout at the slow corner, one run a functional mode
+check-clock-tree:
+	status=0; \
+	  $(call clock_tree_run,func_A,$(FINAL_SPEF)) || status=1; \
+	  $(call clock_tree_run,func_B,$(FINAL_SPEF)) || status=1; \
+	  exit $$status
+
+check-slvt:
+	python3 $(OWN_DIR)/slvt_share.py $(FINAL_NETLIST)
+
+check-idle-power:
+	$(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/idle_power)
+
+# Each bad run damages a copy in the build folder and passes only when the check fails on the planted fault
+own-checks-bad: check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-idle-power-bad
+
+check-floorplan-bad:
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	$(OPENROAD_PY) $(OWN_DIR)/damage_layout.py --def $(PLACED_DEF) --chains $(SCAN_CHAIN_LIST) \
+	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS) --out $(OWNCHECK_BUILD)/bad/floorplan
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/floorplan.log \
+	  --expect "is R0, not MY" --expect "inside the halo" --expect "on the east edge, not west" \
+	  --expect "reach M8" --expect "on no chain" -- \
+	  $(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py $(call floorplan_args,$(OWNCHECK_BUILD)/bad/floorplan/placed.def,$(OWNCHECK_BUILD)/bad/floorplan/scan_chains.tsv,$(OWNCHECK_BUILD)/bad/floorplan/settings.tcl)
+
+check-utilization-bad:
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	python3 $(OWN_DIR)/damage.py grow $(SYNTH_NETLIST) $(OWNCHECK_BUILD)/bad/grown.v
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/utilization.log --expect "starting utilization" -- \
+	  $(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(PLACED_DEF) --netlist $(OWNCHECK_BUILD)/bad/grown.v \
+	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS)
+
+check-clock-tree-bad:
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	python3 $(OWN_DIR)/damage.py slow-clock $(FINAL_SPEF) $(OWNCHECK_BUILD)/bad/slow_clock.spef
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/clock_tree.log --expect "skew" -- \
+	  env $(call clock_tree_run,func_A,$(OWNCHECK_BUILD)/bad/slow_clock.spef)
+
+check-slvt-bad:
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	python3 $(OWN_DIR)/damage.py slvt $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/slvt.v
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/slvt.log --expect "SLVT share" -- \
+	  python3 $(OWN_DIR)/slvt_share.py $(OWNCHECK_BUILD)/bad/slvt.v
+
+check-idle-power-bad:
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	python3 $(OWN_DIR)/damage.py gates-open $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/gates_open.v
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "idle standard-cell power" -- \
+	  env $(call idle_power_run,$(OWNCHECK_BUILD)/bad/gates_open.v,$(OWNCHECK_BUILD)/bad/idle_power)
