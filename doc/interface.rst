@@ -172,8 +172,8 @@ effect. A write to a read-only register completes with ``OKAY`` and has no effec
      - RO
      - Mean log2 gain of panel p relative to panel 0, in 1/1,024 octave, sign-extended from 16 bits
 
-``GUARD``, ``TIMEOUT``, ``PILOT`` and ``TURNAROUND`` are taken when a round starts. A write to them during a round
-takes effect at the next round. The results of panel 0 are 0 by definition. Results hold their value until the next
+``GUARD``, ``TIMEOUT``, ``PILOT`` and ``TURNAROUND`` are taken in the cycle that a ``START`` write is accepted or
+held. A write to them after that, during a held start or a round, takes effect at the next start. The results of panel 0 are 0 by definition. Results hold their value until the next
 round completes, and read 0 after ``rst_n``.
 
 AXI4-Lite behaviour
