@@ -158,9 +158,9 @@ foreach term [$block getBTerms] {
 }
 
 # Routing layers and scan chains
-set layer_report [file join $::env(STAGE_DIR) scan_chains.tsv]
+set chain_list [file join $::env(STAGE_DIR) scan_chains.tsv]
 set chains {}
-set handle [open $layer_report]
+set handle [open $chain_list]
 gets $handle
 while {[gets $handle line] >= 0} {
   dict incr chains [lindex [split $line \t] 0]

@@ -222,6 +222,7 @@ foreach clock_port $clock_ports {
   insert_buffer -buffer_cell $clock_port_buffer -net [[$term getNet] getName] \
     -location [list [microns [$pin_box xMin]] [microns [expr {[$pin_box yMax] + [dbu 1.0]}]]] \
     -buffer_name ${clock_port}_buffer -net_name ${clock_port}_buffered
+  set_dont_touch [get_cells ${clock_port}_buffer*]
   puts "flow: $clock_port takes a $clock_port_buffer at its pin"
 }
 repair_clock_nets

@@ -8,7 +8,7 @@ load_stage 4_cts 1
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $scan_hold_margin -max_utilization $repair_max_utilization
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

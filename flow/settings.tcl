@@ -71,6 +71,8 @@ set clock_wire_layer M5
 # Timing repair
 set setup_margin 0.0
 set hold_margin 10.0
+set scan_hold_margin 10.0
+set scan_in_delay_cell HB4xp67_ASAP7_75t_R
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_max_utilization 80
 
