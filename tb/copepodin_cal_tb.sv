@@ -278,6 +278,23 @@ module copepodin_cal_tb;
   longint cfg_cycles = 0;
   always @(posedge cfg_clk) cfg_cycles++;
 
+  // Note the first cfg_clk edge off the old period during a rate switch
+  // Every cfg_clk edge before it still comes from the old core source.
+  real cfg_edge_time = 0.0;
+  real old_cfg_period = 0.0;
+  real root_switch_time = 0.0;
+  bit root_watch = 1'b0;
+
+  always @(posedge cfg_clk) begin : root_monitor
+    real period;
+    period = $realtime - cfg_edge_time;
+    cfg_edge_time = $realtime;
+    if (root_watch && root_switch_time == 0.0 &&
+        (period < 0.99 * old_cfg_period || period > 1.01 * old_cfg_period)) begin
+      root_switch_time = $realtime;
+    end
+  end
+
   // Test cases
 
   string case_names [CASES] = '{"nominal", "second", "wrap", "zero", "weak"};
@@ -336,6 +353,7 @@ module copepodin_cal_tb;
   int sweep_half = 3;
   int start_lead = 9;
   int release_half = 1;
+  int probe_lags = 5;
 
   // Settings that the registers hold, and those taken by the running round
 
@@ -1233,6 +1251,36 @@ module copepodin_cal_tb;
     end
   endtask
 
+  // Switch the rate and read STATUS a given number of cfg_clk cycles after the write begins
+  task automatic probe_switch(input logic to_b, input int lag);
+    logic [1:0] write_response;
+    logic [31:0] status;
+    logic [31:0] settled;
+    real read_time;
+    old_cfg_period = 2.0 * (to_b ? period_pll_a : PERIOD_PLL_B);
+    root_switch_time = 0.0;
+    root_watch = 1'b1;
+    set_rate_b = to_b;
+    fork
+      axi_write(REG_CTRL, {30'h0, to_b, 1'b0}, 4'hF, write_response);
+      begin
+        repeat (lag) @(posedge cfg_clk);
+        reg_read(REG_STATUS, status);
+        read_time = last_ar_accept_time;
+      end
+    join
+    if (write_response !== RESP_OKAY) fail($sformatf("switch to %s answered %b", to_b ? "B" : "A", write_response));
+    wait_status(ST_RATE_ACTIVE, to_b, 50, "RATE_ACTIVE", settled);
+    root_watch = 1'b0;
+    rate_b_bench = to_b;
+    if (root_switch_time == 0.0) begin
+      fail($sformatf("switch to %s: cfg_clk kept the period of the old source", to_b ? "B" : "A"));
+    end else if (read_time < root_switch_time && status[ST_RATE_ACTIVE] !== !to_b) begin
+      fail($sformatf("switch to %s: STATUS %h read %0.3f ns before the core root left the old source",
+                     to_b ? "B" : "A", status, root_switch_time - read_time));
+    end
+  endtask
+
   // Rate switch to B, a round in B, refused switches, and the way back to A
   task automatic test_mode_b();
     logic [31:0] status;
@@ -1247,6 +1295,17 @@ module copepodin_cal_tb;
     rate_b_bench = 1'b1;
     expect_read(REG_CTRL, 32'h2, "CTRL in mode B");
     expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after an accepted switch");
+    check_cfg_period(PERIOD_PLL_B);
+
+    // Read STATUS at each cfg_clk edge after a switch, which must show the old mode while the old source runs
+    note("STATUS polled through switches to A and back to B");
+    axi_random_order = 1'b0;
+    for (int lag = 0; lag < probe_lags; lag++) begin
+      probe_switch(1'b0, lag);
+      probe_switch(1'b1, lag);
+    end
+    axi_random_order = 1'b1;
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the polled switches");
     check_cfg_period(PERIOD_PLL_B);
 
     // Run a round in B and try to switch back while it runs
@@ -1681,9 +1740,30 @@ module copepodin_cal_tb;
     expect_read(REG_ROUNDS, 32'h0, "ROUNDS after rst_n");
     for (int p = 0; p < panel_count; p++) expect_read(REG_TURNAROUND + 12'(4 * p), 32'd16, "TURNAROUND after rst_n");
     check_results_zero();
+
+    // Reset the idle block after one start, so that the start toggle was odd before the reset
+    note("rst_n while idle after an odd number of starts");
+    enable_irqs();
+    start_now(CASE_NOMINAL);
+    pulse_rst_smp();
+    expect_abort(IRQ_ABORT_SMP, "rst_smp_n in turn 0");
+    pulse_rst_n(RESET_CYCLES * PERIOD_SMP_A);
+    rises = tx_rise_total;
+    wait_status(ST_TABLE_READY, 1'b1, 200, "TABLE_READY", status);
+    repeat (3000) @(posedge core_clk);
+    expect_read(REG_STATUS, 32'h2, "STATUS after rst_n with an odd start count");
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n with an odd start count");
+    if (tx_rise_total != rises) fail("fe_tx_en rose after rst_n with no START written");
+
+    // Check that the next START still begins a round
+    enable_irqs();
+    start_now(CASE_NOMINAL);
+    while (tx_rise_total == rises) @(posedge fe_clk);
+    pulse_rst_smp();
+    expect_abort(IRQ_ABORT_SMP, "rst_smp_n after the first turn began");
   endtask
 
-  // Valid gaps, a late first sample, a long hole, and junk outside the windows
+  // Valid gaps, a late first sample, long holes, and junk outside the windows
   task automatic test_gaps();
     fe_junk = 1'b1;
     fe_gap_percent[6] = 25;
@@ -1701,6 +1781,25 @@ module copepodin_cal_tb;
     fe_gap_percent[5] = 50;
     note("every first-pass panel 300 cycles late, gaps on panel 5");
     run_round(CASE_NOMINAL, 1'b0);
+    clear_front_end();
+
+    // Hold the second-pass panels after 0 to 3 samples until the second pass must wait on them
+    // The first pass ends about 1,000 sample cycles after the strobe, so the holes outlast it.
+    fe_hole_at[4] = 2;
+    fe_hole_length[4] = 1150;
+    fe_hole_at[5] = 1;
+    fe_hole_length[5] = 1250;
+    fe_gap_percent[5] = 30;
+    fe_first_delay[6] = 1200;
+    fe_gap_percent[6] = 20;
+    fe_hole_at[7] = 3;
+    fe_hole_length[7] = 1200;
+    note("panels 4 to 7 held after 2, 1, 0 and 3 samples past the first pass, TIMEOUT 3000");
+    program_case(CASE_SECOND);
+    set_timeout = 16'd3000;
+    reg_write(REG_TIMEOUT, 32'd3000);
+    start_now(CASE_SECOND);
+    finish_round(1'b0, 1'b1);
     clear_front_end();
   endtask
 
@@ -1972,8 +2071,7 @@ module copepodin_cal_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "workload": limit_ns = 120000.0;
-      "gaps": limit_ns = 150000.0;
-      "mode_b", "timeout", "wrap", "backpressure": limit_ns = 200000.0;
+      "mode_b", "timeout", "gaps", "wrap", "backpressure": limit_ns = 200000.0;
       default: limit_ns = 400000.0;
     endcase
     #(limit_ns);
