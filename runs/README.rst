@@ -24,3 +24,12 @@ Each row is one run that decided something. Slack is at the slow corner, hold at
      - 0
      - 9,613
      - run01_first_layout.rst
+   * - 02
+     - GDS, full sign-off
+     - +0.035
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 8,831
+     - run02_second_layout.rst
