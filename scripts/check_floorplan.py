@@ -31,11 +31,10 @@ PIN_SIDES = {
 }
 
 # Flops that stay off the chains: clock muxes, the clk_cfg divider and the reset synchronizers
-UNCHAINED = ["u_clocks.u_*_mux.*", "u_clocks.u_divider.*", "u_clocks.div*", "u_clocks.u_*_reset.*",
-             "u_clocks.u_*_rst.*"]
+UNCHAINED = ["u_clocks.u_*_mux.*", "u_clocks.u_divider.*", "u_clocks.u_*_reset.*"]
 
 # First stages of the bit, mux and reset synchronizers
-FIRST_STAGE = re.compile(r"(sync[^.]*\.stages?\[0\]|_sync\[0\]|_reset\.stages?\[0\]|_rst\.stages?\[0\])")
+FIRST_STAGE = re.compile(r"(_sync\.stage\[0\]|\.sync_[ab]\[0\]|_reset\.stage\[0\])")
 
 
 class Report:

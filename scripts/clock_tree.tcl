@@ -31,8 +31,7 @@ set domains [list \
 set skew_limit 80.0
 
 # Flops left out of balancing: root-gate enables, the divider, the mux flops and the reset synchronizers
-set excluded_patterns {u_clocks.u_*_gate.* u_clocks.u_divider.* u_clocks.div* u_clocks.u_*_mux.*
-                       u_clocks.u_*_reset.* u_clocks.u_*_rst.*}
+set excluded_patterns {u_clocks.u_*_gate.* u_clocks.u_divider.* u_clocks.u_*_mux.* u_clocks.u_*_reset.*}
 
 # Read the routed layout at the slow corner
 puts "clock_tree: $mode, layout [need CLOCK_DEF]"
