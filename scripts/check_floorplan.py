@@ -476,6 +476,11 @@ def check_scan(block, settings, chain_path, report):
                 report.miss(f"chain {chain}: {previous} does not drive scan_out[{chain}]")
         if members and FIRST_STAGE.search(members[-1]):
             report.miss(f"chain {chain} ends on a synchronizer's first stage, {members[-1]}")
+
+        # A lockup latch ends a chain segment as much as a scan output does
+        for name, following in zip(members, members[1:]):
+            if FIRST_STAGE.search(name) and following in insts and is_latch(insts[following].getMaster()):
+                report.miss(f"chain {chain}: synchronizer first stage {name} feeds lockup latch {following}")
         if len(roots) != 1:
             report.miss(f"chain {chain} spans clock roots {sorted(roots)}")
         say(f"scan: chain {chain:2d}, {len(members):4d} cells, root {', '.join(sorted(roots))}, "
