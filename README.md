@@ -7,30 +7,41 @@ across the bins and streams 128 correction coefficients to the beamformer. The b
 ASAP7 level at 1,105.92 MHz with 12 SRAM macros, closed in the modes `func_A`, `func_B` and `scan_shift` on one
 layout.
 
-![Layout of run 01](runs/run01_layout.png)
+![Layout of run 02](runs/run02_layout.png)
 
 ## Status
 
-The design is **not signed off**. The figures below come from the sign-off run recorded in
-`runs/run01_first_layout.rst` (layout built from commit `fb10c2d`), except where a later run is named.
+The design is **not signed off**. The RTL is frozen at commit `f603886`. The figures below come from the second
+full sign-off run, recorded in `runs/run02_second_layout.rst`, on the layout built from commit `bf1329c`, and from
+the project's own checks on that layout. The die is 132.9 x 197.6 um with a core of 128.6 x 193.3 um.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Round length, both modes | under 36,000 core cycles | 34,346 (A), about 35,180 (B) | met |
-| Setup at SS with OCV, func_A / func_B | slack at least 0 | +12.8 ps / +227.7 ps | met |
-| Hold at SS and FF, every mode | slack at least 0 | -76 ps (scan_shift), -4.4 ps (func at FF) | open |
-| Insertion delay, core and sample / clk_cfg | 350 / 420 ps | 386 / 485 ps | open |
-| Skew per domain | 80 ps | measured by `make check-clock-tree` | open |
+| Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B) | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +34.9 / +254.7 / +518.6 ps | met |
+| Hold at SS and FF, every mode | slack at least 0 | +8.6 ps worst (func_A at FF) | met |
+| Insertion delay, core / sample roots | 350 ps | 328 / 261 ps | met |
+| Insertion delay, clk_cfg / cfg_clk port | 420 ps | 445 / 493 ps | open |
+| Skew, core / sample / clk_cfg | 80 ps | 46 / 33 / 7 ps | met |
+| Clock-pin slew at TT | 60 ps | 84 ps at two root-gate enable flops | open |
 | Static IR drop per rail | 2% | 2.66% (VDD), 2.48% (VSS) | open |
-| SLVT share | at most 28% of cells | measured by `make check-slvt` | open |
-| Idle power between rounds, mode A | at most 15% of full load | measured by `make check-idle-power` | open |
+| SLVT share | at most 28% of cells | 3.8% | met |
+| Idle power between rounds, mode A | at most 15% of full load | 5.2% (estimate, typical SRAM views) | met |
 | Rate switch, both directions | within 6 cycles of the slower source | 4.04 (A to B), 3.96 (B to A) | met |
+| Shortest root pulse during a switch | half the faster period | 452 ps core, 1,017 ps sample | met |
 | Strobe to first sample written | at most 5 sample cycles | 5 | met |
-| Starting utilization, aspect ratio | 52%, height 1.5 x width | 52%, 131.3 x 197.1 um | met |
+| Starting utilization, aspect ratio | 52%, height 1.5 x width | 51.9%, 1.50 | met |
 | Signal routing | up to M7 | M7 | met |
-| DRC, LVS, routing | clean | clean | met |
+| DRC, LVS, routing, equivalence, gate simulation | clean | clean | met |
+| Coverage, mutants | 90% lines and branches, 85% / 70% of mutants | pass, 26 of 30 / 17 of 20 | met |
+| Clock-domain crossings | every crossing has its scheme | one scan lockup on a synchronizer's first stage | open |
 
-What is open is listed in `signoff/pending` with its figure.
+What is open is listed in `signoff/pending` with its figure. Slacks through the SRAM macros rest on typical-only
+views with a 10% derate and are estimates.
+
+Four mutants of the main draw survive: `ROUNDS` bit 7 (it needs 128 rounds), the reset of the correlator's start
+history (no visible effect, because the sequencer is still in reset when it settles), one synchronizer stage fewer
+(not visible in a simulation without delays) and one comparator bit that appears to be equivalent.
 
 ## Using the repository
 
