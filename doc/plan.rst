@@ -384,9 +384,10 @@ Names below are the module ports. ``clk`` and ``rst_n`` of a unit are its domain
 Floorplan
 ---------
 
-The outline is sized from the first synthesis of the full design. Its standard cells take 8,047 um2 and the 12
-macros 5,404 um2, so at the starting utilization of 52% the core needs 25,867 um2. With a height of 1.5 times the
-width that gives a core of 131.3 x 197.1 um.
+The outline is sized from the synthesis of the frozen RTL. Its standard cells take 7,494.5 um2 and the 12 macros
+5,404 um2, so at the starting utilization of 52% the core needs 24,805 um2. With a height of 1.5 times the width,
+and rounded to the site and row grid, that gives a core of 128.6 x 193.3 um in a die of 132.9 x 197.6 um. The first
+synthesis, before the solver was made smaller, gave 131.3 x 197.1 um.
 
 The macros follow the data flow from west to east:
 
@@ -399,12 +400,15 @@ The macros follow the data flow from west to east:
 - The lanes fill the centre, between the capture channel and the response memories.
 - The two response memories stand in one column 34 um from the east edge, mirrored so that their pins face the
   solver. Lane writes cross over them on M5 to M7.
-- The solver and the coefficient memory fill the east band, and the stream registers sit beside the east pins.
+- The solver fills the east band, 36 um wide, and the stream registers sit beside the east pins. The core is
+  narrower than the 129 um that a coefficient memory at the east edge needs, so that memory stands in the north-east
+  corner, facing the solver, as the plan allows.
 - The configuration registers are in the north band beside the AXI4-Lite pins and ``cfg_clk``. The clock controller
   is held in a 24 x 12 um region at the south centre beside the clock pins.
 
 The width needed across the floor is about 44 um for the capture columns and channel, 30 um or more for the lanes,
-21 um for the response column and 34 um for the solver band, 129 um in all, which the 131.3 um core holds. The
+21 um for the response column and 34 um for the solver band, 129 um in all. The 128.6 um core holds it once the
+coefficient memory leaves the east band. The
 power grid and the settings of each stage are given in the flow's own document (Implementation flow).
 
 Budgets
