@@ -41,7 +41,7 @@ ci:
 	$(call ci_step,function,$(ci_signoff) --only $(ci_function) --out $(CI_DIR)/function)
 
 # Synthesis through global placement, and the checks of the placed design
-	$(call ci_step,flow,$(ci_make) ci-flow)
+	$(call ci_step,flow,$(ci_make) ci-flow || { grep -hs '^check:' $(ci_flow)/logs/ci-check.log; false; })
 
 # Placed netlist against the RTL
 	$(call ci_step,equivalence,$(ci_make) equiv EQUIV_DIR=$(CI_DIR)/equiv)
