@@ -36,17 +36,49 @@ if {$unmatched > 0} {
 }
 
 # Unconstrained endpoints
+# The timer also lists a port that carries a forwarded clock, and an endpoint reached only from a port whose paths
+# a set_max_delay bounds. Both are timed, the first by the clock tree and the second as a path delay, so an
+# endpoint counts only when no clock is defined on it and no bounded path ends on it.
 set setup_report [file join $::env(STAGE_DIR) reports check_setup.txt]
 check_setup -verbose -unconstrained_endpoints > $setup_report
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set handle [open $setup_report]
+set listed {}
 set unconstrained 0
 foreach line [split [read $handle] \n] {
   if {[regexp {unconstrained endpoints?} $line]} {
-    regexp {([0-9]+)} $line -> unconstrained
     puts "check: $line"
+  } elseif {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    lappend listed $endpoint
   }
 }
 close $handle
+set forwarded 0
+set bounded 0
+foreach endpoint $listed {
+  if {$endpoint in $clock_sources} {
+    incr forwarded
+    continue
+  }
+  set target [get_pins -quiet $endpoint]
+  if {[llength $target] == 0} {
+    set target [get_ports -quiet $endpoint]
+  }
+  if {[llength $target] > 0 && [llength [find_timing_paths -to $target -path_delay max]] > 0} {
+    incr bounded
+    continue
+  }
+  incr unconstrained
+  if {$unconstrained <= 10} {
+    puts "check: unconstrained $endpoint"
+  }
+}
+puts "check: $forwarded forwarded clock ports and $bounded endpoints under a path delay bound"
 if {$unconstrained > 0} {
   fail "$unconstrained unconstrained endpoints"
 } else {

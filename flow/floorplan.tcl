@@ -14,7 +14,7 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 flow_hook post_read
 
-# Size the core from the netlist: cells and macros over the starting utilization
+# Measure the netlist against the held outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -28,13 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
-} else {
-  set core_width [expr {sqrt($core_area / $core_aspect)}]
-  set core_height [expr {$core_width * $core_aspect}]
 }
 
 # Snap to whole sites and to pairs of rows, so that both rails end alike
@@ -42,10 +38,12 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 set outline [open [file join $::env(STAGE_DIR) outline.txt] w]
-puts $outline [format "cell_area %.1f\nmacro_area %.1f\ncore_width %.3f\ncore_height %.3f" \
-  $cell_area $macro_area $core_width $core_height]
+puts $outline [format "cell_area %.1f\nmacro_area %.1f\ncore_width %.3f\ncore_height %.3f\nutilization %.4f" \
+  $cell_area $macro_area $core_width $core_height $utilization]
 close $outline
 
 initialize_floorplan -site asap7sc7p5t \

@@ -51,24 +51,72 @@ proc clock_of {inst} {
   }
 }
 
-# A first synchronizer stage takes its data straight from a register of another root.
+# A first synchronizer stage takes its data from a register of another root, through an inverter and its reset
+# gate at most.
 proc first_stage {inst root} {
-  set net [input_of $inst D]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 0
+  set frontier [list [input_of $inst D]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[lindex [clock_of $cell] 0] ne $root} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
     }
-    set cell [$driver getInst]
-    if {[[$cell getMaster] isSequential]} {
-      return [expr {[lindex [clock_of $cell] 0] ne $root}]
-    }
-    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
-      return 0
-    }
-    set net [input_of $cell A]
+    set frontier $next
   }
   return 0
+}
+
+# The second stage is the one flop that the first stage's output reaches, and it reaches it on D.
+proc second_stage {inst} {
+  set frontier [list [input_of $inst QN]]
+  set found {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+          lappend found [list $cell [[$load getMTerm] getName]]
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] == 1 && [lindex $found 0 1] eq "D" &&
+      [string match SDF* [[[lindex $found 0 0] getMaster] getName]]} {
+    return [lindex $found 0 0]
+  }
+  return ""
 }
 
 proc center_of {inst} {
@@ -116,17 +164,60 @@ if {$given > $scan_chains} {
   error "scan: $given chains needed for [llength $roots] roots"
 }
 
-# Order each root's flops by group, then in a serpentine of horizontal bands
+# Order each root's flops by group, then in a serpentine of horizontal bands. A first synchronizer stage is
+# followed at once by its own second stage, so that its output reaches no lockup latch, chain end or other flop.
 set band_height [dbu 10.0]
 set chains {}
+set paired 0
 foreach root $roots {
-  set ordered {}
   set members [dict get $flops $root]
+  set group_of {}
+  foreach member $members {
+    dict set group_of [lindex $member 3] [lindex $member 0]
+  }
+  set follower {}
+  set led {}
+  foreach member $members {
+    set inst [lindex $member 3]
+    if {![first_stage $inst $root]} {
+      continue
+    }
+    set second [second_stage $inst]
+    if {$second eq ""} {
+      continue
+    }
+    if {![dict exists $group_of $second] || [dict get $group_of $second] ne [lindex $member 0]} {
+      error "scan: first stage [$inst getName] has no second stage on its own clock group"
+    }
+    if {[dict exists $led $second] || $second eq $inst} {
+      continue
+    }
+    dict set follower $inst $second
+    dict set led $second $inst
+    incr paired
+  }
+
+  # Break a ring of pairs, whose members no unit would start from
+  foreach second [dict keys $led] {
+    set seen [list $second]
+    set first [dict get $led $second]
+    while {[dict exists $led $first] && $first ni $seen} {
+      lappend seen $first
+      set first [dict get $led $first]
+    }
+    if {$first eq $second} {
+      dict unset follower [dict get $led $second]
+      dict unset led $second
+      incr paired -1
+    }
+  }
+
+  set units {}
   foreach gate [lsort -unique [lmap member $members {lindex $member 0}]] {
     set keyed {}
     foreach member $members {
       lassign $member member_gate x y inst
-      if {$member_gate ne $gate} {
+      if {$member_gate ne $gate || [dict exists $led $inst]} {
         continue
       }
       set band [expr {$y / $band_height}]
@@ -134,31 +225,38 @@ foreach root $roots {
       lappend keyed [list $band $key $inst $gate]
     }
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered [list [lindex $entry 2] [lindex $entry 3]]
+      set inst [lindex $entry 2]
+      set unit [list [list $inst $gate]]
+      while {[dict exists $follower $inst] && [llength $unit] <= [dict size $follower]} {
+        set inst [dict get $follower $inst]
+        lappend unit [list $inst $gate]
+      }
+      lappend units $unit
     }
   }
 
-  # Cut into chains of near equal length
+  # Cut into chains of near equal length, never inside a synchronizer pair
   set count [dict get $chain_counts $root]
-  set size [expr {int(ceil(double([llength $ordered]) / $count))}]
-  for {set start 0} {$start < [llength $ordered]} {incr start $size} {
-    set chain [lrange $ordered $start [expr {$start + $size - 1}]]
-
-    # Keep a first synchronizer stage off the chain's end
-    set last [llength $chain]
-    while {$last > 0 && [first_stage [lindex $chain [expr {$last - 1}] 0] $root]} {
-      incr last -1
-    }
-    if {$last == 0} {
-      error "scan: chain of $root holds only first synchronizer stages"
-    }
-    if {$last < [llength $chain]} {
-      set moved [lindex $chain [expr {$last - 1}]]
-      set chain [concat [lreplace $chain [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
-    }
-    lappend chains [list $root $chain]
+  set length [llength $members]
+  set chain {}
+  set taken 0
+  set made 0
+  set placed [llength [concat {*}$units]]
+  if {$placed != [llength $members]} {
+    error "scan: $placed of [llength $members] flops of $root ordered"
   }
+  foreach unit $units {
+    lappend chain {*}$unit
+    incr taken [llength $unit]
+    if {$made < $count - 1 && $taken >= round(double($length) * ($made + 1) / $count)} {
+      lappend chains [list $root $chain]
+      set chain {}
+      incr made
+    }
+  }
+  lappend chains [list $root $chain]
 }
+puts "flow: scan keeps $paired synchronizer first stages next to their second stages"
 if {[llength $chains] != $scan_chains} {
   error "scan: made [llength $chains] chains, not $scan_chains"
 }

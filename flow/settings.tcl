@@ -3,6 +3,9 @@
 # Floorplan
 set core_utilization 0.52
 set core_aspect 1.5
+# The outline that the frozen RTL's netlist gives at 52% and 1.5, held so that later flow changes never move it
+set core_width 128.628
+set core_height 193.320
 set core_margin 2.16
 set macro_halo 2.0
 set capture_channel 23.0
