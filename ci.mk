@@ -1,5 +1,6 @@
 # Continuous integration
 
+# The steps run make again on the Makefile and this file, and the Makefile may include this file too, so it is read once.
 ifndef ci_included
 ci_included := 1
 
