@@ -7,7 +7,10 @@
 # Hold is not checked on these paths. A first stage that takes a new value one cycle early only shortens the
 # synchronizer's latency by a cycle, and held data stays stable for cycles on both sides of the edge that takes
 # it. In scan shift every register runs on clk_scan, so the paths lie inside one clock there, and they are false
-# in that mode because scan_en makes every flop take SI instead of D.
+# in that mode because scan_en makes every flop take SI instead of D. The held-data check (check-held-data)
+# asserts these claims in simulation of both rate modes and shows that scan_en runs every gated clock in scan
+# shift, and the only first-stage step of several bits that it allows is a write count cleared by the sample
+# reset, after which the correlator stops within four core cycles.
 set core_bound 904.224
 set sample_bound 2034.505
 

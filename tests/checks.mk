@@ -11,9 +11,9 @@ CHECK_PLUSARGS = $(if $(BAD),+bad)
 # Keep the including Makefile's default goal
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: checks check-fourstate check-rate-switch check-latency check-scan-shift
+.PHONY: checks check-fourstate check-rate-switch check-latency check-held-data check-scan-shift
 
-checks: check-fourstate check-rate-switch check-latency check-scan-shift
+checks: check-fourstate check-rate-switch check-latency check-held-data check-scan-shift
 
 check-fourstate:
 	FILE_LIST=$(CHECKS_BUILD)/fourstate/files.f KIT_MODELS=$(KIT_MODELS) \
@@ -29,6 +29,14 @@ check-latency:
 	FILE_LIST=$(CHECKS_BUILD)/latency/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_latency,$(CHECKS_BUILD)/latency/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/latency/run.py
+
+# Held data and synchronizer inputs behind the crossing exceptions
+HELD_DATA_BUILD ?= $(CHECKS_BUILD)/held_data
+
+check-held-data:
+	FILE_LIST=$(HELD_DATA_BUILD)/files.f KIT_MODELS=$(KIT_MODELS) \
+	SIM_COMMAND='$(call SIM_4STATE,tb_held_data,$(HELD_DATA_BUILD)/files.f,$(CHECK_PLUSARGS))' \
+	python3 tests/held_data/run.py
 
 # Scan shift on the final netlist, with the chain list that stitching writes
 SCAN_NETLIST ?= $(CURDIR)/build/copepodin_cal/6_final.v
