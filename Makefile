@@ -115,12 +115,16 @@ ci-flow: $(STAMPS)/gpl.done
 
 # Full sign-off of the routed block, then the project's own checks, which scripts/checks.mk adds as targets
 -include scripts/checks.mk
-OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks)
+-include tests/checks.mk
+OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks)
 signoff: final views
 	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml --out $(B)/signoff
 	@for check in $(OWN_CHECKS); do echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || exit 1; done
 
 clean:
 	rm -rf $(B)
+
+# The test command for CI
+include ci.mk
 
 FORCE:

@@ -51,11 +51,12 @@ You need the sign-off command `signoff`, the synthesis, layout, simulation and e
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources (lock, design, testbench, mutants), the flow through global placement, equivalence of that netlist with the RTL, the early sign-off of the placed design and the floorplan check |
+| `make ci` | The test command: sign-off of the sources (lock, design, testbench, coverage, mutants), the flow through global placement, equivalence of that netlist with the RTL, the early sign-off of the placed design and the floorplan check |
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing, fill and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF and SDC |
 | `make signoff` | Every level from a clean checkout to GDS, the full sign-off run and the project's own checks |
-| `make checks` | The project's own simulation checks |
+| `make checks` | The project's own simulation checks (four-state reset, rate switch, strobe latency, scan shift, held data) |
+| `make own-checks` | The project's own layout and power checks (floorplan, utilization, clock tree, SLVT share, idle power) |
 
 ## Documents
 
