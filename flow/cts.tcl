@@ -167,6 +167,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Swap the cells on the configuration clock's way out of the divider for faster ones of the same function,
+# because that clock starts at the divider's output and its registers lie across the core in the north band.
+proc cell_function {master_name} {
+  regexp {^(.*?)x[0-9]} $master_name -> function
+  return $function
+}
+foreach {pattern master_name} $clock_cell_swaps {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst [$block getInsts] {
+    set current [[$inst getMaster] getName]
+    if {[string match $pattern [$inst getName]] && $current ne $master_name &&
+        [cell_function $current] eq [cell_function $master_name]} {
+      puts "flow: [$inst getName] swapped from [[$inst getMaster] getName] to $master_name"
+      $inst swapMaster $master
+    }
+  }
+}
+set divider_output ""
+foreach inst [$block getInsts] {
+  if {[string match $divider_cells [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set divider_output [[$inst findITerm QN] getNet]
+  }
+}
+foreach load [$divider_output getITerms] {
+  set inst [$load getInst]
+  if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+    puts "flow: [$inst getName] swapped from [[$inst getMaster] getName] to $divider_inverter"
+    $inst swapMaster [[ord::get_db] findMaster $divider_inverter]
+  }
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -max_skew $cts_max_skew
@@ -176,7 +207,21 @@ flow_hook post_cts
 foreach {iterm register} $macro_links {
   $iterm connect [$register getNet]
 }
+# The tree builder may leave an early register's old net as one of its leaves, so the root is found by walking
+# up through the tree's buffers to the first cell that is not one of them.
 foreach {iterm net} $early_links {
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(clkbuf|wire)} [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
   $iterm connect $net
 }
 set core_box [$block getCoreArea]
@@ -224,6 +269,27 @@ foreach clock_port $clock_ports {
     -buffer_name ${clock_port}_buffer -net_name ${clock_port}_buffered
   set_dont_touch [get_cells ${clock_port}_buffer*]
   puts "flow: $clock_port takes a $clock_port_buffer at its pin"
+}
+
+# The tree builder also buffers the configuration clock ahead of its test mux, a stage with a single load.
+set lone_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [[$load getInst] getName]
+    }
+  }
+  if {[llength $loads] == 1 && [string match $lone_buffer_load [lindex $loads 0]]} {
+    lappend lone_buffers $inst
+  }
+}
+if {[llength $lone_buffers] > 0} {
+  puts "flow: [llength $lone_buffers] buffers ahead of [string map {* {}} $lone_buffer_load] taken out"
+  remove_buffers $lone_buffers
 }
 repair_clock_nets
 

@@ -58,9 +58,6 @@ source [file join $::env(FLOW_DIR) macros.tcl]
 # Place the pins by edge
 source [file join $::env(FLOW_DIR) pins.tcl]
 
-# Hold the clock controller beside the clock pins
-source [file join $::env(FLOW_DIR) clock_region.tcl]
-
 # Cut rows round the macros and add taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -74,5 +71,9 @@ save_stage 2_1_floorplan
 
 # Swap flops for their scan twins
 source [file join $::env(FLOW_DIR) scan_swap.tcl]
+
+# Hold the clock controller beside the clock pins. This follows the swap, whose new flops would otherwise be left
+# out of the region.
+source [file join $::env(FLOW_DIR) clock_region.tcl]
 
 save_stage 2_floorplan

@@ -26,10 +26,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Macro supply pins on M4, reached from the M5 straps that cross them
+# Capture buffers: M5 straps at a finer pitch, because each is only 8.4 um wide and the core pitch crosses its
+# M4 supply pins once or twice
+define_pdn_grid -name capture_macros -voltage_domains CORE -macro -cells $dense_macros \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid capture_macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $dense_m5_pitch \
+  -offset $dense_m5_offset
+add_pdn_connect -grid capture_macros -layers {M4 M5}
+add_pdn_connect -grid capture_macros -layers {M5 M6}
+
+# Other macro supply pins on M4, reached from the M5 straps that cross them
 set macro_masters {}
 foreach master $::env(MACROS) {
-  lappend macro_masters $master
+  if {$master ni $dense_macros} {
+    lappend macro_masters $master
+  }
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -37,13 +37,16 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.300
+set dense_macros {fakeregfile_64x64}
+set dense_m5_pitch 1.728
+set dense_m5_offset 0.432
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 set top_strap_width 1.6
 set top_strap_spacing 1.0
-set top_strap_pitch 21.6
+set top_strap_pitch 10.8
 set top_strap_offset 2.0
 set m7_width 0.544
 set m7_spacing 0.4
@@ -66,6 +69,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set forward_levels 1
+set clock_cell_swaps {u_clocks.u_divider.divider* DFFASRHQNx1_ASAP7_75t_SL
+  u_clocks.u_divider.u_buffer BUFx6f_ASAP7_75t_SL}
+set divider_cells u_clocks.u_divider.divider*
+set divider_inverter INVx3_ASAP7_75t_SL
+set lone_buffer_load u_clocks.u_divider.u_test_mux
 set cts_max_skew 30
 set clock_ports {clk_pll_a clk_pll_b clk_smp_a clk_smp_b clk_scan}
 set unbalanced_sinks {u_clocks.u_divider.* u_clocks.u_core_mux.* u_clocks.u_smp_mux.*}
