@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the slow corner, hold at the worst corner, both in ns.
+Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and is written by the
+sign-off command's ``--record`` option. Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
    :header-rows: 1
@@ -33,3 +34,12 @@ Each row is one run that decided something. Slack is at the slow corner, hold at
      - 0
      - 8,831
      - run02_second_layout.rst
+   * - 03
+     - GDS, SIGNOFF PASS
+     - +0.037
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 8,844
+     - run03_signoff_pass.rst
