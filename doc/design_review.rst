@@ -5,10 +5,10 @@ The plan was reviewed before design work by engineers who had no part in it, wit
 alone. Each finding below has a failing case that was worked through by hand, the fix that the plan took, and the
 test or run that shows the fix. A second reading of the plan added the cases R2-1 to R2-5.
 
-Every testbench run named below passes on the frozen RTL and in gate simulation of the run 02 layout, and every own
-check named passes, except the insertion delay of ``clk_cfg`` in DR-10 (445 ps against 420 ps in run 02), which is
-listed as pending. The second-pass wait of DR-8 is checked by a round in the ``gaps`` run whose panels 4 to 7 hold
-their samples until after the first pass.
+Every testbench run named below passes on the frozen RTL and in gate simulation of the final layout (run 03), and
+every own check named passes on that layout, including the ``clk_cfg`` insertion of DR-10 (345 ps, and 390 ps at the
+``cfg_clk`` port, against 420 ps). The second-pass wait of DR-8 is checked by a round in the ``gaps`` run whose panels
+4 to 7 hold their samples until after the first pass.
 
 .. list-table::
    :header-rows: 1
