@@ -27,7 +27,7 @@ The die is 132.9 x 197.6 um with a core of 128.6 x 193.3 um and 57,093 placed ce
 | Clock-pin slew at TT | 60 ps | 58.5 ps | met |
 | Static IR drop per rail | 2% | 0.86% (estimate, macro powers as specified) | met |
 | SLVT share | at most 28% of cells | 3.4% | met |
-| Idle power between rounds, mode A | at most 15% of full load | 5.2% (run 02 layout; estimate, typical SRAM views) | met |
+| Idle power between rounds, mode A | at most 15% of full load | 5.18% (estimate, typical SRAM views) | met |
 | Rate switch, both directions | within 6 cycles of the slower source | 4.04 (A to B), 3.96 (B to A) | met |
 | Shortest root pulse during a switch | half the faster period | 452 ps core, 1,017 ps sample | met |
 | Strobe to first sample written | at most 5 sample cycles | 5 | met |
