@@ -134,3 +134,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_round_cycles"
 max = 35999
+
+# Outline at RTL freeze: the frozen netlist at 52% starting utilization, height 1.5 times the width
+# (core 128.628 x 193.320 um, die 132.948 x 197.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26276
