@@ -32,7 +32,7 @@ route_inputs     := $(B)/4_cts.odb $(COMMON) $(FLOW)/route.tcl
 final_inputs     := $(B)/5_route.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/scripts/merge_gds.py $(FLOW)/picture.tcl
 views_inputs     := $(B)/6_final.odb $(B)/6_final.spef $(COMMON) $(FLOW)/views.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan gpl place cts route final views signoff ci-flow clean FORCE
+.PHONY: all synth floorplan gpl place cts route final views handoff signoff ci-flow clean FORCE
 all: final
 
 synth:     $(STAMPS)/synth.done
@@ -108,6 +108,12 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	    || { echo "flow: views failed, see $(LOGS)/views-$$mode-$$corner.log"; exit 1; }; \
 	done; done
 	@touch $@
+
+# Committed hand-off views: abstract, timing models and constraints, which sign-off compares with a fresh build
+HANDOFF_DIR ?= handoff
+handoff: views
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib $(B)/views/$(DESIGN)_*.sdc $(HANDOFF_DIR)/
 
 # Flow check for every landing: through global placement, then the placed design's checks
 ci-flow: $(STAMPS)/gpl.done

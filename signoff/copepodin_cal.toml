@@ -115,3 +115,16 @@ reason = "every register field lies in bits 15:0, and writes to unused bits are 
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Hand-off views, committed by 'make handoff', against the ones 'make views' has just built
+[[rebuilt]]
+committed = "handoff/copepodin_cal.lef"
+built = "build/copepodin_cal/views/copepodin_cal.lef"
+
+[[rebuilt]]
+committed = "handoff/copepodin_cal_*.lib"
+built = "build/copepodin_cal/views/copepodin_cal_*.lib"
+
+[[rebuilt]]
+committed = "handoff/copepodin_cal_*.sdc"
+built = "build/copepodin_cal/views/copepodin_cal_*.sdc"
