@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, with the requirements and the plan
-alone. Each finding below has a failing case that was worked through by hand, the fix that the plan took, and the
-test or run that shows the fix. A second reading of the plan added the cases R2-1 to R2-5.
+The plan was reviewed before design work, from the requirements and the plan only, and each finding was worked
+through as a failing case. The table gives each finding's case, its severity, the fix that the plan took and the test
+or run that shows the fix. A second review of the plan added the cases R2-1 to R2-5.
 
 Every testbench run named below passes on the frozen RTL and in gate simulation of the final layout (run 03), and
 every own check named passes on that layout, including the ``clk_cfg`` insertion of DR-10 (345 ps, and 390 ps at the
