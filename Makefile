@@ -123,9 +123,18 @@ ci-flow: $(STAMPS)/gpl.done
 -include scripts/checks.mk
 -include tests/checks.mk
 OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks)
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: final views
-	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml --out $(B)/signoff
-	@for check in $(OWN_CHECKS); do echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || exit 1; done
+	@failed=""; \
+	  $(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff \
+	    || failed=" sign-off"; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "signoff: own checks $$check"; \
+	    $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: sign-off run and own checks passed ($(OWN_CHECKS))"
 
 clean:
 	rm -rf $(B)
