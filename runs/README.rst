@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and is written by the
-sign-off command's ``--record`` option. Slack is at the slow corner, hold at the worst corner, both in ns.
+sign-off command's ``--record`` option. Run 04 repeated them from a fresh clone within the record check's 2%. Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +43,12 @@ sign-off command's ``--record`` option. Slack is at the slow corner, hold at the
      - 0
      - 8,844
      - run03_signoff_pass.rst
+   * - 04
+     - one ``make signoff`` from a fresh clone, SIGNOFF PASS
+     - +0.037
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 8,844
+     - run04_clean_signoff.rst
