@@ -47,7 +47,7 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
 .PHONY: check-idle-power-bad
 
-own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
+own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views
 
 # Placed design against the floorplan and scan targets
 check-floorplan:
@@ -72,7 +72,8 @@ check-idle-power:
 	$(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/idle_power)
 
 # Each bad run damages a copy in the build folder and passes only when the check fails on the planted fault
-own-checks-bad: check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-idle-power-bad
+own-checks-bad: check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-idle-power-bad \
+                check-views-bad
 
 check-floorplan-bad:
 	@mkdir -p $(OWNCHECK_BUILD)/bad
@@ -107,3 +108,22 @@ check-idle-power-bad:
 	python3 $(OWN_DIR)/damage.py gates-open $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/gates_open.v
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "idle standard-cell power" -- \
 	  env $(call idle_power_run,$(OWNCHECK_BUILD)/bad/gates_open.v,$(OWNCHECK_BUILD)/bad/idle_power)
+
+# Hand-off views read back at a chip top, against the port budgets
+.PHONY: check-views check-views-bad
+VIEWS_DIR    ?= handoff
+VIEWS_BUILD  ?= build/views-read
+LAYOUT_VIEWS ?= $(LAYOUT_DIR)/views
+views_env = VIEWS_DIR=$(1) VIEWS_WORK=$(2) LAYOUT_VIEWS=$(LAYOUT_VIEWS) TECH_LEF="$(TECH_LEF)" \
+            CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+            MACRO_LIBS="$(MACRO_LIBS)" VIEWS_OPENROAD="$(OPENROAD_TCL)"
+
+check-views:
+	@mkdir -p $(VIEWS_BUILD)/read
+	@$(call views_env,$(VIEWS_DIR),$(VIEWS_BUILD)/read) tclsh $(OWN_DIR)/read_views.tcl
+
+check-views-bad:
+	@mkdir -p $(VIEWS_BUILD)/bad
+	@VIEW_SESSION=damage VIEWS_DIR=$(VIEWS_DIR) VIEWS_DAMAGED=$(VIEWS_BUILD)/bad/views tclsh $(OWN_DIR)/read_views.tcl
+	@$(EXPECT_MISS) --log $(VIEWS_BUILD)/bad/read.log --expect "coef_data[0]" --expect "fe_valid[3]" -- \
+	  env $(call views_env,$(VIEWS_BUILD)/bad/views,$(VIEWS_BUILD)/bad) tclsh $(OWN_DIR)/read_views.tcl
