@@ -322,8 +322,10 @@ figures rest on the stated macro powers (1.2 mW for each capture memory, 1.0 mW 
 Known weaknesses
 ----------------
 
-In ``scan_shift`` the constraints view counts every port budget from ``u_solver.coef1_y[0]``, a register behind a
-gated branch of the core root. The timer of the project's read-back sees only a falling ``clk_scan`` edge at that
-register's clock pin and no rising one, so the scan-shift port budgets of the models could not be judged. The same
-was seen at a capture register behind the sample gate. Time the scan ports flat with the netlist view until this is
-resolved.
+In ``scan_shift`` the constraints view counts every port budget from ``u_solver.coef1_y[0]``, a register behind
+the solver's root clock gate. With ``scan_en`` held at 1, the timer of the project's read-back passes only the
+falling edge of ``clk_scan`` through the kit's ``ICGx1`` model, so that register and every register behind a root
+gate see no rising scan clock edge. The scan-shift port budgets of the models could therefore not be judged, and
+the scan-shift timing of the gated registers may be incomplete. Time the scan ports flat with the netlist view
+and check that your timer propagates the rising edge through the gates until this is resolved. The record Hand-off
+views read back (run 04) gives the trace.

@@ -72,18 +72,31 @@ The scan_shift miss
 -------------------
 
 The scan_shift constraints view counts every port budget from the clock pin of ``u_solver.coef1_y[0]``, a register
-behind a gated branch of the core root. With ``test_mode`` and ``scan_en`` held at 1, the timer reaches that pin
-only with the falling edge of ``clk_scan`` (5,215 to 5,262 ps at the slow corner) and gives no rising arrival. A
-capture register behind the sample gate showed the same, while a register on the ungated sample branch
+behind the solver's root clock gate. With ``test_mode`` and ``scan_en`` held at 1, the timer reaches that pin only
+with the falling edge of ``clk_scan`` (5,215 to 5,262 ps at the slow corner) and gives no rising arrival. A capture
+register behind the sample gate showed the same, while a register on the ungated sample branch
 (``u_sched.turnaround_set[37]``) saw the rising edge at 178 to 206 ps. A path report to the scan input of
-``u_solver.coef1_y[0]`` in this mode found no path. The cause was not found. The check counts both scan_shift
-sessions as failed rather than guess a rising arrival, so ``make check-views`` ends with code 1 and the scan-shift
-port budgets of the models are unjudged.
+``u_solver.coef1_y[0]`` in this mode found no path.
 
-This is also a possible weakness of the scan-shift timing of run 04 as a whole, since the gated branches hold most
-of the chains' flops. Sign-off of run 04 reported a scan_shift setup slack of 516 ps at the slow corner, and the
-scan-shift simulation passed 96 bits through every chain on the routed netlist, but the flops behind the gates may
-not have been timed in that mode. It is listed here and in the integration notes until it is explained.
+Tracing the clock net back from that register on the netlist view located the break at the gate itself:
+
+.. code-block:: text
+
+   u_clocks.u_solver_gate.u_icg/GCLK ICGx1_ASAP7_75t_SL rise -INF fall 5078.775879
+      in u_clocks.u_solver_gate.u_icg/SE rise -INF fall -INF
+      in u_clocks.u_solver_gate.u_icg/CLK rise 48.628929 fall 5055.297363
+
+The kit's ``ICGx1`` model gives its output as the state function ``CLK & IQ`` of an internal latch, and its
+falling arcs carry conditions that hold when ``SE`` is 1. With ``SE`` held at 1 by case analysis, the timer passes
+the falling edge from ``CLK`` to ``GCLK`` and drops the rising one. In the functional modes ``SE`` is held at 0 and
+both edges pass. The check counts both scan_shift sessions as failed rather than guess a rising arrival, so
+``make check-views`` ends with code 1 and the scan-shift port budgets of the models are unjudged.
+
+This is also a possible weakness of the scan-shift timing of run 04 as a whole, because the gated branches hold
+most of the chains' flops. Sign-off of run 04 reported a scan_shift setup slack of 516 ps at the slow corner, and
+the scan-shift simulation passed 96 bits through every chain on the routed netlist, but the flops behind the gates
+may not have been timed on the rising scan clock edge in that mode. Whether the sign-off timer treats the gate the
+same way was not checked. The item stays listed here and in the integration notes until it is explained.
 
 Bad input
 ---------
