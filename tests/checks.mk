@@ -11,9 +11,10 @@ CHECK_PLUSARGS = $(if $(BAD),+bad)
 # Keep the including Makefile's default goal
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: checks check-fourstate check-rate-switch check-latency check-held-data check-scan-shift
+.PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
+.PHONY: check-rate-sweep-bad rate-switch-timing
 
-checks: check-fourstate check-rate-switch check-latency check-held-data check-scan-shift
+checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
 
 check-fourstate:
 	FILE_LIST=$(CHECKS_BUILD)/fourstate/files.f KIT_MODELS=$(KIT_MODELS) \
@@ -24,6 +25,46 @@ check-rate-switch:
 	FILE_LIST=$(CHECKS_BUILD)/rate_switch/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_rate_switch,$(CHECKS_BUILD)/rate_switch/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/rate_switch/run.py
+
+# Rate switch over a sweep of the request's phase, on the RTL and on the routed netlist without delays and with the
+# layout's delays at the slow and fast corner
+RATE_SWEEP_BUILD  ?= $(CHECKS_BUILD)/rate_sweep
+RATE_SWEEP_LAYOUT ?= $(CURDIR)/build/copepodin_cal
+RATE_SWEEP_VIEWS  ?= rtl netlist slow fast
+RATE_SWEEP_STEPS  ?= 24
+
+rate_sweep_args  = $(CHECK_PLUSARGS) +steps=$(RATE_SWEEP_STEPS)
+rate_sweep_timed = $(call SIM_GATE_TIMED,tb_rate_sweep,$(RATE_SWEEP_BUILD)/$(1)/files.f,$(2):tb_rate_sweep.dut=$(RATE_SWEEP_BUILD)/$(1)/layout.sdf,$(RATE_SWEEP_BUILD)/$(1)/timing_checks.txt,$(rate_sweep_args))
+
+check-rate-sweep:
+	@SWEEP_BUILD=$(RATE_SWEEP_BUILD) SWEEP_LAYOUT=$(RATE_SWEEP_LAYOUT) SWEEP_VIEWS='$(RATE_SWEEP_VIEWS)' \
+	KIT_MODELS=$(KIT_MODELS) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' SDF_COMMAND='$(VIEW_CMD)' \
+	SDF_CHECK='$(SIM_SDF_CHECK)' \
+	SIM_RTL='$(call SIM_4STATE,tb_rate_sweep,$(RATE_SWEEP_BUILD)/rtl/files.f,$(rate_sweep_args))' \
+	SIM_NETLIST='$(call SIM_GATE,tb_rate_sweep,$(RATE_SWEEP_BUILD)/netlist/files.f,$(rate_sweep_args))' \
+	SIM_SLOW='$(call rate_sweep_timed,slow,max)' \
+	SIM_FAST='$(call rate_sweep_timed,fast,min)' \
+	python3 tests/rate_switch/sweep.py
+
+# Replace the core mux by a plain mux in each view, which must fail on the short pulse at the request
+check-rate-sweep-bad:
+	@for view in rtl netlist slow fast; do \
+	  echo "rate-sweep-bad: $$view with a plain core mux"; \
+	  log=$(CHECKS_BUILD)/rate_sweep_bad/$$view.log; mkdir -p $(CHECKS_BUILD)/rate_sweep_bad; \
+	  if $(MAKE) --no-print-directory check-rate-sweep BAD=1 RATE_SWEEP_VIEWS=$$view \
+	       RATE_SWEEP_BUILD=$(CHECKS_BUILD)/rate_sweep_bad > $$log 2>&1; then \
+	    echo "rate-sweep-bad: FAIL, $$view passed with the plain mux (log $$log)"; exit 1; fi; \
+	  grep -q "core root high pulse of" $(CHECKS_BUILD)/rate_sweep_bad/$$view/rate_sweep.log \
+	    || { echo "rate-sweep-bad: FAIL, $$view failed without the short pulse (log $$log)"; exit 1; }; \
+	  echo "rate-sweep-bad: $$view failed on the short pulse as it must"; \
+	done
+
+# Root mux and gate timing as a sign-off run reports it, in every mode and corner
+RATE_TIMING_FROM ?= $(CURDIR)/build/copepodin_cal/signoff
+
+rate-switch-timing:
+	python3 tests/rate_switch/mux_timing.py $(RATE_TIMING_FROM)
 
 check-latency:
 	FILE_LIST=$(CHECKS_BUILD)/latency/files.f KIT_MODELS=$(KIT_MODELS) \
