@@ -41,7 +41,7 @@ clock_tree_run = $(CLOCK_ENV) CLOCK_MODE=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=
 idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(2)/files.f,)' \
                  python3 $(OWN_DIR)/idle_power.py --netlist $(1) --layout $(FINAL_DEF) \
                  --spef $(FINAL_SPEF) --sdc constraints/func_A.sdc --kit-models $(KIT_MODELS) --work $(2) \
-                 --threads $(OWN_THREADS)
+                 --threads $(OWN_THREADS) $(3)
 
 .PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
@@ -68,8 +68,9 @@ check-clock-tree:
 check-slvt:
 	python3 $(OWN_DIR)/slvt_share.py $(FINAL_NETLIST)
 
+# Mode A against the limit, and mode B for information
 check-idle-power:
-	$(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/idle_power)
+	$(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/idle_power,--mode-b-sdc constraints/func_B.sdc)
 
 # Each bad run damages a copy in the build folder and passes only when the check fails on the planted fault
 own-checks-bad: check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-idle-power-bad \

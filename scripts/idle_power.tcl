@@ -35,3 +35,32 @@ puts "power: activity [need POWER_VCD], scope $::env(POWER_SCOPE)"
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6
+
+# Write the power of every cell that draws any, for the breakdown by clock branch
+if {[info exists ::env(POWER_INSTANCES)]} {
+  set scene [sta::cmd_scene]
+  set out [open $::env(POWER_INSTANCES) w]
+  foreach inst [get_cells *] {
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    if {$total != 0.0 || $leakage != 0.0} {
+      puts $out "[get_full_name $inst]\t[get_property $inst ref_name]\t$internal\t$switching\t$leakage"
+    }
+  }
+  close $out
+  puts "power: cell powers in $::env(POWER_INSTANCES)"
+}
+
+# Write the signal pins of every cell, which the breakdown traces the clock branches through
+if {[info exists ::env(POWER_CONNECTIONS)]} {
+  set out [open $::env(POWER_CONNECTIONS) w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        puts $out "[$inst getName]\t[[$inst getMaster] getName]\t[[$iterm getMTerm] getName]\t[$iterm getIoType]\t[$net getName]"
+      }
+    }
+  }
+  close $out
+  puts "power: connections in $::env(POWER_CONNECTIONS)"
+}

@@ -10,12 +10,33 @@ module idle_power_harness;
   real    dump_to_ns;
   logic [7:0] transmit_before = '0;
 
+  function automatic string mode_name();
+    return bench.rate_b_bench ? "B" : "A";
+  endfunction
+
   // Report each rise of a transmit enable, which starts a turn
   always @(bench.dut.fe_tx_en) begin
     if ((bench.dut.fe_tx_en & ~transmit_before) != 0) begin
-      $display("harness: transmit rise at %0.1f ns", $realtime);
+      $display("harness: transmit rise at %0.1f ns, mode %s", $realtime, mode_name());
     end
     transmit_before = bench.dut.fe_tx_en;
+  end
+
+  // Report the last word of each coefficient frame, after which the block waits for the next round
+  always @(posedge bench.core_clk) begin
+    if (bench.dut.coef_valid && bench.dut.coef_ready && bench.dut.coef_last) begin
+      $display("harness: frame ends at %0.1f ns, mode %s", $realtime, mode_name());
+    end
+  end
+
+  // Report each write and read on the configuration bus
+  always @(posedge bench.dut.cfg_clk) begin
+    if (bench.dut.s_axi_awvalid && bench.dut.s_axi_awready) begin
+      $display("harness: bus write at %0.1f ns", $realtime);
+    end
+    if (bench.dut.s_axi_arvalid && bench.dut.s_axi_arready) begin
+      $display("harness: bus read at %0.1f ns", $realtime);
+    end
   end
 
   // Dump the pins of every cell of the design over one window, then stop
