@@ -254,7 +254,8 @@ def judge(view, figures):
     for point, limit in PULSE_MIN_PS.items():
         for level in ("high", "low"):
             steady = figures.get(f"steady_{point}_{level}_ps")
-            if steady is not None and steady < limit:
+            # Figures come rounded to 0.1 ps, so a pulse at the limit itself can read 0.05 ps short
+            if steady is not None and steady < limit - 0.05:
                 print(f"{NAME}: {view}: UNDER LIMIT, {point} {level} pulse of {steady:.1f} ps in steady mode A, "
                       f"{limit - steady:.1f} ps short of {limit:.1f} ps (duty cycle of the root path, judged "
                       f"against the steady pulse)", flush=True)
