@@ -88,7 +88,7 @@ Without delays the switch leaves no pulse shorter than the limits. With the layo
 point is already shorter than the limit in steady mode A, before any switch, because the cells of the root path
 rise and fall at different speeds while the testbench drives the sources at exactly 50% duty. At the slow corner the
 core root low phase is 445.4 ps, 6.7 ps (1.5%) under the limit, the sample root 7.0 ps under and ``cfg_clk`` 12.0 ps
-under. The check therefore holds each switch pulse to the shorter of its limit and the steady pulse of the same level,
+under. At the fast corner the high phases of both roots are also 0.2 and 0.3 ps under. The check therefore holds each switch pulse to the shorter of its limit and the steady pulse of the same level,
 less 1 ps, and it fails if a steady pulse is more than 2% under its limit. In that reading the switch passes at
 every step. In the literal reading the pulse limit is unmet on the layout at both corners by the root path's duty
 cycle, and the check prints each such figure as ``UNDER LIMIT``. Note also that at the slow corner the B to A switch
