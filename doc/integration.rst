@@ -319,13 +319,12 @@ estimate, including the slow and fast models of this block where such a path rea
 figures rest on the stated macro powers (1.2 mW for each capture memory, 1.0 mW for each 128 x 64 memory and
 2.5 mW for each 256 x 128 memory) and are estimates too.
 
-Known weaknesses
-----------------
+Clock gates in scan shift
+-------------------------
 
-In ``scan_shift`` the constraints view counts every port budget from ``u_solver.coef1_y[0]``, a register behind
-the solver's root clock gate. With ``scan_en`` held at 1, the timer of the project's read-back passes only the
-falling edge of ``clk_scan`` through the kit's ``ICGx1`` model, so that register and every register behind a root
-gate see no rising scan clock edge. The scan-shift port budgets of the models could therefore not be judged, and
-the scan-shift timing of the gated registers may be incomplete. Time the scan ports flat with the netlist view
-and check that your timer propagates the rising edge through the gates until this is resolved. The record Hand-off
-views read back (run 04) gives the trace.
+The kit's ``ICGx1`` model gives the falling arc from ``CLK`` to ``GCLK`` a condition on ``ENA`` and ``SE``. With
+``scan_en`` held at 1 in ``scan_shift``, some timers then pass only the falling edge of ``clk_scan`` through the root
+gates, and every register behind a gate sees no rising scan clock edge. The layout tool that wrote the views and
+the sign-off timing of run 04 pass both edges. Before you trust scan-shift results at the chip level, check that
+your timer gives a rising arrival at a gated register (for example ``u_solver.coef1_y[0]``, at 207.9 to 247.4 ps
+at the slow corner). The record Hand-off views read back (run 04) gives the trace.

@@ -17,13 +17,15 @@ following lines (port group lines are in ``build/views-read/read/*.log``).
    views: abstract 496 signal pins, west 280, east 67, north 108, south 41
    views: abstract VDD on M9, 12 straps, VSS on M9, 12 straps
    views: abstract blocks M1 M2 M3 M4 M5 M6 M7 M8 M9 over the whole outline
-   views: func_A slow summary, 436 ports timed, worst setup slack +41.8 ps (coef_ready), worst hold slack +52.1 ps (fe_sample[172]), 0 misses
+   views: func_A slow summary, 436 ports timed, worst setup slack +41.7 ps (coef_ready), worst hold slack +52.2 ps (fe_sample[172]), 0 misses
    views: func_A fast summary, 436 ports timed, worst setup slack +221.9 ps (coef_ready), worst hold slack +10.4 ps (fe_sample[233]), 0 misses
    views: func_B slow summary, 436 ports timed, worst setup slack +253.6 ps (coef_ready), worst hold slack +51.5 ps (fe_sample[172]), 0 misses
    views: func_B fast summary, 436 ports timed, worst setup slack +434.0 ps (coef_ready), worst hold slack +10.0 ps (fe_sample[233]), 0 misses
-   MISS: scan_shift slow reference register u_solver.coef1_y[0]$_DFF_P_/CLK sees no rising clock edge, only a falling one at 5215.4 to 5262.1 ps
-   MISS: scan_shift fast reference register u_solver.coef1_y[0]$_DFF_P_/CLK sees no rising clock edge, only a falling one at 5144.9 to 5174.4 ps
-   views: 5 passed, 2 failed
+   views: scan_shift slow held constant by the mode, so not timed: scan_en=1, test_mode=1
+   views: scan_shift slow summary, 468 ports timed, worst setup slack +4004.0 ps (s_axi_araddr[10]), worst hold slack +90.7 ps (coef_ready), 0 misses
+   views: scan_shift fast held constant by the mode, so not timed: scan_en=1, test_mode=1
+   views: scan_shift fast summary, 468 ports timed, worst setup slack +4345.1 ps (s_axi_araddr[10]), worst hold slack +30.0 ps (s_axi_rdata[9]), 0 misses
+   views: 7 passed, 0 failed
 
 Results
 -------
@@ -41,8 +43,8 @@ Results
      -
    * - func_A slow
      - pass, 436 ports
-     - +41.8 (``coef_ready``)
-     - +52.1
+     - +41.7 (``coef_ready``)
+     - +52.2
    * - func_A fast
      - pass, 436 ports
      - +221.9
@@ -56,29 +58,26 @@ Results
      - +434.0
      - +10.0 (``fe_sample[233]``)
    * - scan_shift slow
-     - fail, model not timed
-     -
-     -
+     - pass, 468 ports
+     - +4,004.0 (``s_axi_araddr[10]``)
+     - +90.7
    * - scan_shift fast
-     - fail, model not timed
-     -
-     -
+     - pass, 468 ports
+     - +4,345.1
+     - +30.0 (``s_axi_rdata[9]``)
 
 Of the 496 signal pins, the 42 clock, reset, test and scan pins carry no port budget in the functional modes, and
-the 18 AXI write data and strobe bits that reach no register carry no arc, so 436 ports are timed. The slacks of
-``coef_ready`` and ``fe_sample`` rest on the typical-only SRAM views in part and are estimates.
+the 18 AXI write data and strobe bits that reach no register carry no arc, so 436 ports are timed. In scan_shift
+the scan ports are budgeted as well, and ``scan_en`` and ``test_mode`` are held at 1 by the mode, so 468 ports are
+timed. The slacks of ``coef_ready`` and ``fe_sample`` rest on the typical-only SRAM views in part and are estimates.
 
-The scan_shift miss
--------------------
+The scan_shift arrival
+----------------------
 
 The scan_shift constraints view counts every port budget from the clock pin of ``u_solver.coef1_y[0]``, a register
-behind the solver's root clock gate. With ``test_mode`` and ``scan_en`` held at 1, the timer reaches that pin only
-with the falling edge of ``clk_scan`` (5,215 to 5,262 ps at the slow corner) and gives no rising arrival. A capture
-register behind the sample gate showed the same, while a register on the ungated sample branch
-(``u_sched.turnaround_set[37]``) saw the rising edge at 178 to 206 ps. A path report to the scan input of
-``u_solver.coef1_y[0]`` in this mode found no path.
-
-Tracing the clock net back from that register on the netlist view located the break at the gate itself:
+behind the solver's root clock gate. A first version of the check measured that arrival in a timer that, with
+``scan_en`` held at 1, passes only the falling edge of ``clk_scan`` through the kit's ``ICGx1`` model, whose
+falling arc carries a condition on ``ENA`` and ``SE``. It traced the break to the gate:
 
 .. code-block:: text
 
@@ -86,17 +85,12 @@ Tracing the clock net back from that register on the netlist view located the br
       in u_clocks.u_solver_gate.u_icg/SE rise -INF fall -INF
       in u_clocks.u_solver_gate.u_icg/CLK rise 48.628929 fall 5055.297363
 
-The kit's ``ICGx1`` model gives its output as the state function ``CLK & IQ`` of an internal latch, and its
-falling arcs carry conditions that hold when ``SE`` is 1. With ``SE`` held at 1 by case analysis, the timer passes
-the falling edge from ``CLK`` to ``GCLK`` and drops the rising one. In the functional modes ``SE`` is held at 0 and
-both edges pass. The check counts both scan_shift sessions as failed rather than guess a rising arrival, so
-``make check-views`` ends with code 1 and the scan-shift port budgets of the models are unjudged.
-
-This is also a possible weakness of the scan-shift timing of run 04 as a whole, because the gated branches hold
-most of the chains' flops. Sign-off of run 04 reported a scan_shift setup slack of 516 ps at the slow corner, and
-the scan-shift simulation passed 96 bits through every chain on the routed netlist, but the flops behind the gates
-may not have been timed on the rising scan clock edge in that mode. Whether the sign-off timer treats the gate the
-same way was not checked. The item stays listed here and in the integration notes until it is explained.
+The check now measures the arrivals in the layout tool's timer, the one that wrote the views, which passes both
+edges (the rising edge reaches ``u_solver.coef1_y[0]`` at 207.9 to 247.4 ps at the slow corner). The sign-off
+timing of run 04 times the gated registers on the rising edge of ``clk_scan`` in scan_shift too: its worst hold path
+in that mode runs through ``u_clocks.u_corr_gate.u_icg/GCLK`` with a rising arrival of 54.4 ps. If your timer
+shows the first behaviour, the rising edge will be missing behind every root gate in scan_shift, so check the
+arrival at a gated register before you trust its scan-shift results.
 
 Bad input
 ---------
@@ -107,11 +101,9 @@ fail with a miss on both ports. On run 04 it was caught with these lines:
 
 .. code-block:: text
 
-   bad input: MISS: func_A slow coef_data[0] leaves 283.1 ps of a 452.1 ps budget (setup slack -169.0 ps)
+   bad input: MISS: func_A slow coef_data[0] leaves 283.3 ps of a 452.1 ps budget (setup slack -168.8 ps)
    bad input: MISS: func_B fast fe_valid[3] misses hold by 383.6 ps
-   bad input: caught, 4 misses, log build/views-read/bad/read.log
-
-The other two misses are the scan_shift ones above.
+   bad input: caught, 2 misses, log build/views-read/bad/read.log
 
 Not checked
 -----------

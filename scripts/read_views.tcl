@@ -97,7 +97,7 @@ proc corner_libs {corner} {
 
 # Clocks, uncertainties and port delays of one constraints view
 proc read_constraints {path} {
-  set constraints [dict create clocks {} generated {} setup {} hold {} delays {}]
+  set constraints [dict create clocks {} generated {} setup {} hold {} delays {} constants {}]
   set file [open [need_file $path "constraints view"] r]
   set text [read $file]
   close $file
@@ -114,6 +114,8 @@ proc read_constraints {path} {
         }
       }
       dict set constraints generated $name [list $master $divide]
+    } elseif {[regexp {^set_case_analysis (0|1) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
+      dict set constraints constants $port $value
     } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
       dict set constraints $side $clock $value
     } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$} \
@@ -483,6 +485,7 @@ proc check_model {} {
 
   # Slack and arcs of every budgeted port
   set results [dict create]
+  set held {}
   dict for {port fields} $budgets {
     lassign $fields name clock budget direction
     lassign [clock_root $constraints $clock] root
@@ -498,6 +501,10 @@ proc check_model {} {
     set hold [get_property $object slack_min]
     if {![finite $setup] || ![finite $hold]} {
       if {$direction eq "input" && [regexp $::unread_inputs $port]} {
+        continue
+      }
+      if {$direction eq "input" && [dict exists $constraints constants $port]} {
+        lappend held "$port=[dict get $constraints constants $port]"
         continue
       }
       miss "$mode $corner model times no path at $port"
@@ -550,6 +557,9 @@ proc check_model {} {
   }
   if {$ports == 0} {
     fail "$mode $corner: no budgeted port was timed"
+  }
+  if {[llength $held] > 0} {
+    puts "views: $mode $corner held constant by the mode, so not timed: [join $held {, }]"
   }
   puts [format "views: %s %s summary, %d ports timed, worst setup slack %+.1f ps (%s), worst hold slack %+.1f ps (%s), %d misses" \
     $mode $corner $ports {*}$worst_setup {*}$worst_hold $::misses]
