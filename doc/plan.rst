@@ -213,8 +213,8 @@ memories within ``LANES`` cycles. At the end of each turn, once the queue is emp
 the solver. During turn t + 1 the solver pairs (i, t) for every i < t. After turn 7 it pairs (i, 7), computes the
 estimates of each bin, fits each panel, writes the coefficients, updates the results and signals the round as done.
 
-The round must stay under 36,000 core cycles in both modes with a valid sample in every sample cycle and turnarounds
-up to 32 sample cycles.
+The round must stay under 36,000 core cycles in both modes with a valid sample in every sample cycle, at every
+accepted ``GUARD`` and ``TURNAROUND``.
 
 .. list-table:: Round budget (core cycles, four lanes, 32-cycle guard)
    :header-rows: 1
@@ -235,8 +235,11 @@ up to 32 sample cycles.
      - 34,346
      - about 35,180
 
-The margin against 36,000 is about 1,650 cycles in mode A and 820 in mode B. A guard of 255 sample cycles in mode B
-would exceed the limit, which the requirements allow because they fix the turnarounds at up to 32 sample cycles.
+The margin against 36,000 is about 1,650 cycles in mode A and 820 in mode B. Only the guard of turn 0 adds to the
+round, because the guards of later turns run during the last pass of the turn before, and a turnaround only places
+``fe_tx_en`` inside its guard. The largest ``GUARD`` of 255 sample cycles adds 223 x r core cycles to turn 0, about 502
+in mode A and 669 in mode B, so the round stays under 36,000 in both modes. The testbench run ``longest`` measures
+34,844 core cycles in mode A and 35,864 in mode B at ``GUARD`` 255 with every ``TURNAROUND`` 255.
 
 Aborts
 ~~~~~~
