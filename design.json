@@ -46,7 +46,10 @@
       "+test=gaps",
       "+test=wrap",
       "+test=backpressure",
-      "+test=events"
+      "+test=events",
+      "+test=longest",
+      "+test=stalls +pass=0",
+      "+test=stalls +pass=1"
     ]
   },
   "spec": "doc/interface.rst",

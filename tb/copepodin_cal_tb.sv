@@ -45,6 +45,17 @@ module copepodin_cal_tb;
   // Minimum reset lengths, 16 cycles of the sample clock
   localparam int RESET_CYCLES = 16;
 
+  // A round with a valid sample in every sample cycle stays under this many core cycles
+  localparam longint ROUND_LIMIT = 36000;
+
+  // The capture registers a sample, places it and counts it on three sample edges.
+  localparam longint HOLD_COUNT_EDGES = 3;
+
+  // Core edges from a held last sample's write count to the first coefficient word in turn 7: two for the count
+  // synchronizer, and the correlator, solver and stream pipeline after it
+  localparam longint STALL_EDGES_PASS0 = 4897;
+  localparam longint STALL_EDGES_PASS1 = 2849;
+
   // Test cases in tests/cases
   localparam int CASE_NOMINAL = 0;
   localparam int CASE_SECOND = 1;
@@ -138,6 +149,7 @@ module copepodin_cal_tb;
 
   string test_name = "workload";
   int seed = 1;
+  bit bad = 1'b0;
   int errors = 0;
   bit checks_on = 1'b0;
   bit [31:0] rng_main = 32'h1357_9bdf;
@@ -393,6 +405,8 @@ module copepodin_cal_tb;
   int frame_round = 0;
   int frame_words = 0;
   int frame_mismatches = 0;
+  bit frame_started = 1'b0;
+  longint frame_start_edges = 0;
 
   // Front end: one sample a cycle per open window, with optional gaps and junk
 
@@ -404,6 +418,16 @@ module copepodin_cal_tb;
   int fe_stop_after [8] = '{default: 128};
   int fe_stop_turn = -1;
   bit fe_junk = 1'b0;
+
+  // Held last sample of one panel in one turn
+  int fe_hold_turn = -1;
+  int fe_hold_panel = 0;
+  int fe_hold_cycles = 0;
+  longint fe_hold_until = 0;
+  longint hold_arrival = -1;
+  longint hold_count_edge = -1;
+  longint hold_count_edges = 0;
+  real hold_count_time = 0.0;
 
   int fe_count [8] = '{default: 0};
   int fe_limit [8] = '{default: 128};
@@ -444,6 +468,10 @@ module copepodin_cal_tb;
     bit monitor;
 
     smp_cycle++;
+    if (smp_cycle == hold_count_edge) begin
+      hold_count_edges = edges_pll_a;
+      hold_count_time = $realtime;
+    end
     window = fe_rx_win;
     transmit = fe_tx_en;
     monitor = checks_on && rst_n === 1'b1;
@@ -544,6 +572,9 @@ module copepodin_cal_tb;
         fe_wait[j] = fe_first_delay[j];
         fe_hole_left[j] = 0;
         fe_hole_done[j] = 1'b0;
+        if (tx_current == fe_hold_turn && j == fe_hold_panel) begin
+          fe_hold_until = smp_cycle + longint'(fe_hold_cycles);
+        end
       end
       if (window[j] !== 1'b1 && win_prev[j] === 1'b1) fe_junk_left[j] = 12;
 
@@ -556,12 +587,19 @@ module copepodin_cal_tb;
         end else if (fe_count[j] == fe_hole_at[j] && !fe_hole_done[j]) begin
           fe_hole_left[j] = fe_hole_length[j] - 1;
           fe_hole_done[j] = 1'b1;
+        end else if (tx_current == fe_hold_turn && j == fe_hold_panel && fe_count[j] == 127 &&
+                     smp_cycle < fe_hold_until) begin
+          next_valid[j] = 1'b0;
         end else if (tx_current >= 0 &&
                      !(fe_gap_percent[j] > 0 && random_range(rng_fe, 0, 99) < fe_gap_percent[j])) begin
           data = case_samples[round_case * 8192 + (tx_current * 8 + j) * 128 + fe_count[j]];
           next_valid[j] = 1'b1;
           fe_count[j]++;
           if (fe_count[j] == 128) fe_last_drive[j] = smp_cycle;
+          if (fe_count[j] == 128 && tx_current == fe_hold_turn && j == fe_hold_panel) begin
+            hold_arrival = smp_cycle + 1;
+            hold_count_edge = hold_arrival + HOLD_COUNT_EDGES - (bad ? 1 : 0);
+          end
         end
       end
 
@@ -613,6 +651,10 @@ module copepodin_cal_tb;
     data = coef_data;
     if (checks_on && rst_n === 1'b1) begin
       if ($isunknown(valid)) fail("coef_valid is unknown");
+      if (frame_armed && !frame_started && valid === 1'b1) begin
+        frame_started = 1'b1;
+        frame_start_edges = edges_pll_a;
+      end
       if (stream_stalled && (valid !== 1'b1 || data !== stream_held_data || last !== stream_held_last)) begin
         fail($sformatf("stream changed while stalled: valid %b data %h last %b, held %h last %b", valid, data,
                        last, stream_held_data, stream_held_last));
@@ -1036,6 +1078,7 @@ module copepodin_cal_tb;
     frame_round = rounds_done;
     frame_words = 0;
     frame_mismatches = 0;
+    frame_started = 1'b0;
     frame_armed = 1'b1;
     round_active = 1'b1;
   endtask
@@ -1135,6 +1178,8 @@ module copepodin_cal_tb;
     if (print_figure) begin
       note($sformatf("round %0d done after %0d core cycles", rounds_done, cycles));
       $display("FIGURE round_cycles %0d", cycles);
+      if (cycles >= ROUND_LIMIT) fail($sformatf("round %0d took %0d core cycles, the limit is under %0d", rounds_done,
+                                                cycles, ROUND_LIMIT));
       if (cycles > longest_round) longest_round = cycles;
       last_round_cycles = cycles;
     end else begin
@@ -1146,7 +1191,7 @@ module copepodin_cal_tb;
     reg_read(REG_STATUS, status);
     if (status[ST_BUSY] !== 1'b0) fail($sformatf("STATUS %h after DONE, expected BUSY 0", status));
     check_results(frame_case);
-    expect_read(REG_ROUNDS, rounds_done, "ROUNDS after DONE");
+    expect_read(REG_ROUNDS, 32'(rounds_done % 256), "ROUNDS after DONE");
     if (wait_for_frame) begin
       wait_frame(20000);
       repeat (4) @(posedge cfg_clk);
@@ -1971,6 +2016,107 @@ module copepodin_cal_tb;
     run_round(CASE_WEAK, 1'b1);
   endtask
 
+  // Set the largest GUARD, and every TURNAROUND equal to it
+  task automatic write_longest_settings();
+    set_guard = 8'd255;
+    for (int p = 0; p < panel_count; p++) set_turnaround[p] = 8'd255;
+    write_settings();
+  endtask
+
+  // Rounds at the largest GUARD and TURNAROUND in both modes, each with a full capture
+  // With +bad every panel leaves half its sample cycles empty, which must take a round past the limit.
+  task automatic test_longest();
+    logic [31:0] status;
+    if (bad) begin
+      for (int j = 0; j < panel_count; j++) fe_gap_percent[j] = 50;
+      note("+bad: every panel sends in half of its sample cycles");
+    end
+
+    note("mode A with GUARD 255 and TURNAROUND 255");
+    program_case(CASE_NOMINAL);
+    write_longest_settings();
+    start_now(CASE_NOMINAL);
+    finish_round(1'b1, 1'b1);
+
+    note("switching to mode B");
+    set_rate_b = 1'b1;
+    reg_write(REG_CTRL, 32'h2);
+    wait_status(ST_RATE_ACTIVE, 1'b1, 50, "RATE_ACTIVE", status);
+    rate_b_bench = 1'b1;
+
+    note("mode B with GUARD 255 and TURNAROUND 255");
+    program_case(CASE_SECOND);
+    write_longest_settings();
+    start_now(CASE_SECOND);
+    finish_round(1'b1, 1'b1);
+  endtask
+
+  // Hold the last sample of one panel in turn 7, one panel of a pass per round, and count the core edges from the
+  // sample edge that writes it, which is the edge that changes the panel's Gray write count, to the first coefficient
+  // word. That count ends the first-bin stall of its pass, and nothing after the count synchronizer waits on the
+  // sample clock, so the number is exact in a simulation without delays and one less for a synchronizer stage fewer.
+  // With +bad the bench takes its reference one sample edge early, which must show as another count.
+  task automatic test_stalls();
+    longint count;
+    longint expected;
+    real phase;
+    int pass;
+    int first;
+    int last;
+    pass = 0;
+    void'($value$plusargs("pass=%d", pass));
+    first = pass == 0 ? 0 : 4;
+    last = pass == 0 ? 3 : 6;
+    expected = pass == 0 ? STALL_EDGES_PASS0 : STALL_EDGES_PASS1;
+    if (bad) note("+bad: the reference is taken one sample edge before the count changes");
+    program_case(CASE_NOMINAL);
+    set_timeout = 16'd3000;
+    reg_write(REG_TIMEOUT, 32'd3000);
+    fe_hold_turn = 7;
+    for (int panel = first; panel <= last; panel++) begin
+      fe_hold_panel = panel;
+      fe_hold_cycles = 1200 + 7 * panel;
+      hold_arrival = -1;
+      hold_count_edge = -1;
+      note($sformatf("last sample of panel %0d held for %0d sample cycles in turn 7", panel, fe_hold_cycles));
+      start_now(CASE_NOMINAL);
+      finish_round(1'b0, 1'b1);
+      if (hold_arrival < 0 || hold_count_edge > smp_cycle) begin
+        fail($sformatf("the held sample of panel %0d was never written", panel));
+        stop_run();
+      end
+
+      // Refuse a core edge in the time step of the reference edge, where the count would depend on event order
+      phase = (hold_count_time - 0.113) / period_pll_a;
+      phase = phase - $floor(phase);
+      if (phase < 0.002 || phase > 0.998) fail($sformatf("panel %0d: a core edge falls on the reference edge", panel));
+
+      count = frame_start_edges - hold_count_edges;
+      note($sformatf("panel %0d: first coefficient word %0d core edges after its write count changed, expected %0d",
+                     panel, count, expected));
+      if (count != expected) begin
+        fail($sformatf("panel %0d: %0d core edges from its write count to the frame, expected %0d", panel, count,
+                       expected));
+      end
+    end
+    fe_hold_turn = -1;
+  endtask
+
+  // Rounds until ROUNDS has passed 128, the two first cases in turn so that every result changes
+  task automatic test_rounds();
+    int total;
+    int index;
+    total = 130;
+    void'($value$plusargs("rounds=%d", total));
+    for (int round = 0; round < total; round++) begin
+      index = (round % 2 == 0) ? CASE_NOMINAL : CASE_SECOND;
+      program_case(index);
+      start_now(index);
+      finish_round(1'b0, 1'b1);
+    end
+    note($sformatf("%0d rounds, ROUNDS reads %0d", rounds_done, rounds_done % 256));
+  endtask
+
   // Main
 
   int test_id = 0;
@@ -1979,6 +2125,7 @@ module copepodin_cal_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    bad = $test$plusargs("bad");
     rng_main ^= 32'(seed) * 32'h9E37_79B9;
     rng_fe ^= 32'(seed) * 32'h85EB_CA6B;
     rng_ready ^= 32'(seed) * 32'hC2B2_AE35;
@@ -1998,6 +2145,9 @@ module copepodin_cal_tb;
       "wrap": test_id = 6;
       "backpressure": test_id = 7;
       "events": test_id = 8;
+      "longest": test_id = 9;
+      "stalls": test_id = 10;
+      "rounds": test_id = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         stop_run();
@@ -2063,15 +2213,37 @@ module copepodin_cal_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_longest
+    wait (test_id == 9);
+    test_longest();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_stalls
+    wait (test_id == 10);
+    test_stalls();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_rounds
+    wait (test_id == 11);
+    test_rounds();
+    test_done = 1'b1;
+  end
+
   // Stop a run that hangs
   initial begin : watchdog
     real limit_ns;
     string name;
+    int total;
     name = "workload";
+    total = 130;
     void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("rounds=%d", total));
     case (name)
       "workload": limit_ns = 120000.0;
-      "mode_b", "timeout", "gaps", "wrap", "backpressure": limit_ns = 200000.0;
+      "mode_b", "timeout", "gaps", "wrap", "backpressure", "longest", "stalls": limit_ns = 200000.0;
+      "rounds": limit_ns = 40000.0 * total + 100000.0;
       default: limit_ns = 400000.0;
     endcase
     #(limit_ns);
