@@ -12,9 +12,9 @@ CHECK_PLUSARGS = $(if $(BAD),+bad)
 checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
-.PHONY: check-rate-sweep-bad rate-switch-timing
+.PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad
 
-checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
+checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds
 
 check-fourstate:
 	FILE_LIST=$(CHECKS_BUILD)/fourstate/files.f KIT_MODELS=$(KIT_MODELS) \
@@ -88,5 +88,20 @@ check-scan-shift:
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
 	SIM_COMMAND='$(call SIM_GATE,tb_scan_shift,$(CHECKS_BUILD)/scan_shift/files.f)' \
 	python3 tests/scan_shift/run.py
+
+# Main bench past 128 rounds and through the wrap of ROUNDS, too long for the sign-off list; the bad input holds bit 7
+# of the round count at 0, the mutant that the sign-off list leaves alive
+ROUNDS_BUILD ?= $(CHECKS_BUILD)/rounds
+ROUNDS_COUNT ?= 258
+rounds_run = FILE_LIST=$(ROUNDS_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD=$(2) \
+             SIM_COMMAND='$(call SIM_4STATE,copepodin_cal_tb,$(ROUNDS_BUILD)/$(1)/files.f,+test=rounds +rounds=$(3) +period_ns=0.904224)' \
+             python3 tests/rounds/run.py
+
+check-rounds:
+	$(call rounds_run,good,$(BAD),$(ROUNDS_COUNT))
+
+check-rounds-bad:
+	@mkdir -p $(ROUNDS_BUILD)
+	$(EXPECT_MISS) --log $(ROUNDS_BUILD)/bad.log --expect "ROUNDS" -- env $(call rounds_run,bad,1,130)
 
 .DEFAULT_GOAL := $(checks_default_goal)
