@@ -122,7 +122,9 @@ ci-flow: $(STAMPS)/gpl.done
 # Full sign-off of the routed block, then the project's own checks, which scripts/checks.mk adds as targets
 -include scripts/checks.mk
 -include tests/checks.mk
-OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks)
+-include tests/proofs/proofs.mk
+OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks) \
+              $(if $(wildcard tests/proofs/proofs.mk),prove-mutants)
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: final views
