@@ -5,7 +5,7 @@ The plan was reviewed before design work, from the requirements and the plan onl
 through as a failing case. The table gives each finding's case, its severity, the fix that the plan took and the test
 or run that shows the fix. A second review of the plan added the cases R2-1 to R2-5.
 
-Every testbench run named below passes on the frozen RTL and in gate simulation of the final layout (run 03), and
+Every testbench run named below passes on the frozen RTL and in gate simulation of the final layout (run 04), and
 every own check named passes on that layout, including the ``clk_cfg`` insertion of DR-10 (345 ps, and 390 ps at the
 ``cfg_clk`` port, against 420 ps). The second-pass wait of DR-8 is checked by a round in the ``gaps`` run whose panels
 4 to 7 hold their samples until after the first pass.

@@ -2,7 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and is written by the
-sign-off command's ``--record`` option. Run 04 repeated them from a fresh clone within the record check's 2%. Slack is at the slow corner, hold at the worst corner, both in ns.
+sign-off command's ``--record`` option. Run 04 repeated them from a fresh clone within the record check's 2%, and
+the release run repeated them again. The rate switch, idle power and hand-off views have records of their own
+(``rate_switch.rst``, ``idle_power.rst``, ``handoff_views.rst``), all on the layout of run 04. Slack is at the slow
+corner, hold at the worst corner, both in ns.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +55,12 @@ sign-off command's ``--record`` option. Run 04 repeated them from a fresh clone 
      - 0
      - 8,844
      - run04_clean_signoff.rst
+   * - 1.0
+     - release run, one ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +0.037
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 8,844
+     - release_1_0.rst
