@@ -49,7 +49,8 @@
       "+test=events",
       "+test=longest",
       "+test=stalls +pass=0",
-      "+test=stalls +pass=1"
+      "+test=stalls +pass=1",
+      "+test=crossings"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,6 +56,21 @@ module copepodin_cal_tb;
   localparam longint STALL_EDGES_PASS0 = 4897;
   localparam longint STALL_EDGES_PASS1 = 2849;
 
+  // Sample edges from the one that shows a timed-out window closed to the one that toggles the abort, after the
+  // scheduler's drain
+  localparam longint ABORT_LAUNCH_EDGES = 5;
+
+  // The abort reaches cfg_irq at the first cfg_clk edge from this core edge after its toggle on: two for the abort
+  // synchronizer and one for the correlator's toggle. IRQ_STATUS takes that toggle on the same edge in a simulation
+  // without delays, because cfg_clk is a register output and rises after the core registers have changed.
+  localparam longint ABORT_IRQ_EDGES = 3;
+
+  // Core edges from buffer 7's write count to the prepare toggle of turn 6 at GUARD 32, and sample edges from that
+  // core edge to the one at which the bench sees fe_tx_en[7] rise. A larger GUARD moves the toggle earlier by the
+  // prepare offset and fe_tx_en[7] later by one sample edge a step.
+  localparam longint PREPARE_EDGES_BUFFER7 = 1730;
+  localparam longint TURN7_SAMPLE_EDGES = 21;
+
   // Test cases in tests/cases
   localparam int CASE_NOMINAL = 0;
   localparam int CASE_SECOND = 1;
@@ -290,6 +305,10 @@ module copepodin_cal_tb;
   longint cfg_cycles = 0;
   always @(posedge cfg_clk) cfg_cycles++;
 
+  // Note the core edge of the last cfg_clk edge, which fixes which core edges cfg_clk shares in mode A
+  longint cfg_core_edge = 0;
+  always @(posedge cfg_clk) cfg_core_edge = edges_pll_a;
+
   // Note the first cfg_clk edge off the old period during a rate switch
   // Every cfg_clk edge before it still comes from the old core source.
   real cfg_edge_time = 0.0;
@@ -429,6 +448,26 @@ module copepodin_cal_tb;
   longint hold_count_edges = 0;
   real hold_count_time = 0.0;
 
+  // Timed-out window and the sample edge of the abort toggle that follows it
+  bit abort_watch = 1'b0;
+  longint abort_window_cycle = -1;
+  longint abort_launch_edge = -1;
+  longint abort_launch_edges = 0;
+  real abort_launch_time = 0.0;
+
+  // Sample edges seen up to a chosen core edge
+  longint prepare_edges = PREPARE_EDGES_BUFFER7;
+  longint mark_edge = -1;
+  longint mark_samples = -1;
+  real mark_time = 0.0;
+
+  always @(posedge clk_pll_a) begin
+    if (edges_pll_a == mark_edge) begin
+      mark_samples = smp_cycle;
+      mark_time = $realtime;
+    end
+  end
+
   int fe_count [8] = '{default: 0};
   int fe_limit [8] = '{default: 128};
   int fe_wait [8] = '{default: 0};
@@ -439,6 +478,7 @@ module copepodin_cal_tb;
   logic [7:0] win_prev = '0;
   logic [7:0] tx_prev = '0;
   longint tx_rise_cycle [8] = '{default: 0};
+  longint tx_edges_a [8] = '{default: 0};
   longint strobe_cycle = 0;
   int tx_current = -1;
   bit turn_opened = 1'b0;
@@ -471,6 +511,11 @@ module copepodin_cal_tb;
     if (smp_cycle == hold_count_edge) begin
       hold_count_edges = edges_pll_a;
       hold_count_time = $realtime;
+      mark_edge = edges_pll_a + prepare_edges;
+    end
+    if (smp_cycle == abort_launch_edge) begin
+      abort_launch_edges = edges_pll_a;
+      abort_launch_time = $realtime;
     end
     window = fe_rx_win;
     transmit = fe_tx_en;
@@ -495,6 +540,7 @@ module copepodin_cal_tb;
       for (int p = 0; p < 8; p++) begin
         if (transmit_rise[p]) begin
           tx_rise_cycle[p] = smp_cycle;
+          tx_edges_a[p] = edges_pll_a;
           tx_rise_total++;
           if (!round_active) fail($sformatf("fe_tx_en[%0d] rose with no round running", p));
           else if (p != expect_turn) fail($sformatf("fe_tx_en[%0d] rose in turn %0d", p, expect_turn));
@@ -537,6 +583,10 @@ module copepodin_cal_tb;
             if (smp_cycle - strobe_cycle < round_timeout || smp_cycle - strobe_cycle > round_timeout + 2) begin
               fail($sformatf("fe_rx_win[%0d] closed %0d cycles after the strobe, expected TIMEOUT %0d",
                              j, smp_cycle - strobe_cycle, round_timeout));
+            end
+            if (abort_watch && abort_launch_edge < 0) begin
+              abort_window_cycle = smp_cycle;
+              abort_launch_edge = smp_cycle + ABORT_LAUNCH_EDGES - (bad ? 1 : 0);
             end
           end else if (!relax_fe) begin
             fail($sformatf("fe_rx_win[%0d] closed after %0d samples", j, fe_count[j]));
@@ -2102,6 +2152,135 @@ module copepodin_cal_tb;
     fe_hold_turn = -1;
   endtask
 
+  // Abort a round by a capture timeout at eight TIMEOUT values, so that the abort toggle meets every phase of the
+  // core clock and of cfg_clk, and check the core edge at which cfg_irq rises. cfg_irq moves only on cfg_clk edges,
+  // so a synchronizer stage fewer shows only where the count is 4 and a stage more only where it is 3, and the run
+  // fails unless it sees both. With +bad the bench takes the toggle one sample edge early.
+  task automatic check_abort_latency();
+    logic [31:0] irq_bits;
+    longint count;
+    longint expected;
+    longint late;
+    real phase;
+    bit [3:0] phases_seen;
+    bit [1:0] halves_seen;
+    phases_seen = '0;
+    halves_seen = '0;
+    program_case(CASE_NOMINAL);
+    fe_stop_turn = 0;
+    fe_stop_after[5] = 100;
+    timeout_expected = 1'b1;
+    abort_watch = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      set_timeout = 16'(300 + step);
+      reg_write(REG_TIMEOUT, 32'(set_timeout));
+      abort_launch_edge = -1;
+      abort_launch_edges = 0;
+      start_now(CASE_NOMINAL);
+      wait_irq(20000, "ABORT_TIMEOUT", irq_bits);
+      if (irq_bits !== IRQ_ABORT_TIMEOUT) fail($sformatf("TIMEOUT %0d: IRQ_STATUS %h, expected ABORT_TIMEOUT",
+                                                         set_timeout, irq_bits));
+      if (abort_launch_edge < 0 || abort_launch_edges == 0) begin
+        fail($sformatf("TIMEOUT %0d: no timed-out window seen before the interrupt", set_timeout));
+        stop_run();
+      end
+
+      // Refuse a core edge in the time step of the abort toggle, where the count would depend on event order
+      phase = (abort_launch_time - 0.113) / period_pll_a;
+      phase = phase - $floor(phase);
+      if (phase < 0.002 || phase > 0.998) fail($sformatf("TIMEOUT %0d: a core edge falls on the abort toggle",
+                                                         set_timeout));
+
+      // Add one core edge when the last synchronizer edge is not a cfg_clk edge
+      late = (abort_launch_edges + ABORT_IRQ_EDGES - cfg_core_edge) % 2;
+      if (late < 0) late += 2;
+      expected = ABORT_IRQ_EDGES + late;
+      count = irq_rise_edges_a - abort_launch_edges;
+      phases_seen[abort_launch_edge % 4] = 1'b1;
+      halves_seen[late] = 1'b1;
+      note($sformatf("TIMEOUT %0d: window closed at sample edge %0d, cfg_irq %0d core edges after the abort toggle, expected %0d",
+                     set_timeout, abort_window_cycle, count, expected));
+      if (count != expected) begin
+        fail($sformatf("TIMEOUT %0d: cfg_irq rose %0d core edges after the abort toggle, expected %0d", set_timeout,
+                       count, expected));
+      end
+      disarm_round();
+      clear_irq(irq_bits);
+    end
+    if (phases_seen != 4'hF || halves_seen != 2'b11) begin
+      fail($sformatf("the aborts met sample phases %b and cfg_clk halves %b, expected all", phases_seen, halves_seen));
+    end
+    abort_watch = 1'b0;
+    fe_stop_turn = -1;
+    fe_stop_after[5] = 128;
+    timeout_expected = 1'b0;
+  endtask
+
+  // Hold buffer 7's last sample in turn 6 and check the sample edge of fe_tx_en[7] in turn 7 against the core edge
+  // that lies a fixed count after buffer 7's write count changed. The prepare toggle of turn 6 leaves the core on
+  // that edge, and turn 7 then starts in the sample domain. The sample period is 9/4 core periods, so the holds give
+  // four phases, and at GUARD 32 a synchronizer stage fewer moves fe_tx_en[7] in none of them. GUARD 31 shifts the
+  // toggle by a quarter core period, where it does in some, so GUARD 31 takes all four holds and GUARD 32 two. With
+  // +bad the reference is one sample edge early.
+  task automatic check_buffer7_latency();
+    longint count;
+    longint expected;
+    real phase;
+    logic [7:0] guard;
+    program_case(CASE_NOMINAL);
+    set_timeout = 16'd3000;
+    reg_write(REG_TIMEOUT, 32'd3000);
+    fe_hold_turn = 6;
+    fe_hold_panel = 7;
+    for (int setting = 0; setting < 2; setting++) begin
+      guard = setting == 0 ? 8'd31 : 8'd32;
+      set_guard = guard;
+      reg_write(REG_GUARD, {24'h0, guard});
+
+      // Move the toggle by the change of the prepare offset, ceil((GUARD - 2) x 9/4) core cycles
+      prepare_edges = PREPARE_EDGES_BUFFER7 + longint'((9 * 30 + 3) / 4) - longint'((9 * (int'(guard) - 2) + 3) / 4);
+      expected = TURN7_SAMPLE_EDGES + longint'(guard) - 32;
+      for (int step = 0; step < 4; step += setting + 1) begin
+        fe_hold_cycles = 1200 + 7 * step;
+        hold_arrival = -1;
+        hold_count_edge = -1;
+        mark_samples = -1;
+        note($sformatf("GUARD %0d: last sample of buffer 7 held for %0d sample cycles in turn 6", guard,
+                       fe_hold_cycles));
+        start_now(CASE_NOMINAL);
+        finish_round(1'b0, 1'b1);
+        if (hold_arrival < 0 || hold_count_edge > smp_cycle || mark_samples < 0) begin
+          fail("the held sample of buffer 7 was never written");
+          stop_run();
+        end
+
+        // Refuse a core edge in the time step of the reference edge, or a sample edge in that of the marked edge
+        phase = (hold_count_time - 0.113) / period_pll_a;
+        phase = phase - $floor(phase);
+        if (phase < 0.002 || phase > 0.998) fail("a core edge falls on the reference edge of buffer 7");
+        phase = (mark_time - 0.229) / PERIOD_SMP_A;
+        phase = phase - $floor(phase);
+        if (phase < 0.002 || phase > 0.998) fail("a sample edge falls on the marked core edge of buffer 7");
+
+        count = tx_rise_cycle[7] - mark_samples;
+        note($sformatf("GUARD %0d hold %0d: fe_tx_en[7] seen %0d sample edges after core edge %0d from the write count, expected %0d (%0d core edges in all)",
+                       guard, fe_hold_cycles, count, prepare_edges, expected, tx_edges_a[7] - hold_count_edges));
+        if (count != expected) begin
+          fail($sformatf("GUARD %0d hold %0d: fe_tx_en[7] seen %0d sample edges after the marked core edge, expected %0d",
+                         guard, fe_hold_cycles, count, expected));
+        end
+      end
+    end
+    fe_hold_turn = -1;
+    prepare_edges = PREPARE_EDGES_BUFFER7;
+  endtask
+
+  task automatic test_crossings();
+    if (bad) note("+bad: both references are taken one sample edge early");
+    check_abort_latency();
+    check_buffer7_latency();
+  endtask
+
   // Rounds until ROUNDS has passed 128, the two first cases in turn so that every result changes
   task automatic test_rounds();
     int total;
@@ -2148,6 +2327,7 @@ module copepodin_cal_tb;
       "longest": test_id = 9;
       "stalls": test_id = 10;
       "rounds": test_id = 11;
+      "crossings": test_id = 12;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         stop_run();
@@ -2231,6 +2411,12 @@ module copepodin_cal_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_crossings
+    wait (test_id == 12);
+    test_crossings();
+    test_done = 1'b1;
+  end
+
   // Stop a run that hangs
   initial begin : watchdog
     real limit_ns;
@@ -2243,6 +2429,7 @@ module copepodin_cal_tb;
     case (name)
       "workload": limit_ns = 120000.0;
       "mode_b", "timeout", "gaps", "wrap", "backpressure", "longest", "stalls": limit_ns = 200000.0;
+      "crossings": limit_ns = 300000.0;
       "rounds": limit_ns = 40000.0 * total + 100000.0;
       default: limit_ns = 400000.0;
     endcase
