@@ -2,24 +2,25 @@ Release 1.0
 ===========
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_THREADS=8`` in the clone of run 04,
-brought to commit ``376c4eb``. A file that synthesis reads had changed since run 04, so every stage of the flow ran
-again from the RTL. The routed DEF came out byte for byte equal to run 04's (SHA-256 ``bc2d6c38...``), and the
-rebuilt check found the committed views equal to the new ones. The sign-off command then applied its release bars,
-with the test list that now holds ``longest`` and both ``stalls`` runs, and every own check ran after it. The
-command took 41 minutes. It ended in ``SIGNOFF PASS`` with nothing open, and every own check passed.
+brought to commit ``fa6ce8a``. The layout stages found their inputs unchanged and kept the build, whose routed DEF
+is byte for byte run 04's (SHA-256 ``bc2d6c38...``). An earlier release run on commit ``376c4eb`` had rebuilt every
+stage from the RTL, because a file that synthesis reads had changed, and came out with the same DEF and the same
+verdict. The sign-off command applied its release bars with the test list that now holds ``longest``, both
+``stalls`` runs and ``crossings``, and every own check ran after it, the mutant proofs included. The command took
+36 minutes. It ended in ``SIGNOFF PASS`` with nothing open, and every own check passed.
 
 .. code-block:: text
 
    signoff 1.6d: copepodin_cal (block, asap7)
    PASS  rebuilt      10 of 10 items passed, 2 s
-   PASS  bench        18 of 18 items passed, 456 s
-   PASS  slack        72 of 72 items passed, 272 s
-   PASS  gatesim      22 of 22 items passed, 838 s
-   PASS  mutants      2 of 2 items passed, 974 s
+   PASS  slack        72 of 72 items passed, 241 s
+   PASS  bench        19 of 19 items passed, 646 s
+   PASS  gatesim      24 of 24 items passed, 808 s
+   PASS  mutants      2 of 2 items passed, 918 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS copepodin_cal: 30 passed; not applicable: frozen, antenna, levels, faults
-   signoff: sign-off run and own checks passed (own-checks checks)
+   signoff: sign-off run and own checks passed (own-checks checks prove-mutants)
 
 The report of the run gives ``"verdict": "PASS"``, ``"release": true`` and an empty list of checks not run.
 
@@ -43,12 +44,6 @@ Own checks
    held_data: PASS (13 figures)
    scan_shift: PASS (16 chains, 12215 flops)
    rounds: PASS, 258 rounds, ROUNDS reads 2
-
-The mutant proofs joined ``make signoff`` in commit ``505f2ce``, after the release run had started, so they were run
-on their own in the same clone at that commit:
-
-.. code-block:: text
-
    proof: sby -f estimate_walk.sby in build/proofs/estimate_low_other, limit 900 s
    proof: PASS, equivalent as expected
    proof: sby -f start_seen.sby history in build/proofs/start_seen, limit 900 s
@@ -92,13 +87,13 @@ Against run 04
      - PASS with ``--release``, 30 passed
    * - Items of the bench and gate-simulation checks
      - 15, 16
-     - 18, 22
+     - 19, 24
    * - Longest round (core cycles)
      - 35,194
      - 35,864 (``GUARD`` and ``TURNAROUND`` 255 in mode B)
    * - Mutants caught, main / control draw
      - 26 of 30 / 17 of 20
-     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20, and the other three killed or proved by own checks
    * - Setup slack at SS, func_A (ps)
      - +37.2
      - +37.2
@@ -107,7 +102,7 @@ Against run 04
      - +8.4
    * - Own check targets run by ``make signoff``
      - 10
-     - 13, with the rate sweep, the views read-back and the 258-round run, and the mutant proofs on their own
+     - 14, with the rate sweep, the views read-back, the 258-round run and the mutant proofs
 
 Not checked, or only partly
 ---------------------------
@@ -116,5 +111,6 @@ The rate sweep prints every steady root pulse that is under half the faster peri
 layout's delays and ideal 50% sources, the steady low phase at the slow corner is 6.7 ps short at the core root,
 7.0 ps at the sample root and 12.0 ps at ``cfg_clk``. No pulse during a switch is shorter than the steady pulse of
 the same level, which is what the check holds the switch to (the record of the rate switch gives the reasoning).
-The surviving control-draw mutants were not analysed. The figures through the SRAM macros remain estimates, as in
-run 04.
+The surviving control-draw mutants were not analysed. On a copy of the RTL with one synchronizer stage fewer on
+buffer 7's Gray count, only one of the six rounds of ``crossings`` fails, so that check depends on a narrow phase.
+The figures through the SRAM macros remain estimates, as in run 04.

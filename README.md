@@ -12,7 +12,7 @@ layout. Its die is 132.9 x 197.6 um, with 57,093 placed cells besides the macros
 ## Targets
 
 Figures are from run 04, one `make signoff` from a fresh clone of commit `4ca8e5e` (`runs/run04_clean_signoff.rst`),
-unless the row names another record. The release run of commit `376c4eb` rebuilt the same layout and repeated them.
+unless the row names another record. The release run of commit `fa6ce8a` repeated them on the same layout.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -39,8 +39,9 @@ unless the row names another record. The release run of commit `376c4eb` rebuilt
 
 This is release 1.0, tagged `v1.0` on the commit that adds the release record. The layout and the figures above
 come from run 04 (commit `4ca8e5e`, RTL frozen at `f603886`) where no other run is named. The release run of commit
-`376c4eb` (`runs/release_1_0.rst`) rebuilt that layout byte for byte from the RTL and applied the sign-off command's
-release bars. Release notes and rebuild steps are in `doc/release_notes.rst`.
+`fa6ce8a` (`runs/release_1_0.rst`) applied the sign-off command's release bars to that layout, which an earlier
+release run of `376c4eb` had rebuilt byte for byte from the RTL. Release notes and rebuild steps are in
+`doc/release_notes.rst`.
 
 Closed:
 
@@ -49,9 +50,8 @@ Closed:
   list is empty.
 - Own checks, all run by `make signoff` and all passing in the release run: scan shift through all 16 chains,
   four-state reset, rate switch and its phase sweep, strobe latency, held data, the 258-round run, clock tree,
-  SLVT share, utilization and floorplan, idle power and the read-back of the hand-off views. The proofs of two
-  mutants joined `make signoff` after the release run had started and passed on their own at commit `505f2ce`.
-  Each check has a bad input on which it was seen to fail.
+  SLVT share, utilization and floorplan, idle power, the read-back of the hand-off views and the proofs of two
+  mutants. Each check has a bad input on which it was seen to fail.
 - Hand-off views: LEF, Liberty per mode at the slow and fast corner and SDC per mode are committed in `handoff/`, and
   every sign-off run proves them equal to a fresh build. GDS, netlist and SPEF come from `make views`. The
   integration notes cover placing, powering, timing and testing the block.
@@ -69,7 +69,8 @@ Open or weak:
   are proved equivalent to the RTL by `make prove-mutants`, with the scope and assumptions given in the testbench
   notes (`tb/README.rst`), among them `test_mode` at 0 for the start history. Three mutants of the control draw
   survive and were not analysed.
-- The abort crossing has no exact-latency assertion, and the Gray count of buffer 7 is not held to an exact count.
+- Every crossing into the core is held to an exact latency by the `stalls` and `crossings` runs, but one
+  synchronizer stage fewer on buffer 7's Gray count fails only one of the six rounds of `crossings`.
 - Synthesis infers no clock gates in the configuration registers, which the plan asks for, because their synchronous
   reset sits outside the write enable. The idle power target is met without them.
 - The strobe-to-first-write latency is exactly at its limit of five sample cycles, the round in mode B at the
