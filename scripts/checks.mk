@@ -8,11 +8,14 @@ ifndef SIM_GATE
 include $(OWN_DIR)/../tools/sim.mk
 endif
 
-OWNCHECK_BUILD ?= build/owncheck
-LAYOUT_DIR     ?= $(BUILD_DIR)
+include $(OWN_DIR)/layout.mk
+
 # The latest placement, detailed or global (CI stops after global placement)
 PLACED_DEF     ?= $(firstword $(shell ls -t $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_1_gpl.def 2>/dev/null) \
                   $(LAYOUT_DIR)/3_1_gpl.def)
+# The floorplan and utilization checks judge this DEF. An ECO folder has no placement of its own, so its run gives
+# FLOORPLAN_DEF=$(LAYOUT_DIR)/6_final.def and the synthesized netlist of the release it was made from.
+FLOORPLAN_DEF  ?= $(PLACED_DEF)
 SYNTH_NETLIST  ?= $(LAYOUT_DIR)/synth/$(DESIGN).v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
 FINAL_DEF      ?= $(LAYOUT_DIR)/6_final.def
@@ -47,38 +50,50 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
 .PHONY: check-idle-power-bad
 
-own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views
+own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views check-scan-hold
 
 # Placed design against the floorplan and scan targets
 check-floorplan:
+	$(need_layout)
+	@echo "$@: reads $(FLOORPLAN_DEF), $(SYNTH_NETLIST), $(SCAN_CHAIN_LIST)"
 	$(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py \
-	  $(call floorplan_args,$(PLACED_DEF),$(SCAN_CHAIN_LIST),$(FLOW_SETTINGS))
+	  $(call floorplan_args,$(FLOORPLAN_DEF),$(SCAN_CHAIN_LIST),$(FLOW_SETTINGS))
 
 check-utilization:
-	$(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	$(need_layout)
+	@echo "$@: reads $(FLOORPLAN_DEF), $(SYNTH_NETLIST)"
+	$(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
 	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS)
 
 # Routed layout at the slow corner, one run a functional mode
 check-clock-tree:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_DEF), $(FINAL_SPEF)"
 	status=0; \
 	  $(call clock_tree_run,func_A,$(FINAL_SPEF)) || status=1; \
 	  $(call clock_tree_run,func_B,$(FINAL_SPEF)) || status=1; \
 	  exit $$status
 
 check-slvt:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_NETLIST)"
 	python3 $(OWN_DIR)/slvt_share.py $(FINAL_NETLIST)
 
 # Mode A against the limit, and mode B for information
 check-idle-power:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_NETLIST), $(FINAL_DEF), $(FINAL_SPEF)"
 	$(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/idle_power,--mode-b-sdc constraints/func_B.sdc)
 
 # Each bad run damages a copy in the build folder and passes only when the check fails on the planted fault
 own-checks-bad: check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad check-idle-power-bad \
-                check-views-bad
+                check-views-bad check-scan-hold-bad
 
 check-floorplan-bad:
+	$(need_layout)
+	@echo "$@: reads $(FLOORPLAN_DEF), $(SYNTH_NETLIST), $(SCAN_CHAIN_LIST)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
-	$(OPENROAD_PY) $(OWN_DIR)/damage_layout.py --def $(PLACED_DEF) --chains $(SCAN_CHAIN_LIST) \
+	$(OPENROAD_PY) $(OWN_DIR)/damage_layout.py --def $(FLOORPLAN_DEF) --chains $(SCAN_CHAIN_LIST) \
 	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS) --out $(OWNCHECK_BUILD)/bad/floorplan
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/floorplan.log \
 	  --expect "is R0, not MY" --expect "inside the halo" --expect "on the east edge, not west" \
@@ -86,45 +101,108 @@ check-floorplan-bad:
 	  $(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py $(call floorplan_args,$(OWNCHECK_BUILD)/bad/floorplan/placed.def,$(OWNCHECK_BUILD)/bad/floorplan/scan_chains.tsv,$(OWNCHECK_BUILD)/bad/floorplan/settings.tcl)
 
 check-utilization-bad:
+	$(need_layout)
+	@echo "$@: reads $(FLOORPLAN_DEF), $(SYNTH_NETLIST)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
 	python3 $(OWN_DIR)/damage.py grow $(SYNTH_NETLIST) $(OWNCHECK_BUILD)/bad/grown.v
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/utilization.log --expect "starting utilization" -- \
-	  $(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(PLACED_DEF) --netlist $(OWNCHECK_BUILD)/bad/grown.v \
+	  $(OPENROAD_PY) $(OWN_DIR)/utilization.py --def $(FLOORPLAN_DEF) --netlist $(OWNCHECK_BUILD)/bad/grown.v \
 	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS)
 
 check-clock-tree-bad:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_DEF), $(FINAL_SPEF)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
 	python3 $(OWN_DIR)/damage.py slow-clock $(FINAL_SPEF) $(OWNCHECK_BUILD)/bad/slow_clock.spef
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/clock_tree.log --expect "skew" -- \
 	  env $(call clock_tree_run,func_A,$(OWNCHECK_BUILD)/bad/slow_clock.spef)
 
 check-slvt-bad:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_NETLIST)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
 	python3 $(OWN_DIR)/damage.py slvt $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/slvt.v
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/slvt.log --expect "SLVT share" -- \
 	  python3 $(OWN_DIR)/slvt_share.py $(OWNCHECK_BUILD)/bad/slvt.v
 
 check-idle-power-bad:
+	$(need_layout)
+	@echo "$@: reads $(FINAL_NETLIST), $(FINAL_DEF), $(FINAL_SPEF)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
 	python3 $(OWN_DIR)/damage.py gates-open $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/gates_open.v
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "idle standard-cell power" -- \
 	  env $(call idle_power_run,$(OWNCHECK_BUILD)/bad/gates_open.v,$(OWNCHECK_BUILD)/bad/idle_power)
 
-# Hand-off views read back at a chip top, against the port budgets
+# Hand-off views read back at a chip top, against the port budgets. The ECO's views are read from VIEWS_DIR=handoff/1.1.
 .PHONY: check-views check-views-bad
 VIEWS_DIR    ?= handoff
-VIEWS_BUILD  ?= build/views-read
+VIEWS_BUILD  ?= $(OWNCHECK_BUILD)/views
 LAYOUT_VIEWS ?= $(LAYOUT_DIR)/views
 views_env = VIEWS_DIR=$(1) VIEWS_WORK=$(2) LAYOUT_VIEWS=$(LAYOUT_VIEWS) TECH_LEF="$(TECH_LEF)" \
             CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
             MACRO_LIBS="$(MACRO_LIBS)" VIEWS_OPENROAD="$(call PNR_SESSION,$(OWN_THREADS))"
 
 check-views:
+	$(need_layout)
+	@echo "$@: reads $(VIEWS_DIR), $(LAYOUT_VIEWS)"
 	@mkdir -p $(VIEWS_BUILD)/read
 	@$(call views_env,$(VIEWS_DIR),$(VIEWS_BUILD)/read) tclsh $(OWN_DIR)/read_views.tcl
 
 check-views-bad:
+	$(need_layout)
+	@echo "$@: reads $(VIEWS_DIR), $(LAYOUT_VIEWS)"
 	@mkdir -p $(VIEWS_BUILD)/bad
 	@VIEW_SESSION=damage VIEWS_DIR=$(VIEWS_DIR) VIEWS_DAMAGED=$(VIEWS_BUILD)/bad/views tclsh $(OWN_DIR)/read_views.tcl
 	@$(EXPECT_MISS) --log $(VIEWS_BUILD)/bad/read.log --expect "coef_data[0]" --expect "fe_valid[3]" -- \
 	  env $(call views_env,$(VIEWS_BUILD)/bad/views,$(VIEWS_BUILD)/bad) tclsh $(OWN_DIR)/read_views.tcl
+
+# Hold slack of every endpoint in every mode at FF and SS, timed once a layout in the layout tool's timer on the
+# parasitics of its sign-off run, because openroad's timer drops the rising scan clock edge at the kit's clock gates
+HOLD_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+           FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" HOLD_SESSION="$(call PNR_SESSION,$(OWN_THREADS))"
+scan_hold_run = $(HOLD_ENV) python3 $(OWN_DIR)/scan_hold.py --def $(1)/6_final.def --signoff $(2) --work $(1)/owncheck/hold
+
+.PHONY: check-scan-hold check-scan-hold-bad check-eco-timing check-eco-timing-bad
+
+check-scan-hold:
+	$(need_layout)
+	@$(call scan_hold_run,$(LAYOUT_DIR),$(SIGNOFF_DIR))
+
+# Release 1.0 has scan connections under the margin, so the check must fail there
+SCAN_HOLD_BAD_LAYOUT  ?= build/copepodin_cal
+SCAN_HOLD_BAD_SIGNOFF ?= $(SCAN_HOLD_BAD_LAYOUT)/signoff
+
+check-scan-hold-bad:
+	@echo "$@: runs the check on the layout $(SCAN_HOLD_BAD_LAYOUT), which must fail it"
+	@$(EXPECT_MISS) --log $(SCAN_HOLD_BAD_LAYOUT)/owncheck/scan_hold_bad.log --expect "under +20 ps" -- \
+	  env $(call scan_hold_run,$(SCAN_HOLD_BAD_LAYOUT),$(SCAN_HOLD_BAD_SIGNOFF))
+
+# An ECO against the release it was made from: LAYOUT_DIR and SIGNOFF_DIR are the ECO's, BASE_LAYOUT_DIR and
+# BASE_SIGNOFF_DIR the release's
+BASE_SIGNOFF_DIR ?= $(BASE_LAYOUT_DIR)/signoff
+eco_timing_run = $(HOLD_ENV) python3 $(OWN_DIR)/eco_timing.py \
+                 --base-def $(BASE_LAYOUT_DIR)/6_final.def --base-signoff $(BASE_SIGNOFF_DIR) \
+                 --base-work $(BASE_LAYOUT_DIR)/owncheck/hold $(1)
+need_base = @if [ -z "$(BASE_LAYOUT_DIR)" ]; then \
+              echo "$@: FAIL, no release layout given (for example BASE_LAYOUT_DIR=build/copepodin_cal)"; exit 2; fi
+
+check-eco-timing:
+	$(need_layout)
+	$(need_base)
+	@$(call eco_timing_run,--def $(LAYOUT_DIR)/6_final.def --signoff $(SIGNOFF_DIR) --work $(OWNCHECK_BUILD)/hold)
+
+# The release against itself, with one non-scan endpoint 1 ps worse at FF and one mode's setup 3 ps worse at SS
+check-eco-timing-bad:
+	$(need_base)
+	@mkdir -p $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad
+	@$(HOLD_ENV) python3 $(OWN_DIR)/hold_table.py --def $(BASE_LAYOUT_DIR)/6_final.def --signoff $(BASE_SIGNOFF_DIR) \
+	  --work $(BASE_LAYOUT_DIR)/owncheck/hold
+	@python3 $(OWN_DIR)/damage.py hold-table $(BASE_LAYOUT_DIR)/owncheck/hold/hold_slacks.tsv \
+	  $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/hold_slacks.tsv
+	@python3 $(OWN_DIR)/damage.py setup-report $(BASE_SIGNOFF_DIR)/report.json \
+	  $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/report.json
+	@$(EXPECT_MISS) --log $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/eco_timing.log \
+	  --expect "below its release slack" --expect "worst of class" --expect "setup at SS" -- \
+	  env $(call eco_timing_run,--def $(BASE_LAYOUT_DIR)/6_final.def --signoff $(BASE_SIGNOFF_DIR) \
+	  --work $(BASE_LAYOUT_DIR)/owncheck/hold --eco-table $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/hold_slacks.tsv \
+	  --eco-report $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/report.json)

@@ -2,6 +2,7 @@
 # Damaged copies of netlists and parasitics, for the checks' bad runs
 
 import argparse
+import json
 import re
 import sys
 
@@ -69,13 +70,41 @@ def slow_clock_net(text):
     return text[:start] + slowed + text[start + len(section.group(1)):]
 
 
+# The worst endpoint of func_A at FF that is no scan connection ends 1 ps worse
+def hold_table(text):
+    lines = text.split("\n")
+    header = lines[0].split("\t")
+    rows = [line.split("\t") for line in lines[1:] if line]
+    mode, corner, endpoint, slack, scan = (header.index(name) for name in
+                                           ("mode", "corner", "endpoint", "slack_ps", "scan"))
+    candidates = [row for row in rows if row[mode] == "func_A" and row[corner] == "FF" and row[scan] == "0"]
+    if not candidates:
+        raise SystemExit("damage: no func_A FF endpoint in the hold table")
+    victim = min(candidates, key=lambda row: float(row[slack]))
+    victim[slack] = f"{float(victim[slack]) - 1.0:.4f}"
+    say(f"{victim[endpoint]} 1 ps worse at func_A FF")
+    return "\n".join(["\t".join(header)] + ["\t".join(row) for row in rows]) + "\n"
+
+
+# The worst setup of func_B at SS becomes 3 ps worse
+def setup_report(text):
+    data = json.loads(text)
+    name = "setup_slack_func_B_SS_ns"
+    if name not in data.get("figures", {}):
+        raise SystemExit(f"damage: the report gives no {name}")
+    data["figures"][name] -= 0.003
+    say(f"{name} 3 ps worse")
+    return json.dumps(data, indent=1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["slvt", "grow", "gates-open", "slow-clock"])
+    parser.add_argument("kind", choices=["slvt", "grow", "gates-open", "slow-clock", "hold-table", "setup-report"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
-    change = {"slvt": slvt, "grow": grow, "gates-open": gates_open, "slow-clock": slow_clock_net}[args.kind]
+    change = {"slvt": slvt, "grow": grow, "gates-open": gates_open, "slow-clock": slow_clock_net, "hold-table": hold_table,
+              "setup-report": setup_report}[args.kind]
     text = open(args.source).read()
     with open(args.target, "w") as handle:
         handle.write(change(text))
