@@ -1798,7 +1798,20 @@ module copepodin_cal_tb;
 
     note("good round after the timeout, a second START at once, settings changed while it runs");
     program_case(CASE_SECOND);
+    if (bad) begin
+      note("+bad: GUARD 64 written before the START");
+      set_guard = 8'd64;
+      reg_write(REG_GUARD, 32'd64);
+    end
     start_write(CASE_SECOND);
+
+    // Write GUARD right behind the START, before the start has reached the correlator and the scheduler, which
+    // must both keep the guard of the START
+    if (!bad) begin
+      set_guard = 8'd64;
+      reg_write(REG_GUARD, 32'd64);
+      note($sformatf("GUARD 64 written %0d cfg_clk cycles after the START", last_b_cycle - start_cycle));
+    end
     reg_write(REG_CTRL, 32'h1);
     wait_irq(100, "REFUSED", irq_bits);
     if (irq_bits !== IRQ_REFUSED) fail($sformatf("IRQ_STATUS %h after a second START at once, expected REFUSED",
@@ -1812,7 +1825,8 @@ module copepodin_cal_tb;
     write_settings();
     finish_round(1'b1, 1'b1);
 
-    // A guard of 4 taken at once would send later prepare events and stretch the round.
+    // A guard of 64 taken by the scheduler adds 72 core cycles to turn 0, and a guard of 4 taken by the correlator
+    // sends later prepare events and stretches the round.
     if (last_round_cycles > first_cycles + 16 || last_round_cycles + 16 < first_cycles) begin
       fail($sformatf("round with settings written during it took %0d core cycles, the same settings before %0d",
                      last_round_cycles, first_cycles));
