@@ -11,7 +11,7 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import CheckError, clock_pins, clock_root, driver_of, input_net, is_flop, is_latch, \
     layer_number, matches_any, microns, need_file, read_layout, read_limits, read_settings, run, say, setting, \
-    unescape
+    spare_faults, unescape
 import utilization
 
 ASPECT_TARGET = 1.5
@@ -486,15 +486,23 @@ def check_scan(block, settings, chain_path, report):
         say(f"scan: chain {chain:2d}, {len(members):4d} cells, root {', '.join(sorted(roots))}, "
             f"ends on {members[-1] if members else '-'}")
 
-    # Every flop is on a chain except the unchained ones
+    # Every flop is on a chain except the unchained ones and the spares
     missing = []
+    spares = 0
     for name, inst in insts.items():
         if not is_flop(inst.getMaster()) or name in on_chain:
             continue
-        if matches_any(name, UNCHAINED):
+        faults = spare_faults(inst)
+        if faults == []:
+            spares += 1
+        elif faults:
+            report.miss(f"spare flop {name} is not tied and open: {'; '.join(faults)}")
+            missing.append(name)
+        elif matches_any(name, UNCHAINED):
             say(f"scan: off the chains by rule: {name}")
         else:
             missing.append(name)
+    say(f"scan: {spares} spare flops off the chains, every input tied and every output open")
     for name in missing[:10]:
         report.miss(f"flop {name} is on no chain")
     if len(missing) > 10:

@@ -57,6 +57,15 @@ def main():
     victim = next(inst for name, inst in insts.items() if name.startswith("u_cfg.") and not inst.getMaster().isBlock())
     victim.setLocation(x, row.getBBox().yMin())
     say(f"damage: {unescape(victim.getName())} put inside the halo of {unescape(inner.getName())}")
+    # Add a spare flop whose data input sits on a working net, so it is no proper spare
+    flop = database.findMaster("SDFHx1_ASAP7_75t_R")
+    model = next(inst for name, inst in insts.items() if name.startswith("u_solver.") and inst.getMaster() == flop)
+    spare = odb.dbInst.create(block, flop, "spare_damage_flop")
+    spare.setLocation(*model.getLocation())
+    spare.setOrient(model.getOrient())
+    spare.setPlacementStatus("PLACED")
+    spare.findITerm("D").connect(model.findITerm("D").getNet())
+    say(f"damage: spare_damage_flop added with its D on {unescape(model.findITerm('D').getNet().getName())}")
     odb.write_def(block, os.path.join(args.out, "placed.def"))
 
     # Drop one flop from the middle of chain 3

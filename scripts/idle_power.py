@@ -232,7 +232,7 @@ BRANCH_ROOTS = {
 }
 GROUPS = ["clk_corr branch", "clk_solver branch", "clk_coefmem branch", "clk_capture branch", "root clock gates",
           "always-on core branch", "divider", "configuration registers", "sample root (scheduler)",
-          "clock muxes and resets", "unassigned"]
+          "clock muxes and resets", "spare cells", "unassigned"]
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 
 
@@ -281,8 +281,11 @@ def classify(connections):
                     branch_of[inst] = branch
                     front.extend(outputs[inst])
 
-    # Name the clock controller's own cells, whose clock pins sit on the roots or on the raw clocks
+    # Name the clock controller's own cells, whose clock pins sit on the roots or on the raw clocks, and the spare
+    # cells of an ECO, whose tied pins leave them leakage only
     def by_name(inst):
+        if inst.startswith("spare_"):
+            return "spare cells"
         if inst.startswith("u_clocks.u_divider."):
             return "divider"
         if re.match(r"u_clocks\.u_(corr|solver|coefmem|capture)_gate\.", inst):
@@ -390,7 +393,7 @@ def breakdown(window, total_cells, classes):
     for name in GROUPS:
         internal, switching, leakage, macro_side = sums[name]
         total = internal + switching + leakage
-        if name == "unassigned" and total == 0.0:
+        if name in ("spare cells", "unassigned") and total == 0.0:
             continue
         say(f"  {name:<26} {internal * 1e6:>10.1f} {switching * 1e6:>10.1f} {leakage * 1e6:>10.1f} "
             f"{total * 1e6:>10.1f} {100.0 * total / counted:>6.1f}% {macro_side * 1e6:>10.1f}")

@@ -145,6 +145,36 @@ def clock_root(iterm):
     raise CheckError(f"clock path of {unescape(iterm.getInst().getName())} does not end")
 
 
+def is_tie(master):
+    return master.getName().startswith(("TIEHI", "TIELO"))
+
+
+# Spare cells of an ECO are named spare_* and are judged by their wiring too: every input on a tie cell and every
+# output open. Returns None for a cell that is no spare, else the faults found (none for a proper spare).
+def spare_faults(inst):
+    name = unescape(inst.getName())
+    if not fnmatch.fnmatchcase(name, "spare_*"):
+        return None
+    faults = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None and not is_tie(inst.getMaster()):
+                faults.append(f"output {pin} drives {unescape(net.getName())}")
+            continue
+        driver = driver_of(net)
+        if driver is None or not is_tie(driver.getInst().getMaster()):
+            faults.append(f"input {pin} is on {unescape(net.getName()) if net else 'no net'}, not on a tie cell")
+    return faults
+
+
+def is_eco_hold(inst):
+    return unescape(inst.getName()).startswith("eco_hold_")
+
+
 def matches_any(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 

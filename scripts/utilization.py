@@ -6,8 +6,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import CheckError, area_um2, is_physical, microns, need_file, read_layout, read_settings, run, say, \
-    setting
+from layout_db import CheckError, area_um2, is_eco_hold, is_physical, microns, need_file, read_layout, read_settings, \
+    run, say, setting, spare_faults
 
 STARTING_TARGET_PCT = 52.0
 
@@ -46,6 +46,9 @@ def measure(database, block, netlist, settings):
     macro_area = 0.0
     placed_area = 0.0
     tap_area = 0.0
+    spares = [0, 0.0]
+    holds = [0, 0.0]
+    misses = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
@@ -54,14 +57,24 @@ def measure(database, block, netlist, settings):
             tap_area += area_um2(block, master)
         elif not is_physical(master):
             placed_area += area_um2(block, master)
+            faults = spare_faults(inst)
+            if faults is not None:
+                spares[0] += 1
+                spares[1] += area_um2(block, master)
+                if faults:
+                    misses.append(f"spare cell {inst.getName()} is not tied and open: {'; '.join(faults)}")
+            elif is_eco_hold(inst):
+                holds[0] += 1
+                holds[1] += area_um2(block, master)
     cells, synth_area = netlist_cell_area(block, database, netlist)
     starting = 100.0 * (synth_area + macro_area) / core_area
     placed = 100.0 * (placed_area + tap_area + macro_area) / core_area
     say(f"utilization: core {core_area:.1f} um2, macros {macro_area:.1f} um2")
     say(f"utilization: synthesized netlist {cells} cells, {synth_area:.1f} um2")
     say(f"utilization: placed cells {placed_area:.1f} um2, taps {tap_area:.1f} um2")
+    say(f"utilization: of the placed cells, {spares[0]} spare cells {spares[1]:.1f} um2 and {holds[0]} ECO hold "
+        f"cells {holds[1]:.1f} um2")
 
-    misses = []
     flow_target = 100.0 * float(setting(settings, "core_utilization"))
     if abs(flow_target - STARTING_TARGET_PCT) > 1e-6:
         misses.append(f"the flow sizes the core for {flow_target:.1f}%, not {STARTING_TARGET_PCT:.0f}%")

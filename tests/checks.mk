@@ -1,8 +1,11 @@
 # Own simulation checks
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim.mk
+CHECKS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(CHECKS_DIR)../tools/sim.mk
+include $(CHECKS_DIR)../scripts/layout.mk
 
-CHECKS_BUILD ?= $(CURDIR)/build/checks
+# Work files stay with the layout under judgement; the checks of the RTL alone use a folder of their own without one
+CHECKS_BUILD ?= $(if $(LAYOUT_DIR),$(abspath $(OWNCHECK_BUILD))/checks,$(CURDIR)/build/checks)
 KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # BAD=1 runs a check on its bad input, which must make it fail
@@ -12,16 +15,18 @@ CHECK_PLUSARGS = $(if $(BAD),+bad)
 checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
-.PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad
+.PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad check-scan-shift-bad
 
 checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds
 
 check-fourstate:
+	@echo "$@: reads no layout, only the RTL"
 	FILE_LIST=$(CHECKS_BUILD)/fourstate/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_fourstate,$(CHECKS_BUILD)/fourstate/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/fourstate/run.py
 
 check-rate-switch:
+	@echo "$@: reads no layout, only the RTL"
 	FILE_LIST=$(CHECKS_BUILD)/rate_switch/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_rate_switch,$(CHECKS_BUILD)/rate_switch/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/rate_switch/run.py
@@ -29,7 +34,7 @@ check-rate-switch:
 # Rate switch over a sweep of the request's phase, on the RTL and on the routed netlist without delays and with the
 # layout's delays at the slow and fast corner
 RATE_SWEEP_BUILD  ?= $(CHECKS_BUILD)/rate_sweep
-RATE_SWEEP_LAYOUT ?= $(CURDIR)/build/copepodin_cal
+RATE_SWEEP_LAYOUT ?= $(abspath $(LAYOUT_DIR))
 RATE_SWEEP_VIEWS  ?= rtl netlist slow fast
 RATE_SWEEP_STEPS  ?= 24
 
@@ -37,6 +42,8 @@ rate_sweep_args  = $(CHECK_PLUSARGS) +steps=$(RATE_SWEEP_STEPS)
 rate_sweep_timed = $(call SIM_GATE_TIMED,tb_rate_sweep,$(RATE_SWEEP_BUILD)/$(1)/files.f,$(2):tb_rate_sweep.dut=$(RATE_SWEEP_BUILD)/$(1)/layout.sdf,$(RATE_SWEEP_BUILD)/$(1)/timing_checks.txt,$(rate_sweep_args))
 
 check-rate-sweep:
+	$(need_layout)
+	@echo "$@: reads $(RATE_SWEEP_LAYOUT) (6_final.v, 6_final.def, 6_final.spef)"
 	@SWEEP_BUILD=$(RATE_SWEEP_BUILD) SWEEP_LAYOUT=$(RATE_SWEEP_LAYOUT) SWEEP_VIEWS='$(RATE_SWEEP_VIEWS)' \
 	KIT_MODELS=$(KIT_MODELS) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' SDF_COMMAND='$(VIEW_CMD)' \
@@ -61,12 +68,15 @@ check-rate-sweep-bad:
 	done
 
 # Root mux and gate timing as a sign-off run reports it, in every mode and corner
-RATE_TIMING_FROM ?= $(CURDIR)/build/copepodin_cal/signoff
+RATE_TIMING_FROM ?= $(abspath $(SIGNOFF_DIR))
 
 rate-switch-timing:
+	$(need_layout)
+	@echo "$@: reads $(RATE_TIMING_FROM)"
 	python3 tests/rate_switch/mux_timing.py $(RATE_TIMING_FROM)
 
 check-latency:
+	@echo "$@: reads no layout, only the RTL"
 	FILE_LIST=$(CHECKS_BUILD)/latency/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_latency,$(CHECKS_BUILD)/latency/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/latency/run.py
@@ -75,19 +85,36 @@ check-latency:
 HELD_DATA_BUILD ?= $(CHECKS_BUILD)/held_data
 
 check-held-data:
+	@echo "$@: reads no layout, only the RTL"
 	FILE_LIST=$(HELD_DATA_BUILD)/files.f KIT_MODELS=$(KIT_MODELS) \
 	SIM_COMMAND='$(call SIM_4STATE,tb_held_data,$(HELD_DATA_BUILD)/files.f,$(CHECK_PLUSARGS))' \
 	python3 tests/held_data/run.py
 
 # Scan shift on the final netlist, with the chain list that stitching writes
-SCAN_NETLIST ?= $(CURDIR)/build/copepodin_cal/6_final.v
-SCAN_CHAINS  ?= $(CURDIR)/build/copepodin_cal/scan_chains.tsv
+SCAN_NETLIST ?= $(abspath $(LAYOUT_DIR))/6_final.v
+SCAN_CHAINS  ?= $(abspath $(LAYOUT_DIR))/scan_chains.tsv
+
+scan_shift_run = FILE_LIST=$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD=$(2) \
+                 SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+                 SIM_COMMAND='$(call SIM_GATE,tb_scan_shift,$(1)/files.f)' python3 tests/scan_shift/run.py
 
 check-scan-shift:
-	FILE_LIST=$(CHECKS_BUILD)/scan_shift/files.f KIT_MODELS=$(KIT_MODELS) BAD=$(BAD) \
-	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
-	SIM_COMMAND='$(call SIM_GATE,tb_scan_shift,$(CHECKS_BUILD)/scan_shift/files.f)' \
-	python3 tests/scan_shift/run.py
+	$(need_layout)
+	@echo "$@: reads $(SCAN_NETLIST), $(SCAN_CHAINS)"
+	$(call scan_shift_run,$(CHECKS_BUILD)/scan_shift,$(BAD))
+
+# A chain cut in the middle must fail the simulation, and a spare_* flop on a working net the count of flops
+check-scan-shift-bad:
+	$(need_layout)
+	@echo "$@: reads $(SCAN_NETLIST), $(SCAN_CHAINS)"
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	@if $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift_bad/cut,1) > $(CHECKS_BUILD)/scan_shift_bad/cut.log 2>&1; then \
+	  echo "$@: FAIL, the cut chain passed (log $(CHECKS_BUILD)/scan_shift_bad/cut.log)"; exit 1; fi
+	@grep -q "^scan_shift: FAIL" $(CHECKS_BUILD)/scan_shift_bad/cut.log \
+	  || { echo "$@: FAIL, the cut chain failed without a verdict (log $(CHECKS_BUILD)/scan_shift_bad/cut.log)"; exit 1; }
+	@echo "$@: the cut chain failed as it must: $$(grep '^scan_shift: FAIL' $(CHECKS_BUILD)/scan_shift_bad/cut.log)"
+	@$(EXPECT_MISS) --log $(CHECKS_BUILD)/scan_shift_bad/spare.log --expect "spare_damage_flop" -- \
+	  env $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift_bad/spare,spare)
 
 # Main bench past 128 rounds and through the wrap of ROUNDS, too long for the sign-off list; the bad input holds bit 7
 # of the round count at 0, the mutant that the sign-off list leaves alive
@@ -98,9 +125,11 @@ rounds_run = FILE_LIST=$(ROUNDS_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD
              python3 tests/rounds/run.py
 
 check-rounds:
+	@echo "$@: reads no layout, only the RTL"
 	$(call rounds_run,good,$(BAD),$(ROUNDS_COUNT))
 
 check-rounds-bad:
+	@echo "$@: reads no layout, only the RTL"
 	@mkdir -p $(ROUNDS_BUILD)
 	$(EXPECT_MISS) --log $(ROUNDS_BUILD)/bad.log --expect "ROUNDS" -- env $(call rounds_run,bad,1,130)
 

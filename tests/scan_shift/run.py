@@ -12,6 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from netlist_spares import read_instances, read_ports, spare_faults
 NAME = "scan_shift"
 TIME_LIMIT_S = 1800
 CHAINS = 16
@@ -60,24 +62,44 @@ def main():
     print(f"{NAME}: chains {chain_list}", flush=True)
 
     chains, lengths, inverted = read_chains(chain_list)
-
-    # Every scan flop of the netlist must be on a chain
-    text = netlist.read_text()
-    netlist_flops = len(re.findall(r"^\s*SDF\w+\s", text, re.MULTILINE))
-    listed_flops = sum(lengths)
-    print(f"{NAME}: {listed_flops} flops listed on chains, {netlist_flops} scan flops in the netlist", flush=True)
-    if netlist_flops != listed_flops:
-        fail(f"the netlist has {netlist_flops} scan flops and the chains list {listed_flops}")
-
-    # Map every threshold flavour to the kit's one set of models
     models = Path(os.environ.get("KIT_MODELS", ""))
     cells = sorted(models.glob("asap7sc7p5t_*.v")) + [models / "empty.v"]
     if not all(path.is_file() for path in cells) or len(cells) < 2:
         fail(f"no kit cell models in '{models}'")
+    text = netlist.read_text()
+
+    # Add a spare flop with its data input on a working net for the bad run of the spares
+    if os.environ.get("BAD") == "spare":
+        anchor = text.rfind("endmodule")
+        net = re.search(r"\.D\((\w+)\)", text).group(1)
+        text = text[:anchor] + f" SDFHx1_ASAP7_75t_R spare_damage_flop (.CLK(1'b0), .D({net}), .SE(1'b0), " \
+                               f".SI(1'b0));\n" + text[anchor:]
+        print(f"{NAME}: BAD given, spare_damage_flop added with its D on {net} in the copy", flush=True)
+
+    # Every scan flop of the netlist must be on a chain, except spares with every input tied and every output open
+    instances = read_instances(text)
+    faults = spare_faults(instances, read_ports(models))
+    broken = sorted(name for name, found in faults.items() if found)
+    for name in broken:
+        print(f"MISS: spare cell {name} is not tied and open: {'; '.join(faults[name])}", flush=True)
+    spares = [(master, name) for master, name, _ in instances if name in faults and not faults[name]]
+    spare_flops = sum(1 for master, _ in spares if master.startswith("SDF"))
+    netlist_flops = sum(1 for master, name, _ in instances
+                        if master.startswith("SDF") and not (name in faults and not faults[name]))
+    listed_flops = sum(lengths)
+    print(f"{NAME}: {listed_flops} flops listed on chains, {netlist_flops} scan flops in the netlist besides "
+          f"{spare_flops} spare flops ({len(spares)} spare cells, tied and open)", flush=True)
+    if broken:
+        print(f"{NAME}: FAIL, {len(broken)} cells named as spares are not tied and open", flush=True)
+        sys.exit(1)
+    if netlist_flops != listed_flops:
+        fail(f"the netlist has {netlist_flops} scan flops and the chains list {listed_flops}")
+
+    # Map every threshold flavour to the kit's one set of models
     text = re.sub(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b", r"\1_R", text)
 
     # Cut chain 0 in the middle for the bad run, tying one scan input low
-    if os.environ.get("BAD"):
+    if os.environ.get("BAD") == "1":
         flops = [row for row in chains[0] if row["cell"].startswith("SDF")]
         victim = re.sub(r"\\(.)", r"\1", flops[len(flops) // 2]["instance"])
         start = max(text.find("\\" + victim + " "), text.find(" " + victim + " "))

@@ -1,0 +1,77 @@
+# Spare cells of a flat netlist
+
+import fnmatch
+import re
+from pathlib import Path
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+
+
+def unescape(name):
+    return name.replace("\\", "").strip()
+
+
+# Instances with their pin connections; an open pin has an empty net
+def read_instances(text):
+    found = []
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        if master in KEYWORDS:
+            continue
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        found.append((master, unescape(name), pins))
+    return found
+
+
+def kit_name(master):
+    return re.sub(r"_ASAP7_75t_(?:L|SL)$", "_ASAP7_75t_R", master)
+
+
+# Input and output pins of every kit cell, from the kit's Verilog models
+def read_ports(models):
+    ports = {}
+    for path in sorted(Path(models).glob("asap7sc7p5t_*.v")):
+        module = None
+        for line in path.read_text().splitlines():
+            match = re.match(r"^\s*module\s+(\w+)", line)
+            if match:
+                module = match.group(1)
+                ports[module] = {"input": set(), "output": set()}
+                continue
+            match = re.match(r"^\s*(input|output)\s+(.*?);", line)
+            if match and module:
+                ports[module][match.group(1)].update(name.strip() for name in match.group(2).split(","))
+    if not ports:
+        raise ValueError(f"no kit cell models in {models}")
+    return ports
+
+
+def is_tie(master):
+    return master.startswith(("TIEHI", "TIELO"))
+
+
+# Faults of every cell named spare_*: an input not on a tie cell's net, or an output on a net
+def spare_faults(instances, ports):
+    tie_nets = set()
+    for master, _, pins in instances:
+        if is_tie(master):
+            tie_nets.update(unescape(net) for net in pins.values() if net)
+    faults = {}
+    for master, name, pins in instances:
+        if not fnmatch.fnmatchcase(name, "spare_*"):
+            continue
+        cell = ports.get(kit_name(master))
+        if cell is None:
+            faults[name] = [f"{master} is no kit cell"]
+            continue
+        found = []
+        for pin in sorted(cell["output"]):
+            if pins.get(pin) and not is_tie(master):
+                found.append(f"output {pin} drives {unescape(pins[pin])}")
+        for pin in sorted(cell["input"]):
+            if unescape(pins.get(pin, "")) not in tie_nets:
+                found.append(f"input {pin} is on {unescape(pins.get(pin, '')) or 'no net'}, not on a tie cell")
+        faults[name] = found
+    return faults
