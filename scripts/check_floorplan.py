@@ -489,6 +489,7 @@ def check_scan(block, settings, chain_path, report):
     # Every flop is on a chain except the unchained ones and the spares
     missing = []
     spares = 0
+    broken = []
     for name, inst in insts.items():
         if not is_flop(inst.getMaster()) or name in on_chain:
             continue
@@ -496,13 +497,16 @@ def check_scan(block, settings, chain_path, report):
         if faults == []:
             spares += 1
         elif faults:
-            report.miss(f"spare flop {name} is not tied and open: {'; '.join(faults)}")
-            missing.append(name)
+            broken.append(f"spare flop {name} is not tied and open: {'; '.join(faults)}")
         elif matches_any(name, UNCHAINED):
             say(f"scan: off the chains by rule: {name}")
         else:
             missing.append(name)
     say(f"scan: {spares} spare flops off the chains, every input tied and every output open")
+    for text in broken[:10]:
+        report.miss(text)
+    if len(broken) > 10:
+        report.miss(f"{len(broken) - 10} more spare flops not tied and open, so on no chain")
     for name in missing[:10]:
         report.miss(f"flop {name} is on no chain")
     if len(missing) > 10:

@@ -50,7 +50,10 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
 .PHONY: check-idle-power-bad
 
-own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views check-scan-hold
+# Release 1.0 misses the scan hold margin, which its run shows with SCAN_HOLD_CHECK=check-scan-hold-bad
+SCAN_HOLD_CHECK ?= check-scan-hold
+
+own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views $(SCAN_HOLD_CHECK)
 
 # Placed design against the floorplan and scan targets
 check-floorplan:

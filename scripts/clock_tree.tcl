@@ -69,6 +69,7 @@ foreach {domain clock limit} $domains {
 }
 set excluded_list {}
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
@@ -90,6 +91,9 @@ foreach pin [all_registers -clock_pins] {
   }
   if {!$placed} {
     incr unclocked
+    if {[string match spare_* [get_full_name $cell]]} {
+      incr spares
+    }
   }
 }
 
@@ -98,7 +102,7 @@ foreach entry [lsort -index 0 $excluded_list] {
   puts [format "clock_tree: excluded %-60s %8.1f ps" {*}$entry]
 }
 if {$unclocked > 0} {
-  puts "clock_tree: $unclocked clock pins carry none of the mode's domain clocks"
+  puts "clock_tree: $unclocked clock pins carry none of the mode's domain clocks, $spares of them on spare cells"
 }
 
 # The forwarded clock counts with clk_cfg for insertion delay

@@ -48,7 +48,7 @@ def measure(database, block, netlist, settings):
     tap_area = 0.0
     spares = [0, 0.0]
     holds = [0, 0.0]
-    misses = []
+    broken = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
@@ -62,7 +62,7 @@ def measure(database, block, netlist, settings):
                 spares[0] += 1
                 spares[1] += area_um2(block, master)
                 if faults:
-                    misses.append(f"spare cell {inst.getName()} is not tied and open: {'; '.join(faults)}")
+                    broken.append(f"spare cell {inst.getName()} is not tied and open: {'; '.join(faults)}")
             elif is_eco_hold(inst):
                 holds[0] += 1
                 holds[1] += area_um2(block, master)
@@ -74,6 +74,7 @@ def measure(database, block, netlist, settings):
     say(f"utilization: placed cells {placed_area:.1f} um2, taps {tap_area:.1f} um2")
     say(f"utilization: of the placed cells, {spares[0]} spare cells {spares[1]:.1f} um2 and {holds[0]} ECO hold "
         f"cells {holds[1]:.1f} um2")
+    misses = broken[:10] + ([f"{len(broken) - 10} more spare cells not tied and open"] if len(broken) > 10 else [])
 
     flow_target = 100.0 * float(setting(settings, "core_utilization"))
     if abs(flow_target - STARTING_TARGET_PCT) > 1e-6:

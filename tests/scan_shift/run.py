@@ -45,6 +45,10 @@ def read_chains(path):
     return chains, lengths, inverted
 
 
+def flop_names(instances):
+    return {name for master, name, _ in instances if master.startswith("SDF")}
+
+
 def main():
     command = os.environ.get("SIM_COMMAND")
     file_list = os.environ.get("FILE_LIST")
@@ -80,8 +84,10 @@ def main():
     instances = read_instances(text)
     faults = spare_faults(instances, read_ports(models))
     broken = sorted(name for name, found in faults.items() if found)
-    for name in broken:
+    for name in broken[:10]:
         print(f"MISS: spare cell {name} is not tied and open: {'; '.join(faults[name])}", flush=True)
+    if len(broken) > 10:
+        print(f"MISS: {len(broken) - 10} more spare cells not tied and open", flush=True)
     spares = [(master, name) for master, name, _ in instances if name in faults and not faults[name]]
     spare_flops = sum(1 for master, _ in spares if master.startswith("SDF"))
     netlist_flops = sum(1 for master, name, _ in instances
@@ -89,10 +95,8 @@ def main():
     listed_flops = sum(lengths)
     print(f"{NAME}: {listed_flops} flops listed on chains, {netlist_flops} scan flops in the netlist besides "
           f"{spare_flops} spare flops ({len(spares)} spare cells, tied and open)", flush=True)
-    if broken:
-        print(f"{NAME}: FAIL, {len(broken)} cells named as spares are not tied and open", flush=True)
-        sys.exit(1)
-    if netlist_flops != listed_flops:
+    flops = flop_names(instances)
+    if netlist_flops - listed_flops != sum(1 for name in broken if name in flops):
         fail(f"the netlist has {netlist_flops} scan flops and the chains list {listed_flops}")
 
     # Map every threshold flavour to the kit's one set of models
@@ -145,6 +149,10 @@ def main():
         fail(f"simulator exit code {code}")
     if f"{NAME}: PASS" not in lines:
         fail("no pass line from the testbench")
+    if broken:
+        print(f"{NAME}: FAIL, the chains shift, but {len(broken)} cells named as spares are not tied and open",
+              flush=True)
+        sys.exit(1)
     print(f"{NAME}: PASS ({CHAINS} chains, {listed_flops} flops)", flush=True)
 
 
