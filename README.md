@@ -92,10 +92,70 @@ You need the sign-off command `signoff`, the synthesis, layout, simulation and e
 | `make handoff` | Copies the LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | Every level from a clean checkout to GDS, the full sign-off run and every own check |
 | `make checks` | The own simulation checks (four-state reset, rate switch and its sweep, strobe latency, scan shift, held data, 258 rounds) |
-| `make own-checks` | The own layout, power and view checks (floorplan, utilization, clock tree, SLVT share, idle power, views read-back) |
+| `make own-checks` | The own layout, power and view checks (floorplan, utilization, clock tree, SLVT share, idle power, views read-back, hold of the scan connections) |
+| `make check-eco-timing` | Hold and setup of an ECO layout against the release that it was made from |
 | `make prove-mutants` | Equivalence proofs of the two surviving mutants of the main draw |
 
 Add `BAD=1` to a simulation check, or run a `-bad` target, to see it fail on its bad input.
+
+### Own checks on a layout
+
+Every own check that reads a layout takes the layout folder from `LAYOUT_DIR` and the sign-off run from `SIGNOFF_DIR`,
+which is `$(LAYOUT_DIR)/signoff` unless you give another. Each check prints the files that it reads and keeps its work
+files in `$(LAYOUT_DIR)/owncheck`, so two layouts never share them. A check that is given no layout stops, and a check of
+the RTL alone says that it reads no layout. An ECO folder has no placement and no synthesis of its own, so its run
+names the final DEF for the floorplan and utilization checks and the synthesized netlist of the release.
+
+| Variable | Release 1.0 | Release 1.1 (ECO) |
+|---|---|---|
+| `LAYOUT_DIR` | `build/copepodin_cal` | `build/copepodin_cal_eco` |
+| `FLOORPLAN_DEF` | `3_place.def` of the layout (default) | `build/copepodin_cal_eco/6_final.def` |
+| `SYNTH_NETLIST` | `synth/copepodin_cal.v` of the layout (default) | `build/copepodin_cal/synth/copepodin_cal.v` |
+| `VIEWS_DIR` | `handoff` (default) | `handoff/1.1` |
+| `BASE_LAYOUT_DIR` | not used | `build/copepodin_cal` |
+| `SCAN_HOLD_CHECK` | `check-scan-hold-bad` | `check-scan-hold` (default) |
+
+Cells named `spare_*` count as spare cells only when every input is on the net of a tie cell and every output is open.
+The floorplan and scan shift checks count such flops apart from the chains and fail a `spare_*` cell that is wired in
+any other way. Utilization, SLVT share, clock tree and idle power show the spare and `eco_hold_*` cells apart.
+
+`make check-scan-hold` requires at least +20 ps of hold slack at FF, in every mode, on every scan connection, that is
+an SI pin whose hold path starts at a flop or lockup latch and passes only buffers, inverters and delay cells. It times
+every endpoint in each mode at FF and SS in a session of the layout tool, with the corner's Liberty, the mode's
+constraints with their 5% derates, propagated clocks and on-chip variation, on the parasitics of the sign-off run. The
+session runs in the layout tool because OpenROAD's timer drops the rising scan clock edge at the kit's `ICGx1` with SE
+held at 1. The hold slack of every endpoint is kept in `owncheck/hold/hold_slacks.tsv` and is timed again only when the
+DEF, the parasitics, the constraints or the session script change. The check fails on a layout whose sign-off run judged
+another DEF. On release 1.0 it finds the following, and `check-scan-hold-bad` passes because the check fails there.
+
+| Mode | Scan connections | Worst at FF | Under +20 ps at FF | Worst at SS |
+|---|---|---|---|---|
+| func_A | 12,199 | +8.4 ps | 2,197 | +23.8 ps |
+| func_B | 12,199 | +8.4 ps | 2,197 | +23.8 ps |
+| scan_shift | 12,199 | +8.4 ps | 2,197 | +23.8 ps |
+
+The worst scan connection is `u_capture[0].u_capture.u_ram.read_data[47]/SI` at +8.39 ps, where the sign-off run of
+release 1.0 gives +8.42 ps as the worst hold of every mode at FF. At SS the two differ by 0.10 ps.
+
+`make check-eco-timing` reads the hold tables of the ECO (`LAYOUT_DIR`, `SIGNOFF_DIR`) and of its release
+(`BASE_LAYOUT_DIR`, `BASE_SIGNOFF_DIR`). It fails when an endpoint other than a scan connection ends more than 0.5 ps
+below its release slack at FF or SS in any mode, when the worst hold of a path class (the classes of the run records)
+drops below the release's at the 0.1 ps of the figures, when a mode's worst setup slack at SS in the sign-off report
+is more than 2 ps worse, or when an endpoint is lost or added. `check-eco-timing-bad` compares release 1.0 with a copy of
+its own table in which one endpoint of func_A is 1 ps worse at FF, and with a copy of its report in which func_B's setup
+is 3 ps worse, and passes only when all three are caught.
+
+The checks have these known weaknesses:
+
+- The layout tool's timer finds less hold slack than the sign-off run at some register endpoints of release 1.0, by
+  up to 21.9 ps at FF and 47.1 ps at SS (CORDIC stages of the solver), while OpenROAD's timer with the same set-up
+  matches the sign-off run within 0.001 ps in func_A at FF. The check is pessimistic there. At the scan
+  connections the two agree within 0.2 ps at FF, except for four launched by lockup latches at more than +450 ps.
+  The hold slack of output ports differs by up to 23.8 ps, because the port budgets count from the mean clock arrival
+  that each timer measures. The ECO comparison times both layouts in the same session, so these offsets cancel unless
+  the ECO changes the paths.
+- A spare input may sit on the tie cell of another spare group, which no check tells apart.
+- The comparison of an ECO covers hold in every mode and corner but setup only through the worst figure of each mode.
 
 ## Documents
 
