@@ -123,20 +123,26 @@ ci-flow: $(STAMPS)/gpl.done
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
+include eco/eco.mk
+ECO_CHECKS ?= $(if $(wildcard scripts/checks.mk),check-eco-timing)
 OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks) \
               $(if $(wildcard tests/proofs/proofs.mk),prove-mutants)
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final views
+ECO_SIGNOFF_FLAGS ?= --release
+
+# Release 1.0 and the 1.1 ECO on it, each signed off and put through every own check on its own layout
+signoff_run = $(SIGNOFF_CMD) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3)/signoff || failed="$$failed $(1)"; \
+  for check in $(OWN_CHECKS) $(4); do \
+    echo "signoff: own checks $$check on $(3)"; \
+    $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(3) SIGNOFF_DIR=$(3)/signoff $(5) || failed="$$failed $$check($(3))"; \
+  done
+signoff: final views eco-views
 	@failed=""; \
-	  $(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff \
-	    || failed=" sign-off"; \
-	  for check in $(OWN_CHECKS); do \
-	    echo "signoff: own checks $$check"; \
-	    $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
-	  done; \
+	  $(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS),$(B),,VIEWS_DIR=$(HANDOFF_DIR)); \
+	  $(call signoff_run,$(DESIGN)_eco,$(ECO_SIGNOFF_FLAGS),$(E),$(ECO_CHECKS),VIEWS_DIR=$(ECO_HANDOFF_DIR)); \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	  echo "signoff: sign-off run and own checks passed ($(OWN_CHECKS))"
+	  echo "signoff: both sign-off runs and every own check passed ($(OWN_CHECKS) $(ECO_CHECKS))"
 
 clean:
 	rm -rf $(B)

@@ -1,0 +1,358 @@
+# Release 1.1 ECO on the routed 1.0 database
+
+source [file join $::env(FLOW_DIR) common.tcl]
+source [file join $::env(ECO_DIR) settings.tcl]
+set block_name $::env(DESIGN)
+set start_dir $::env(ECO_START)
+set eco_dir $::env(STAGE_DIR)
+file mkdir [file join $eco_dir reports]
+
+# Load the 1.0 database with the parasitics of its sign-off extraction
+set ::clock_tree_built 1
+read_libraries
+read_db [file join $start_dir 6_final.odb]
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the fill out, hold every start cell where it is, and open an incremental route over the edits
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -start_incremental
+set start_status {}
+foreach inst [$block getInsts] {
+  lappend start_status $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Find the scan inputs that a flop or latch feeds with less than the target slack
+set short {}
+set port_fed 0
+set scan_inputs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* $name]} {
+    continue
+  }
+  incr scan_inputs
+  set pin [get_pins -of_objects [get_cells $name] -filter "name == SI"]
+  set slack [get_property $pin slack_min]
+  if {$slack >= $hold_target} {
+    continue
+  }
+  set path [find_timing_paths -path_delay min -to $pin -corner fast]
+  set start [get_full_name [get_property $path startpoint]]
+  if {[string first / $start] < 0} {
+    incr port_fed
+    continue
+  }
+  lappend short [list $name $slack $start]
+}
+puts "eco: $scan_inputs scan inputs, [llength $short] under $hold_target ps from a flop or latch, $port_fed fed by a port"
+
+# Put delay cells in front of each short scan input, next to its flop
+set log [open [file join $eco_dir reports eco_hold_cells.tsv] w]
+puts $log "flop\tslack_ps\tstart\tcells"
+set added 0
+foreach entry $short {
+  lassign $entry name slack start
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set location [list [microns $x] [microns $y]]
+  set count [expr {int(ceil(($hold_target - $slack) / $hold_cell_min_delay))}]
+  set load [get_pins -of_objects [get_cells $name] -filter "name == SI"]
+  for {set i 0} {$i < $count} {incr i} {
+    incr added
+    set cell [insert_buffer -buffer_cell $hold_cell -load_pins $load -location $location \
+      -buffer_name ${hold_prefix}_$added -net_name ${hold_prefix}_${added}_net]
+    set load [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  puts $log [format "%s\t%.2f\t%s\t%d" $name $slack $start $count]
+}
+close $log
+puts "eco: $added delay cells inserted"
+
+# Spare groups: a grid over the rows, and more groups where a control register is out of reach of the grid
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+proc in_macro {x y boxes margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Free area in bins of eight rows, so that each group goes where its cells fit
+set bin [expr {8 * [microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+set bin_columns [expr {int(ceil(([microns [$core xMax]] - [microns [$core xMin]]) / $bin))}]
+set bin_rows [expr {int(ceil(([microns [$core yMax]] - [microns [$core yMin]]) / $bin))}]
+array set used {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set bx0 [expr {[microns [$box xMin]] - [microns [$core xMin]]}]
+  set by0 [expr {[microns [$box yMin]] - [microns [$core yMin]]}]
+  set bx1 [expr {[microns [$box xMax]] - [microns [$core xMin]]}]
+  set by1 [expr {[microns [$box yMax]] - [microns [$core yMin]]}]
+  for {set column [expr {max(0, int($bx0 / $bin))}]} {$column <= min($bin_columns - 1, int($bx1 / $bin))} {incr column} {
+    for {set row [expr {max(0, int($by0 / $bin))}]} {$row <= min($bin_rows - 1, int($by1 / $bin))} {incr row} {
+      set overlap_x [expr {min($bx1, ($column + 1) * $bin) - max($bx0, $column * $bin)}]
+      set overlap_y [expr {min($by1, ($row + 1) * $bin) - max($by0, $row * $bin)}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set key $column,$row
+        if {![info exists used($key)]} {
+          set used($key) 0.0
+        }
+        set used($key) [expr {$used($key) + $overlap_x * $overlap_y}]
+      }
+    }
+  }
+}
+set group_area 0.0
+foreach {label cell copies} $spare_mix {
+  set master [$db findMaster $cell$spare_vt]
+  set group_area [expr {$group_area + $copies * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Move a group's centre to the nearest bin with room for twice its cells, and take that room
+proc free_bin {x y} {
+  global bin bin_columns bin_rows used core group_area
+  set column [expr {int(($x - [microns [$core xMin]]) / $bin)}]
+  set row [expr {int(($y - [microns [$core yMin]]) / $bin)}]
+  for {set ring 0} {$ring < 10} {incr ring} {
+    set best {}
+    for {set c [expr {$column - $ring}]} {$c <= $column + $ring} {incr c} {
+      for {set r [expr {$row - $ring}]} {$r <= $row + $ring} {incr r} {
+        if {max(abs($c - $column), abs($r - $row)) != $ring || $c < 0 || $r < 0 || $c >= $bin_columns || $r >= $bin_rows} {
+          continue
+        }
+        set taken [expr {[info exists used($c,$r)] ? $used($c,$r) : 0.0}]
+        if {$bin * $bin - $taken >= 2.0 * $group_area} {
+          set distance [expr {abs($c - $column) + abs($r - $row)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $c $r]
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best distance c r
+      set used($c,$r) [expr {([info exists used($c,$r)] ? $used($c,$r) : 0.0) + $group_area}]
+      return [list [expr {[microns [$core xMin]] + ($c + 0.5) * $bin}] [expr {[microns [$core yMin]] + ($r + 0.5) * $bin}]]
+    }
+  }
+  error "eco: no free bin near $x $y"
+}
+
+set centers {}
+set x0 [microns [$core xMin]]
+set y0 [microns [$core yMin]]
+set x1 [microns [$core xMax]]
+set y1 [microns [$core yMax]]
+set columns [expr {int(floor(($x1 - $x0) / $spare_pitch))}]
+set rows [expr {int(floor(($y1 - $y0) / $spare_pitch))}]
+set x_step [expr {($x1 - $x0) / $columns}]
+set y_step [expr {($y1 - $y0) / $rows}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x0 + ($column + 0.5) * $x_step}]
+    set y [expr {$y0 + ($row + 0.5) * $y_step}]
+    if {![in_macro $x $y $macro_boxes 2.0]} {
+      lappend centers [concat [free_bin $x $y] grid]
+    }
+  }
+}
+set grid_groups [llength $centers]
+
+# Registers of the control units, in a fixed order
+set control_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set unit [lindex [split $name .] 0]
+  set master [$inst getMaster]
+  if {[lsearch -exact $spare_units $unit] < 0 || ![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend control_registers [list $name [microns $x] [microns $y]]
+}
+set control_registers [lsort -index 0 $control_registers]
+
+proc reach {x y centers} {
+  set best 1e9
+  foreach center $centers {
+    lassign $center cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Add a group at the mean of the uncovered registers near the first uncovered one, until all are in reach
+while 1 {
+  set uncovered {}
+  foreach register $control_registers {
+    lassign $register name x y
+    if {[reach $x $y $centers] > $spare_reach} {
+      lappend uncovered $register
+    }
+  }
+  if {[llength $uncovered] == 0} {
+    break
+  }
+  lassign [lindex $uncovered 0] name fx fy
+  set sum_x 0.0
+  set sum_y 0.0
+  set near 0
+  foreach register $uncovered {
+    lassign $register name x y
+    if {abs($x - $fx) + abs($y - $fy) <= $spare_reach} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr near
+    }
+  }
+  lappend centers [concat [free_bin [expr {$sum_x / $near}] [expr {$sum_y / $near}]] control]
+}
+puts "eco: [llength $centers] spare groups, $grid_groups on the grid and [expr {[llength $centers] - $grid_groups}] for the control units ([llength $control_registers] registers)"
+
+# Create the groups: every input on the group's low tie, every output open, all kept from resizing and removal
+set spare_count 0
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set group 0
+set groups_log [open [file join $eco_dir reports spare_groups.tsv] w]
+puts $groups_log "group\tx_um\ty_um\tkind\tcells"
+foreach center $centers {
+  lassign $center cx cy kind
+  set group_name [format "%s_g%02d" $spare_prefix $group]
+  set tie_net [odb::dbNet_create $block ${group_name}_tie_lo]
+  set slot 0
+  foreach {label cell copies} $spare_mix {
+    set master [$db findMaster $cell$spare_vt]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set inst [odb::dbInst_create $block $master ${group_name}_${label}_$copy]
+      set x_offset [expr {($slot % 4 - 1.5) * $spare_cell_step}]
+      set y_offset [expr {($slot / 4 - 1.5) * $row_height}]
+      $inst setLocation [dbu [expr {$cx + $x_offset}]] [dbu [expr {$cy + $y_offset}]]
+      $inst setPlacementStatus PLACED
+      incr slot
+      incr spare_count
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set iterm [$inst findITerm [$mterm getName]]
+        if {[$mterm getIoType] eq "INPUT" || ($label eq "tielo" && [$mterm getName] eq $spare_tie_low_pin)} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+  puts $groups_log [format "%s\t%.1f\t%.1f\t%s\t%d" $group_name $cx $cy $kind $slot]
+  incr group
+}
+close $groups_log
+global_connect
+puts "eco: $spare_count spare cells in $group groups"
+
+# Legalize the new cells around the locked start cells, then free the start cells again
+detailed_placement
+foreach {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+check_placement
+
+# Report how far the new cells lie from their flops and group centres
+set far_hold 0
+set worst_hold 0.0
+foreach entry $short {
+  set flop [$block findInst [lindex $entry 0]]
+  lassign [$flop getLocation] fx fy
+  set net [[$flop findITerm SI] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  set distance [expr {[microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]}]
+  if {$distance > $worst_hold} {
+    set worst_hold $distance
+  }
+  if {$distance > 5.0} {
+    incr far_hold
+  }
+}
+puts [format "eco: delay cells lie up to %.1f um from their flops, %d over 5 um" $worst_hold $far_hold]
+
+# Reach of the placed groups from the control registers
+set group_places {}
+foreach center $centers {
+  set index [llength $group_places]
+  set group_name [format "%s_g%02d" $spare_prefix $index]
+  set sum_x 0.0
+  set sum_y 0.0
+  set cells 0
+  foreach {label cell copies} $spare_mix {
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set box [[$block findInst ${group_name}_${label}_$copy] getBBox]
+      set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      incr cells
+    }
+  }
+  lappend group_places [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]
+}
+set worst_reach 0.0
+foreach register $control_registers {
+  lassign $register name x y
+  set distance [reach $x $y $group_places]
+  if {$distance > $worst_reach} {
+    set worst_reach $distance
+    set worst_register $name
+  }
+}
+puts [format "eco: every control register within %.1f um of a placed spare group (farthest %s)" $worst_reach $worst_register]
+
+# Route the new and changed nets; the router keeps the other wires where it can
+global_route -end_incremental -congestion_report_file [file join $eco_dir reports eco_congestion.rpt]
+detailed_route -output_drc [file join $eco_dir reports eco_route_drc.rpt] \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+set violations [detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations"
+
+# Fill the rows again and write the ECO database
+filler_placement $fill_cells
+global_connect
+check_placement
+save_stage 6_final
+write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $eco_dir 6_final.v]
+if {$violations > 0} {
+  error "eco: $violations routing violations remain"
+}
+
+# Extract the ECO layout and time it as the final stage does
+extract_parasitics -ext_model_file $::env(RC_RULES)
+set spef [file join $eco_dir 6_final.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_stage 6_final
+report_cell_usage > [file join $eco_dir reports 6_final_cells.txt]
+file copy -force [file join $start_dir scan_chains.tsv] [file join $eco_dir scan_chains.tsv]
