@@ -17,7 +17,8 @@ checks_default_goal := $(.DEFAULT_GOAL)
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
 .PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad check-scan-shift-bad
 
-checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds
+checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds \
+        check-drain-reset
 
 check-fourstate:
 	@echo "$@: reads no layout, only the RTL"
@@ -132,5 +133,19 @@ check-rounds-bad:
 	@echo "$@: reads no layout, only the RTL"
 	@mkdir -p $(ROUNDS_BUILD)
 	$(EXPECT_MISS) --log $(ROUNDS_BUILD)/bad.log --expect "ROUNDS" -- env $(call rounds_run,bad,1,130)
+
+# Core reset and abort in a response drain, with the response macro pins watched; the bad input is the mutant of the
+# control draw whose u_corr.draining keeps running through both
+DRAIN_BUILD ?= $(CHECKS_BUILD)/drain_reset
+drain_run = FILE_LIST=$(DRAIN_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD=$(2) \
+            SIM_COMMAND='$(call SIM_4STATE,tb_drain_reset,$(DRAIN_BUILD)/$(1)/files.f)' \
+            python3 tests/drain_reset/run.py
+
+check-drain-reset:
+	$(call drain_run,good,$(BAD))
+
+check-drain-reset-bad:
+	@mkdir -p $(DRAIN_BUILD)
+	$(EXPECT_MISS) --log $(DRAIN_BUILD)/bad.log --expect "response macro writes" -- env $(call drain_run,bad,1)
 
 .DEFAULT_GOAL := $(checks_default_goal)
