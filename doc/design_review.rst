@@ -130,3 +130,61 @@ every own check named passes on that layout, including the ``clk_cfg`` insertion
      - The prepare is sent G - 2 sample cycles before the release, because both events cross the same synchronizer.
        G is at least 4.
      - Every bench run that completes a round (no ``ABORT_LATE_RELEASE``).
+
+Review of the ECO plan of release 1.1
+-------------------------------------
+
+The plan of the first ECO (plan, section Engineering change of release 1.1) was reviewed in the same way, from the
+requirements, the released 1.0 design and the sign-off command's notes on ECOs and on the frozen check. The plan was
+fixed before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO1-1
+     - high
+     - A bar of "no hold endpoint worse than in 1.0" cannot hold exactly. A delay cell on ``SI`` changes the
+       launching flop's load (``HB1xp67`` has 0.34 fF against 0.62 to 0.64 fF at an ``SDFH`` scan input), so its
+       functional paths move by a fraction of a picosecond, and the router moves neighbouring wires, so some of
+       the 78,518 endpoints end slightly worse.
+     - No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack, and no class's worst below its 1.0
+       worst. The first delay cell's input load is at least the ``SI`` load (``HB4xp67``, 0.80 fF), and only the
+       nets that the cells touch are routed again.
+     - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); ECO run record.
+   * - ECO1-2
+     - medium
+     - A goal of +20 ps on the sign-off command's hold figure cannot pass, since that figure is the worst over every
+       endpoint and non-scan endpoints that the ECO must not touch sit at +10.6 to +18.5 ps at the fast corner.
+     - The +20 ps target is judged by an own check on the scan inputs fed by a flop or lockup latch, on the sign-off
+       run's parasitics.
+     - Own check ``check-scan-hold``: fails on 1.0 (+8.4 ps), passes on 1.1.
+   * - ECO1-3
+     - medium
+     - The spare scan flops fail the scan shift check (scan flops against the chain list) and the floorplan check
+       (a flop on no chain). The own checks named the 1.0 build folder, and the floorplan check read a placement
+       file that the ECO build lacks, so a pass on 1.1 could quietly check 1.0 again.
+     - The own checks recognise spares by name and structure (inputs tied, output open) and count them apart,
+       take their layout from the folder they are given, judge the ECO's final DEF and print what they read.
+     - Every own check run on both layouts by ``make signoff``, with the folder printed.
+   * - ECO1-4
+     - medium
+     - Views of 1.1 placed beside those of 1.0 in ``handoff/`` match the 1.0 configuration's rebuilt entries, so
+       1.0 fails its rebuilt check. Renamed views break the read-back, which builds names from the design name.
+     - The 1.1 views keep their names in ``handoff/1.1/``, the ECO configuration's rebuilt entries point there, and
+       the read-back runs on that folder.
+     - Rebuilt check of both configurations; views read-back on 1.1.
+   * - ECO1-5
+     - medium
+     - The frozen item ``netlist`` fails on every flop that gets a delay cell, and ``base_layers`` and ``layers``
+       fail by construction. Spare gates that reach no register appear under no item, so an exception naming only
+       them fails as matching nothing. Spare flops added to a routed database get no clock tree.
+     - Keep ``ports``, ``logic``, ``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``, with one
+       exception ``spare_*`` for every spare, flops included, and its reason. Nets routed again are reported as a
+       figure. The spare flops' clock pins are tied low.
+     - Frozen check of the ECO configuration.

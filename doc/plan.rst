@@ -464,3 +464,80 @@ Budgets
      - 80 ps
      - 80 ps
      - Register and macro clock pins, without the excluded flops
+
+Engineering change of release 1.1
+---------------------------------
+
+Release 1.1 is an ECO on the routed 1.0 database. The RTL, the constraints and the layout flow of 1.0 stay as they
+are, and ``make eco`` runs the scripts in ``eco/`` on the 1.0 database. Only new cells move, and only the nets that
+they touch are routed again. The change has two parts.
+
+Scan-input hold
+~~~~~~~~~~~~~~~
+
+Every scan connection (a flop's output or a lockup latch into the next flop's ``SI``) must have at least 20 ps of
+hold slack at the fast corner in every mode, on the sign-off extraction. In 1.0 the worst had 8.4 ps and 2,198
+had less than 20 ps, since the flow repaired hold with a 10 ps margin on estimated wires. The ECO times the 1.0
+layout on the parasitics of its sign-off extraction and puts a delay cell in front of each ``SI`` pin that a flop or
+latch feeds with less than 21 ps. The extra picosecond covers the small changes that new wires nearby make to
+coupling. That is 2,749 connections. Pins fed by a scan input port are left alone, since the port budget sets
+their timing.
+
+The delay cell is ``HB4xp67`` (RVT). Its input load of 0.80 fF is larger than any ``SI`` pin in the design (0.62 to
+0.71 fF), so the launching flop never sees less load than before and its functional paths keep their timing. One
+cell adds at least 12 ps at the fast corner, so a connection gets ceil((21 - slack) / 12) cells. One connection
+needed two. Each cell is inserted at its capturing flop and lies within 4.4 um of it after legalization.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares let a later logic fix be made in the metal layers alone. About 1% of the 57,093 placed cells of 1.0 is
+the usual allowance, so the ECO adds 45 groups of 13 cells (585 cells). A group holds the cells that a control fix
+usually needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - Polarity fixes, and the select inverter of a mux
+   * - ``BUFx2``
+     - 1
+     - A longer or split wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any two-input function, alone or as a pair
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - Enable and clear terms of a register
+   * - ``AO22x1``
+     - 1
+     - A 2:1 mux with one of the inverters, since the kit has no mux cell
+   * - ``SDFHx1``
+     - 1
+     - One more state bit, a scan flop like the design's own
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The low tie holds every input of the group, the high tie is for a fix that needs a 1
+
+All spares are RVT, like 90% of the design's cells. Every input, the spare flop's clock included, is tied to the
+group's ``TIELOx1``, every output is left open, and the cells and their tie nets are held against resizing and
+removal. No tree reaches the spare flops: a fix that uses one connects its clock pin to a nearby leaf net of its
+domain. Names follow ``spare_gNN_KIND_I``, the tie nets ``spare_gNN_tie_lo``, and the delay cells ``eco_hold_N``.
+
+The groups are placed in two steps:
+
+- A grid of 4 by 7 points at a pitch of 27 um over the core, without the points that fall on a macro or its halo
+  (19 groups). Every standard cell then lies within about 27 um (Manhattan) of a group.
+- More groups over the control units (``u_sched``, ``u_cfg``, ``u_corr`` and ``u_coef``), added at the mean of the
+  registers that are still out of reach, until every register of those units is within 15 um of a group (26
+  groups, 1,924 registers). A fix in these units then needs no wire longer than about 15 um to reach a spare,
+  which at the slow corner costs an x1 driver roughly 10 ps (estimated from the kit's layer resistance and
+  capacitance), well inside the units' setup slack.
+
+Each group's centre is moved to the nearest bin of eight rows that has free room for twice the group's area, so that
+the legalizer keeps the group together. After placement the farthest control register lies 14.9 um from a group.
+The groups are listed by place in the integration notes.

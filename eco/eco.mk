@@ -58,3 +58,8 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/eco.done $(COMMON) $(FLOW)/views.tcl $(w
 eco-handoff: eco-views
 	@mkdir -p $(ECO_HANDOFF_DIR)
 	cp $(E)/views/$(DESIGN).lef $(E)/views/$(DESIGN)_*.lib $(E)/views/$(DESIGN)_*.sdc $(ECO_HANDOFF_DIR)/
+
+# Spare group table of the integration notes
+.PHONY: eco-docs
+eco-docs: $(ECO_STAMPS)/eco.done
+	python3 eco/spare_table.py $(E)/reports/spare_groups.tsv doc/spare_groups.rst
