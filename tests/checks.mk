@@ -142,9 +142,11 @@ drain_run = FILE_LIST=$(DRAIN_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD=$
             python3 tests/drain_reset/run.py
 
 check-drain-reset:
+	@echo "$@: reads no layout, only the RTL"
 	$(call drain_run,good,$(BAD))
 
 check-drain-reset-bad:
+	@echo "$@: reads no layout, only the RTL"
 	@mkdir -p $(DRAIN_BUILD)
 	$(EXPECT_MISS) --log $(DRAIN_BUILD)/bad.log --expect "response macro writes" -- env $(call drain_run,bad,1)
 
