@@ -55,9 +55,14 @@ read_spef $::env(HOLD_SPEF)
 
 # Every driver with a load must carry parasitics. Unused outputs and unread inputs have no wires.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   puts $text
   fail "cannot read the parasitic annotation report"
+}
+if {$partial > 0} {
+  puts $text
+  fail "$partial drivers are only partly annotated from $::env(HOLD_SPEF)"
 }
 set bare 0
 set missing {}

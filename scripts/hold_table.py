@@ -50,6 +50,13 @@ def check_pairing(layout_def, signoff):
     mine = Path(layout_def).resolve()
     if not any((ROOT / path).resolve() == mine for path in judged):
         raise CheckError(f"the sign-off run {signoff} judged {', '.join(judged) or 'no DEF'}, not {layout_def}")
+
+    # A DEF rewritten after the extraction is judged by the session's annotation check, which fails on any net that
+    # the parasitics lack in whole or in part
+    for corner in CORNERS:
+        spef = need_file(Path(signoff) / "parasitics" / f"{corner}.spef", "sign-off parasitics")
+        if Path(layout_def).stat().st_mtime > spef.stat().st_mtime:
+            print(f"hold-table: note, {layout_def} was written after the sign-off run extracted {spef}", flush=True)
     return report, data
 
 
