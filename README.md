@@ -145,6 +145,15 @@ is more than 2 ps worse, or when an endpoint is lost or added. `check-eco-timing
 its own table in which one endpoint of func_A is 1 ps worse at FF, and with a copy of its report in which func_B's setup
 is 3 ps worse, and passes only when all three are caught.
 
+On the ECO database of release 1.1 every own check of `make own-checks` and `make checks` passes with the variables
+above. `check-scan-hold` finds every scan connection at +21.0 ps or more at FF in every mode (at
+`u_lane[1].u_lane.k2_high[13]/SI`, behind one delay cell). `check-eco-timing` fails. In func_A 98 endpoints at FF and
+464 at SS lose more than 0.5 ps (worst 1.46 ps at `u_capture[1].u_capture.u_ram.u_macro/wmask_in[8]` and 3.81 ps at
+`u_solver.final4_gain[8]/D`), 97 to 469 in the other modes, and the worst hold of the solver class drops from +13.7 to
++13.5 ps at FF and from +35.1 to +34.7 ps at SS. The sign-off runs of the two layouts show the same losses (109
+endpoints over 0.5 ps in func_A at FF, worst 1.455 ps at the same pin). Setup at SS loses 1.0, 0.6 and 0.1 ps in func_A,
+func_B and scan_shift.
+
 The checks have these known weaknesses:
 
 - The layout tool's timer finds less hold slack than the sign-off run at some register endpoints of release 1.0, by
