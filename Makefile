@@ -131,6 +131,12 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --release
 
+# Release 1.0 misses the scan-connection hold target, which its own-check run shows by the bad variant. The ECO has
+# no placement or synthesis of its own.
+release_check_vars = VIEWS_DIR=$(HANDOFF_DIR) SCAN_HOLD_CHECK=check-scan-hold-bad
+eco_check_vars = VIEWS_DIR=$(ECO_HANDOFF_DIR) FLOORPLAN_DEF=$(E)/6_final.def SYNTH_NETLIST=$(B)/synth/$(DESIGN).v \
+                 BASE_LAYOUT_DIR=$(B)
+
 # Release 1.0 and the 1.1 ECO on it, each signed off and put through every own check on its own layout
 signoff_run = $(SIGNOFF_CMD) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3)/signoff || failed="$$failed $(1)"; \
   for check in $(OWN_CHECKS) $(4); do \
@@ -139,8 +145,8 @@ signoff_run = $(SIGNOFF_CMD) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --
   done
 signoff: final views eco-views
 	@failed=""; \
-	  $(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS),$(B),,VIEWS_DIR=$(HANDOFF_DIR)); \
-	  $(call signoff_run,$(DESIGN)_eco,$(ECO_SIGNOFF_FLAGS),$(E),$(ECO_CHECKS),VIEWS_DIR=$(ECO_HANDOFF_DIR)); \
+	  $(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS),$(B),,$(release_check_vars)); \
+	  $(call signoff_run,$(DESIGN)_eco,$(ECO_SIGNOFF_FLAGS),$(E),$(ECO_CHECKS),$(eco_check_vars)); \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: both sign-off runs and every own check passed ($(OWN_CHECKS) $(ECO_CHECKS))"
 

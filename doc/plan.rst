@@ -486,7 +486,14 @@ their timing.
 The delay cell is ``HB4xp67`` (RVT). Its input load of 0.80 fF is larger than any ``SI`` pin in the design (0.62 to
 0.71 fF), so the launching flop never sees less load than before and its functional paths keep their timing. One
 cell adds at least 12 ps at the fast corner, so a connection gets ceil((21 - slack) / 12) cells. One connection
-needed two. Each cell is inserted at its capturing flop and lies within 4.4 um of it after legalization.
+needed two. Each cell goes on the free site nearest the scan input at which the launching net's half-perimeter is
+no shorter than before, so that its wire does not shrink with the move, and lies within 4 um of its flop. The cells
+are wired in by hand and placed on legal sites, and only they, the spares and the nets that they touch change.
+
+The launching flops' load is not held exactly, for two reasons. The delay cell's input load is larger than the scan
+input's for the falling edge but smaller at the low end of its rising range (0.40 against 0.45 fF at SS), and the
+router gives the rerouted launching nets up to 0.22 fF less wire capacitance than in 1.0, mostly coupling. So the
+functional hold paths from about a hundred launching flops lose more than the 0.5 ps that the ECO allows (run 05).
 
 Spare cells
 ~~~~~~~~~~~

@@ -56,27 +56,159 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $scan_inputs scan inputs, [llength $short] under $hold_target ps from a flop or latch, $port_fed fed by a port"
 
+# Free sites of every row, after the fill is taken out
+set core [$block getCoreArea]
+set rows [$block getRows]
+set first_row [lindex $rows 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set row_x0 [$core xMin]
+set row_y0 [$core yMin]
+set row_count [expr {([$core yMax] - $row_y0) / $row_height}]
+set row_sites [expr {([$core xMax] - $row_x0) / $site_width}]
+set free_sites [lrepeat $row_count [lrepeat $row_sites 1]]
+set row_orient [lrepeat $row_count R0]
+foreach row $rows {
+  lassign [$row getOrigin] x y
+  set index [expr {($y - $row_y0) / $row_height}]
+  set first [expr {($x - $row_x0) / $site_width}]
+  set last [expr {$first + [$row getSiteCount] - 1}]
+  lset free_sites $index [lreplace [lindex $free_sites $index] $first $last {*}[lrepeat [$row getSiteCount] 0]]
+  lset row_orient $index [$row getOrient]
+}
+
+proc take_sites {x0 y0 x1 y1} {
+  global free_sites site_width row_height row_x0 row_y0 row_count
+  set first_row [expr {max(0, ($y0 - $row_y0) / $row_height)}]
+  set last_row [expr {min($row_count - 1, ($y1 - $row_y0 - 1) / $row_height)}]
+  for {set row $first_row} {$row <= $last_row} {incr row} {
+    set sites [lindex $free_sites $row]
+    set first [expr {max(0, ($x0 - $row_x0) / $site_width)}]
+    set last [expr {min([llength $sites] - 1, ($x1 - $row_x0 - 1) / $site_width)}]
+    if {$last >= $first} {
+      lset free_sites $row [lreplace $sites $first $last {*}[lrepeat [expr {$last - $first + 1}] 1]]
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+
+# Half-perimeter of a list of pin places
+proc half_perimeter {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# Pick the free site nearest the scan input at which the launching net is no shorter than before, so that the
+# launching flop keeps at least its 1.0 load
+set hold_master [$db findMaster $hold_cell]
+set hold_sites [expr {[$hold_master getWidth] / $site_width}]
+set input_box [lindex [[lindex [[$hold_master findMTerm A] getMPins] 0] getGeometry] 0]
+set input_x [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+set input_y [expr {([$input_box yMin] + [$input_box yMax]) / 2}]
+set search {}
+for {set row -$hold_search_rows} {$row <= $hold_search_rows} {incr row} {
+  for {set site -$hold_search_sites} {$site <= $hold_search_sites} {incr site} {
+    lappend search [list [expr {abs($row) * $row_height + abs($site) * $site_width}] $row $site]
+  }
+}
+set search [lsort -integer -index 0 $search]
+
+proc hold_site {target_x target_y others old_length} {
+  global free_sites site_width row_height row_x0 row_y0 row_count row_orient search hold_sites input_x input_y
+  global hold_master
+  set centre_row [expr {($target_y - $row_y0) / $row_height}]
+  set centre_site [expr {($target_x - $row_x0) / $site_width}]
+  foreach candidate $search {
+    lassign $candidate cost row_step site_step
+    set row [expr {$centre_row + $row_step}]
+    set site [expr {$centre_site + $site_step}]
+    if {$row < 0 || $row >= $row_count || $site < 0} {
+      continue
+    }
+    set sites [lindex $free_sites $row]
+    if {$site + $hold_sites > [llength $sites] || [lsearch -exact [lrange $sites $site [expr {$site + $hold_sites - 1}]] 1] >= 0} {
+      continue
+    }
+    set x [expr {$row_x0 + $site * $site_width}]
+    set y [expr {$row_y0 + $row * $row_height}]
+    set orient [lindex $row_orient $row]
+    set pin_y [expr {$orient eq "MX" ? $y + [$hold_master getHeight] - $input_y : $y + $input_y}]
+    if {$old_length ne "" && [half_perimeter [concat $others [list [list [expr {$x + $input_x}] $pin_y]]]] < $old_length} {
+      continue
+    }
+    lset free_sites $row [lreplace $sites $site [expr {$site + $hold_sites - 1}] {*}[lrepeat $hold_sites 1]]
+    return [list $x $y $orient]
+  }
+  return {}
+}
+
 # Put delay cells in front of each short scan input, next to its flop
 set log [open [file join $eco_dir reports eco_hold_cells.tsv] w]
 puts $log "flop\tslack_ps\tstart\tcells"
 set added 0
+set shorter 0
+set hold_cells {}
 foreach entry $short {
   lassign $entry name slack start
   set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set location [list [microns $x] [microns $y]]
+  set scan_input [$inst findITerm SI]
+  lassign [$scan_input getAvgXY] found x y
+  set others {}
+  foreach iterm [[$scan_input getNet] getITerms] {
+    if {$iterm ne $scan_input} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend others [list $pin_x $pin_y]
+    }
+  }
+  set old_length [half_perimeter [concat $others [list [list $x $y]]]]
   set count [expr {int(ceil(($hold_target - $slack) / $hold_cell_min_delay))}]
-  set load [get_pins -of_objects [get_cells $name] -filter "name == SI"]
+  set load $scan_input
   for {set i 0} {$i < $count} {incr i} {
     incr added
-    set cell [insert_buffer -buffer_cell $hold_cell -load_pins $load -location $location \
-      -buffer_name ${hold_prefix}_$added -net_name ${hold_prefix}_${added}_net]
-    set load [get_pins -of_objects $cell -filter "direction == input"]
+    set place [hold_site $x $y $others [expr {$i == $count - 1 ? $old_length : ""}]]
+    if {$place eq "" && $i == $count - 1} {
+      incr shorter
+      set place [hold_site $x $y $others ""]
+    }
+    if {$place eq ""} {
+      error "eco: no free site near $name"
+    }
+    lassign $place site_x site_y orient
+
+    # Wire the cell in by hand, so that the router keeps what it can of the launching net's wire
+    set hold_inst [odb::dbInst_create $block $hold_master ${hold_prefix}_$added]
+    $hold_inst setOrient $orient
+    $hold_inst setLocation $site_x $site_y
+    set launch_net [$load getNet]
+    set delayed_net [odb::dbNet_create $block ${hold_prefix}_${added}_net]
+    $load disconnect
+    $load connect $delayed_net
+    [$hold_inst findITerm Y] connect $delayed_net
+    [$hold_inst findITerm A] connect $launch_net
+    lappend hold_cells $hold_inst
+    $hold_inst setPlacementStatus LOCKED
+    set load [$hold_inst findITerm A]
   }
   puts $log [format "%s\t%.2f\t%s\t%d" $name $slack $start $count]
 }
 close $log
-puts "eco: $added delay cells inserted"
+puts "eco: $added delay cells inserted, $shorter where no free site kept the launching net's length"
 
 # Spare groups: a grid over the rows, and more groups where a control register is out of reach of the grid
 set core [$block getCoreArea]
@@ -278,6 +410,9 @@ puts "eco: $spare_count spare cells in $group groups"
 detailed_placement
 foreach {inst status} $start_status {
   $inst setPlacementStatus $status
+}
+foreach inst $hold_cells {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 

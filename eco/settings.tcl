@@ -6,6 +6,8 @@ set hold_target 21.0
 set hold_cell HB4xp67_ASAP7_75t_R
 set hold_cell_min_delay 12.0
 set hold_prefix eco_hold
+set hold_search_rows 8
+set hold_search_sites 80
 
 # Spare cells
 set spare_prefix spare
