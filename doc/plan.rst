@@ -487,13 +487,17 @@ The delay cell is ``HB4xp67`` (RVT). Its input load of 0.80 fF is larger than an
 0.71 fF), so the launching flop never sees less load than before and its functional paths keep their timing. One
 cell adds at least 12 ps at the fast corner, so a connection gets ceil((21 - slack) / 12) cells. One connection
 needed two. Each cell goes on the free site nearest the scan input at which the launching net's half-perimeter is
-no shorter than before, so that its wire does not shrink with the move, and lies within 4 um of its flop. The cells
-are wired in by hand and placed on legal sites, and only they, the spares and the nets that they touch change.
+no shorter than before, and is wired in by hand, so that only the new cells move and only the nets that they touch
+are routed again.
 
-The launching flops' load is not held exactly, for two reasons. The delay cell's input load is larger than the scan
-input's for the falling edge but smaller at the low end of its rising range (0.40 against 0.45 fF at SS), and the
-router gives the rerouted launching nets up to 0.22 fF less wire capacitance than in 1.0, mostly coupling. So the
-functional hold paths from about a hundred launching flops lose more than the 0.5 ps that the ECO allows (run 05).
+The launching flop's load is then held at its 1.0 value or above at both corners, measured on the layout's own
+extraction before and after the change. Two things make it fall otherwise. The delay cell's input load is larger than
+the scan input's for the falling edge but smaller at the low end of its rising range (0.40 against 0.45 fF at SS),
+and the router gives a rerouted launching net up to 0.22 fF less wire capacitance than in 1.0, mostly coupling. So
+after routing, every delay cell whose launching net is more than 0.005 fF lighter than in 1.0 moves further out, by
+the missing capacitance over 0.15 fF/um of wire, and the moved cells' nets are routed again. Six such rounds leave
+one net of 2,749 lighter. The functional hold paths from the launching flops then keep their 1.0 timing, and what
+moves is left to the nets that the router shifts to make room.
 
 Spare cells
 ~~~~~~~~~~~

@@ -158,6 +158,36 @@ proc hold_site {target_x target_y others old_length} {
   return {}
 }
 
+# Load of each launching net and its timing, on the layout's own extraction
+proc extract_and_read {path} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $path
+  read_spef -corner slow $path
+  read_spef -corner fast $path
+}
+
+proc net_loads {name} {
+  set net [get_nets $name]
+  set loads {}
+  foreach corner {slow fast} {
+    lappend loads [expr {[$net capacitance [sta::find_corner $corner] min] * 1e15}]
+  }
+  return $loads
+}
+
+extract_and_read [file join $eco_dir reports eco_start.spef]
+set start_load {}
+foreach entry $short {
+  set net [[[$block findInst [lindex $entry 0]] findITerm SI] getNet]
+  dict set start_load [$net getName] [net_loads [$net getName]]
+}
+set launches {}
+
+proc hold_site_take {x y} {
+  global hold_master
+  take_sites $x $y [expr {$x + [$hold_master getWidth]}] [expr {$y + [$hold_master getHeight]}]
+}
+
 # Put delay cells in front of each short scan input, next to its flop
 set log [open [file join $eco_dir reports eco_hold_cells.tsv] w]
 puts $log "flop\tslack_ps\tstart\tcells"
@@ -205,6 +235,7 @@ foreach entry $short {
     $hold_inst setPlacementStatus LOCKED
     set load [$hold_inst findITerm A]
   }
+  lappend launches [list [$launch_net getName] $hold_inst $others $x $y [dict get $start_load [$launch_net getName]]]
   puts $log [format "%s\t%.2f\t%s\t%d" $name $slack $start $count]
 }
 close $log
@@ -367,7 +398,7 @@ puts "eco: [llength $centers] spare groups, $grid_groups on the grid and [expr {
 
 # Create the groups: every input on the group's low tie, every output open, all kept from resizing and removal
 set spare_count 0
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set spare_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set group 0
 set groups_log [open [file join $eco_dir reports spare_groups.tsv] w]
 puts $groups_log "group\tx_um\ty_um\tkind\tcells"
@@ -381,7 +412,7 @@ foreach center $centers {
     for {set copy 0} {$copy < $copies} {incr copy} {
       set inst [odb::dbInst_create $block $master ${group_name}_${label}_$copy]
       set x_offset [expr {($slot % 4 - 1.5) * $spare_cell_step}]
-      set y_offset [expr {($slot / 4 - 1.5) * $row_height}]
+      set y_offset [expr {($slot / 4 - 1.5) * $spare_row_height}]
       $inst setLocation [dbu [expr {$cx + $x_offset}]] [dbu [expr {$cy + $y_offset}]]
       $inst setPlacementStatus PLACED
       incr slot
@@ -415,25 +446,6 @@ foreach inst $hold_cells {
   $inst setPlacementStatus PLACED
 }
 check_placement
-
-# Report how far the new cells lie from their flops and group centres
-set far_hold 0
-set worst_hold 0.0
-foreach entry $short {
-  set flop [$block findInst [lindex $entry 0]]
-  lassign [$flop getLocation] fx fy
-  set net [[$flop findITerm SI] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] dx dy
-  set distance [expr {[microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]}]
-  if {$distance > $worst_hold} {
-    set worst_hold $distance
-  }
-  if {$distance > 5.0} {
-    incr far_hold
-  }
-}
-puts [format "eco: delay cells lie up to %.1f um from their flops, %d over 5 um" $worst_hold $far_hold]
 
 # Reach of the placed groups from the control registers
 set group_places {}
@@ -471,6 +483,84 @@ detailed_route -output_drc [file join $eco_dir reports eco_route_drc.rpt] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
+
+# Move a delay cell further out wherever its launching net came out lighter than in 1.0, and route again
+proc free_cell_sites {inst} {
+  global free_sites site_width row_height row_x0 row_y0 hold_sites
+  lassign [$inst getLocation] x y
+  set row [expr {($y - $row_y0) / $row_height}]
+  set site [expr {($x - $row_x0) / $site_width}]
+  set sites [lindex $free_sites $row]
+  lset free_sites $row [lreplace $sites $site [expr {$site + $hold_sites - 1}] {*}[lrepeat $hold_sites 0]]
+}
+
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    set box [$inst getBBox]
+    take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+for {set round 1} {$round <= $load_rounds} {incr round} {
+  extract_and_read [file join $eco_dir reports eco_round_$round.spef]
+  set lighter {}
+  foreach launch $launches {
+    lassign $launch net_name cell others x y old_loads
+    set deficit 0.0
+    foreach old $old_loads new [net_loads $net_name] {
+      set deficit [expr {max($deficit, $old - $new)}]
+    }
+    if {$deficit > $load_tolerance} {
+      lappend lighter [list $cell $others $x $y $deficit]
+    }
+  }
+  puts "eco: round $round, [llength $lighter] launching nets lighter than in 1.0 by more than $load_tolerance fF"
+  if {[llength $lighter] == 0 || $round == $load_rounds} {
+    break
+  }
+  global_route -start_incremental
+  set moved 0
+  foreach entry $lighter {
+    lassign $entry cell others x y deficit
+    lassign [[$cell findITerm A] getAvgXY] found pin_x pin_y
+    set length [expr {[half_perimeter [concat $others [list [list $pin_x $pin_y]]]] + [dbu [expr {$deficit / $wire_cap_per_um}]]}]
+    free_cell_sites $cell
+    set place [hold_site $x $y $others $length]
+    if {$place eq ""} {
+      lassign [$cell getLocation] site_x site_y
+      hold_site_take $site_x $site_y
+      continue
+    }
+    lassign $place site_x site_y orient
+    $cell setOrient $orient
+    $cell setLocation $site_x $site_y
+    incr moved
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $eco_dir reports eco_route_drc_$round.rpt] \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+  set violations [detailed_route_num_drvs]
+  puts "eco: round $round moved $moved delay cells, detailed route left $violations violations"
+}
+
+# Report how far the delay cells lie from their flops
+set far_hold 0
+set worst_hold 0.0
+foreach entry $short {
+  set flop [$block findInst [lindex $entry 0]]
+  lassign [$flop getLocation] fx fy
+  set net [[$flop findITerm SI] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  set distance [expr {[microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]}]
+  if {$distance > $worst_hold} {
+    set worst_hold $distance
+  }
+  if {$distance > 5.0} {
+    incr far_hold
+  }
+}
+puts [format "eco: delay cells lie up to %.1f um from their flops, %d over 5 um" $worst_hold $far_hold]
 
 # Fill the rows again and write the ECO database
 filler_placement $fill_cells

@@ -8,6 +8,9 @@ set hold_cell_min_delay 12.0
 set hold_prefix eco_hold
 set hold_search_rows 8
 set hold_search_sites 80
+set load_rounds 6
+set load_tolerance 0.005
+set wire_cap_per_um 0.15
 
 # Spare cells
 set spare_prefix spare
