@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and is written by the
-sign-off command's ``--record`` option. Run 04 repeated them from a fresh clone within the record check's 2%, and
+Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and, under the name
+``copepodin_cal_eco``, those of the first ECO layout (run 05), and is written by the sign-off command's ``--record``
+option. Run 04 repeated them from a fresh clone within the record check's 2%, and
 the release run repeated them again. The rate switch, idle power and hand-off views have records of their own
 (``rate_switch.rst``, ``idle_power.rst``, ``handoff_views.rst``), all on the layout of run 04. Slack is at the slow
 corner, hold at the worst corner, both in ns.
@@ -64,3 +65,12 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 8,844
      - release_1_0.rst
+   * - 05
+     - ECO layout of 1.1, SIGNOFF PASS; own check ``check-eco-timing`` failed
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run05_first_eco.rst
