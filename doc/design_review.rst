@@ -156,14 +156,15 @@ fixed before the ECO was built.
      - No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack, and no class's worst below its 1.0
        worst. The first delay cell's input load is at least the ``SI`` load (``HB4xp67``, 0.80 fF), and only the
        nets that the cells touch are routed again.
-     - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); ECO run record.
+     - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); run 06 record. The
+       class and setup rules pass, the per-endpoint rule fails on 78 endpoints at FF (listed as open).
    * - ECO1-2
      - medium
      - A goal of +20 ps on the sign-off command's hold figure cannot pass, since that figure is the worst over every
        endpoint and non-scan endpoints that the ECO must not touch sit at +10.6 to +18.5 ps at the fast corner.
      - The +20 ps target is judged by an own check on the scan inputs fed by a flop or lockup latch, on the sign-off
        run's parasitics.
-     - Own check ``check-scan-hold``: fails on 1.0 (+8.4 ps), passes on 1.1.
+     - Own check ``check-scan-hold``: fails on 1.0 (+8.4 ps), passes on 1.1 (+21.0 ps, run 06).
    * - ECO1-3
      - medium
      - The spare scan flops fail the scan shift check (scan flops against the chain list) and the floorplan check

@@ -316,7 +316,7 @@ Release 1.1
 
 Release 1.1 is the same block after its first ECO (plan, section Engineering change of release 1.1). Ports, pin
 shapes, pin order, outline, macros, clock tree and every 1.0 cell are unchanged, so a top built on the 1.0 abstract
-takes the 1.1 abstract without change. Its views are made as for 1.0 by ``make eco-views`` in
+takes the 1.1 abstract without change. The figures of 1.1 come from run 06. Its views are made as for 1.0 by ``make eco-views`` in
 ``build/copepodin_cal_eco/views/``, and ``make eco-handoff`` commits the abstract, the timing models and the
 constraints under their usual names in ``handoff/1.1/``. Use the timing models of the release that you integrate.
 

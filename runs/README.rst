@@ -74,3 +74,13 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 9,185
      - run05_first_eco.rst
+   * - 06
+     - release 1.1, one ``make signoff`` from a fresh clone: SIGNOFF PASS on 1.0 and on the ECO with ``--release``;
+       own check ``check-eco-timing`` failed
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run06_release_1_1.rst

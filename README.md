@@ -5,40 +5,87 @@ antenna panels transmit pilot tones in turn while the other seven capture them. 
 capture to 16 pilot-bin responses, and the solver pairs reciprocal responses, fits each panel's delay, phase and gain
 across the bins and streams 128 correction coefficients to the beamformer. The block, `copepodin_cal`, is one flat
 ASAP7 level at 1,105.92 MHz with 12 SRAM macros, closed in the modes `func_A`, `func_B` and `scan_shift` on one
-layout. Its die is 132.9 x 197.6 um, with 57,093 placed cells besides the macros.
+layout. Its die is 132.9 x 197.6 um. Release 1.1, the current one, is the first ECO on the routed layout of release
+1.0: 2,750 delay cells raise the hold margin of the scan connections, and 45 groups of spare cells (585 cells) allow
+later fixes in metal, for 60,428 placed cells besides the macros.
 
-![Layout of run 04](runs/run04_layout.png)
+![Layout of release 1.1 (run 06): spare groups in red, delay cells in blue, macros in grey](runs/run06_layout.png)
 
 ## Targets
 
-Figures are from run 04, one `make signoff` from a fresh clone of commit `4ca8e5e` (`runs/run04_clean_signoff.rst`),
-unless the row names another record. The release run of commit `fa6ce8a` repeated them on the same layout.
+Figures are from run 06, one `make signoff` from a fresh clone of commit `d33248d` (`runs/run06_release_1_1.rst`),
+on the release 1.1 layout, unless the row names another record. The same command rebuilt release 1.0 and signed it
+off again with the figures of run 04.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B); 34,844 and 35,864 at `GUARD` and `TURNAROUND` 255 (release run) | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +37.2 / +253.7 / +516.3 ps | met |
-| Hold at SS and FF, every mode | slack at least 0 | +8.4 ps worst (at FF) | met |
+| Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B); 34,844 and 35,864 at `GUARD` and `TURNAROUND` 255 | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.3 / +253.7 / +516.3 ps (1.0: +37.2 / +253.7 / +516.3) | met |
+| Hold at SS and FF, every mode | slack at least 0 | +10.2 ps worst, at FF (1.0: +8.4) | met |
+| Hold of every scan connection at FF, every mode (ECO) | at least +20 ps | +21.0 ps (1.0: +8.4, 2,197 under +20) | met |
+| ECO: setup change per mode | at most 2 ps worse than 1.0 | -0.8 / +0.1 / -0.0 ps | met |
+| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | 78 endpoints at FF in func_A and func_B, 13 in scan_shift and 72 to 75 at SS lose more, by up to 2.25 ps (4.12 ps at `scan_out[4]` in scan_shift) | not met |
+| ECO: worst hold of each path class | not below 1.0 | every class at or above its 1.0 worst in every mode and corner | met |
+| ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,603 nets routed again | met |
+| Spare cells | about 1% of the cells, control registers within reach | 585 cells (1.02%), every control register within 14.9 um | met |
 | Insertion delay, core / sample roots | 350 ps | 326 / 262 ps | met |
 | Insertion delay, clk_cfg / cfg_clk port | 420 ps | 345 / 390 ps | met |
 | Skew, core / sample / clk_cfg | 80 ps | 44 / 26 / 9 ps | met |
 | Clock-pin slew at TT | 60 ps | 58.5 ps | met |
 | Static IR drop per rail | 2% | 0.86% (estimate, macro powers as specified) | met |
 | Die area | at most 26,276 um2 | 26,275.8 um2 | met |
-| SLVT share | at most 28% of cells | 3.4% | met |
-| Idle power between rounds, mode A | at most 15% of full load | 5.18% (estimate, typical SRAM views; `runs/idle_power.rst`) | met |
-| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays (`runs/rate_switch.rst`) | met |
-| Shortest root pulse during a switch | half the faster period | no switch pulse shorter than the steady pulse; steady low phase 445.4 ps against 452.1 ps at SS (`runs/rate_switch.rst`) | met for the switch, see below |
+| SLVT share | at most 28% of cells | 3.2% | met |
+| Idle power between rounds, mode A | at most 15% of full load | 5.14% (1.0: 5.18%) (estimate, typical SRAM views; `runs/idle_power.rst` for 1.0) | met |
+| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays | met |
+| Shortest root pulse during a switch | half the faster period | no switch pulse shorter than the steady pulse; steady low phase 445.4 ps against 452.1 ps at SS on 1.0 (`runs/rate_switch.rst`) | met for the switch, see below |
 | Strobe to first sample written | at most 5 sample cycles | 5 | met |
 | Starting utilization, aspect ratio | 52%, height 1.5 x width | 51.9%, 1.50 | met |
 | Signal routing | up to M7 | M7 | met |
 | DRC, LVS, routing, crossings, equivalence, gate simulation | clean | clean | met |
-| Coverage, mutants | 90% lines and branches, 85% / 70% of mutants | 99.0% / 98.7%, 27 of 30 / 17 of 20 (release run) | met |
+| Coverage, mutants | 90% lines and branches, 85% / 70% of mutants | 99.0% / 98.7%, 27 of 30 / 18 of 20 | met |
+
+## Release 1.1
+
+Release 1.1 is the layout of run 06 (commit `d33248d`), made by `make eco` from the routed database of release 1.0
+(plan, section Engineering change of release 1.1). Its RTL, constraints and layout flow are those of 1.0. Release
+notes and rebuild steps are in `doc/release_notes.rst`. Both sign-off runs of run 06 passed, but one own check of
+the ECO did not (the hold comparison with 1.0 below), so release 1.1 is not fully signed off.
+
+Closed:
+
+- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 06 (31 checks passed,
+  3 not applicable: antenna, levels, faults), with the frozen check, the ECO's goals on setup and hold, the views in `handoff/1.1/` and the
+  ECO's own rows of `runs/signoff.csv` judged. In the same run release 1.0 passed under its own configuration and
+  rows.
+- Scan connections: every one has at least +21.0 ps of hold at FF in every mode, on the sign-off run's parasitics
+  (`make check-scan-hold`, which fails on 1.0 as it must).
+- Spares: 45 groups, placed on a grid and over the control units, every input tied and every output open, held
+  against resizing and removal, and listed by place in the integration notes.
+- The three surviving mutants of the control draw of 1.0 are settled: the guard mutant is killed by the `timeout`
+  run, the `diff_valid` mutant is proved equivalent, and the draining mutant is killed by the own drain-reset check
+  (`tb/README.rst`).
+- Own checks, all run by `make signoff` on both layouts: scan shift through all 16 chains with the 45 spare flops counted apart, scan-connection hold, four-state reset, rate switch and its sweep, strobe latency, held data, the 258-round run, the drain reset, clock tree, SLVT share, utilization and floorplan, idle power, the read-back of the views of each release and the mutant proofs. All pass on both layouts except the ECO comparison below.
+
+Open or weak:
+
+- The ECO comparison with 1.0 (`make check-eco-timing`) fails on one of its rules, so `make signoff` ends with
+  `signoff: failed: check-eco-timing`. 78 non-scan hold endpoints at FF in each functional mode, 13 in scan_shift
+  and 72 to 75 at SS end more than 0.5 ps below their 1.0 slack, by up to 2.25 ps (4.12 ps at `scan_out[4]` in
+  scan_shift). Every class keeps its 1.0 worst. The ECO holds the load of every launching net of its delay cells, so
+  these come from wires that the router moved to make room. The item is listed in `signoff/pending`
+  (`runs/run06_release_1_1.rst`).
+- The endpoint comparison and the scan-connection check time in the layout tool, which is more pessimistic than the
+  sign-off command at some solver registers. The ECO matches loads on the layout tool's own extraction.
+- The spare flops get no clock until a fix connects them, and no check tells whether a spare is tied to its own
+  group's tie cell.
+- Everything listed as open or weak for release 1.0 below still holds for 1.1, except the scan hold margin and the
+  control-draw mutants.
 
 ## Release 1.0
 
-This is release 1.0, tagged `v1.0` on the commit that adds the release record. The layout and the figures above
-come from run 04 (commit `4ca8e5e`, RTL frozen at `f603886`) where no other run is named. The release run of commit
+Release 1.0 is named by commit `2134f7e`, which adds its release record. `make signoff` on the current commit still
+rebuilds its layout byte for byte and signs it off under its own configuration, and `git checkout 2134f7e` gives the
+release as it was. Its layout and figures come from run 04 (commit `4ca8e5e`, RTL frozen at `f603886`) where no other run is named. The release run of commit
 `fa6ce8a` (`runs/release_1_0.rst`) applied the sign-off command's release bars to that layout, which an earlier
 release run of `376c4eb` had rebuilt byte for byte from the RTL. Release notes and rebuild steps are in
 `doc/release_notes.rst`.
@@ -90,7 +137,10 @@ You need the sign-off command `signoff`, the synthesis, layout, simulation and e
 | `make final` | Synthesis, floorplan, scan, placement, clock tree, routing, fill and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF and SDC |
 | `make handoff` | Copies the LEF, Liberty and SDC views into `handoff/` |
-| `make signoff` | Every level from a clean checkout to GDS, the full sign-off run and every own check |
+| `make eco` | The ECO of release 1.1 on the routed 1.0 layout, with its GDS and marked picture, in `build/copepodin_cal_eco/` |
+| `make eco-views`, `make eco-handoff` | The ECO layout's views, and the copy of its LEF, Liberty and SDC into `handoff/1.1/` |
+| `make eco-docs` | The spare group table of the integration notes |
+| `make signoff` | Release 1.0 and the ECO from a clean checkout to GDS, both sign-off runs (the ECO's with `--release`) and every own check on each layout |
 | `make checks` | The own simulation checks (four-state reset, rate switch and its sweep, strobe latency, scan shift, held data, 258 rounds) |
 | `make own-checks` | The own layout, power and view checks (floorplan, utilization, clock tree, SLVT share, idle power, views read-back, hold of the scan connections) |
 | `make check-eco-timing` | Hold and setup of an ECO layout against the release that it was made from |
