@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) common.tcl]
 source [file join $::env(ECO_DIR) settings.tcl]
+source [file join $::env(ECO_DIR) sites.tcl]
 set block_name $::env(DESIGN)
 set start_dir $::env(ECO_START)
 set eco_dir $::env(STAGE_DIR)
@@ -18,11 +19,22 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Take the fill out, hold every start cell where it is, and open an incremental route over the edits
+# Routing of the changed nets: by default the router works on the whole database and may move other wires
+# ("router"); ECO_ROUTING=held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held
+set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "router"}]
+if {$routing ni {router held}} {
+  error "eco: ECO_ROUTING must be router or held, not $routing"
+}
+puts "eco: routing of the changed nets: $routing"
+
+# Take the fill out, hold every start cell where it is, and, in the router mode, open an incremental route over
+# the edits
 remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -start_incremental
+if {$routing eq "router"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -start_incremental
+}
 set start_status {}
 foreach inst [$block getInsts] {
   lappend start_status $inst [$inst getPlacementStatus]
@@ -57,123 +69,7 @@ foreach inst [$block getInsts] {
 puts "eco: $scan_inputs scan inputs, [llength $short] under $hold_target ps from a flop or latch, $port_fed fed by a port"
 
 # Free sites of every row, after the fill is taken out
-set core [$block getCoreArea]
-set rows [$block getRows]
-set first_row [lindex $rows 0]
-set site_width [[$first_row getSite] getWidth]
-set row_height [[$first_row getSite] getHeight]
-set row_x0 [$core xMin]
-set row_y0 [$core yMin]
-set row_count [expr {([$core yMax] - $row_y0) / $row_height}]
-set row_sites [expr {([$core xMax] - $row_x0) / $site_width}]
-set free_sites [lrepeat $row_count [lrepeat $row_sites 1]]
-set row_orient [lrepeat $row_count R0]
-foreach row $rows {
-  lassign [$row getOrigin] x y
-  set index [expr {($y - $row_y0) / $row_height}]
-  set first [expr {($x - $row_x0) / $site_width}]
-  set last [expr {$first + [$row getSiteCount] - 1}]
-  lset free_sites $index [lreplace [lindex $free_sites $index] $first $last {*}[lrepeat [$row getSiteCount] 0]]
-  lset row_orient $index [$row getOrient]
-}
-
-proc take_sites {x0 y0 x1 y1} {
-  global free_sites site_width row_height row_x0 row_y0 row_count
-  set first_row [expr {max(0, ($y0 - $row_y0) / $row_height)}]
-  set last_row [expr {min($row_count - 1, ($y1 - $row_y0 - 1) / $row_height)}]
-  for {set row $first_row} {$row <= $last_row} {incr row} {
-    set sites [lindex $free_sites $row]
-    set first [expr {max(0, ($x0 - $row_x0) / $site_width)}]
-    set last [expr {min([llength $sites] - 1, ($x1 - $row_x0 - 1) / $site_width)}]
-    if {$last >= $first} {
-      lset free_sites $row [lreplace $sites $first $last {*}[lrepeat [expr {$last - $first + 1}] 1]]
-    }
-  }
-}
-
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-
-# Half-perimeter of a list of pin places
-proc half_perimeter {points} {
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
-
-# Pick the free site nearest the scan input at which the launching net is no shorter than before, so that the
-# launching flop keeps at least its 1.0 load
-set hold_master [$db findMaster $hold_cell]
-set hold_sites [expr {[$hold_master getWidth] / $site_width}]
-set input_box [lindex [[lindex [[$hold_master findMTerm A] getMPins] 0] getGeometry] 0]
-set input_x [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
-set input_y [expr {([$input_box yMin] + [$input_box yMax]) / 2}]
-set search {}
-for {set row -$hold_search_rows} {$row <= $hold_search_rows} {incr row} {
-  for {set site -$hold_search_sites} {$site <= $hold_search_sites} {incr site} {
-    lappend search [list [expr {abs($row) * $row_height + abs($site) * $site_width}] $row $site]
-  }
-}
-set search [lsort -integer -index 0 $search]
-
-proc hold_site {target_x target_y others old_length} {
-  global free_sites site_width row_height row_x0 row_y0 row_count row_orient search hold_sites input_x input_y
-  global hold_master
-  set centre_row [expr {($target_y - $row_y0) / $row_height}]
-  set centre_site [expr {($target_x - $row_x0) / $site_width}]
-  foreach candidate $search {
-    lassign $candidate cost row_step site_step
-    set row [expr {$centre_row + $row_step}]
-    set site [expr {$centre_site + $site_step}]
-    if {$row < 0 || $row >= $row_count || $site < 0} {
-      continue
-    }
-    set sites [lindex $free_sites $row]
-    if {$site + $hold_sites > [llength $sites] || [lsearch -exact [lrange $sites $site [expr {$site + $hold_sites - 1}]] 1] >= 0} {
-      continue
-    }
-    set x [expr {$row_x0 + $site * $site_width}]
-    set y [expr {$row_y0 + $row * $row_height}]
-    set orient [lindex $row_orient $row]
-    set pin_y [expr {$orient eq "MX" ? $y + [$hold_master getHeight] - $input_y : $y + $input_y}]
-    if {$old_length ne "" && [half_perimeter [concat $others [list [list [expr {$x + $input_x}] $pin_y]]]] < $old_length} {
-      continue
-    }
-    lset free_sites $row [lreplace $sites $site [expr {$site + $hold_sites - 1}] {*}[lrepeat $hold_sites 1]]
-    return [list $x $y $orient]
-  }
-  return {}
-}
-
-# Load of each launching net and its timing, on the layout's own extraction
-proc extract_and_read {path} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $path
-  read_spef -corner slow $path
-  read_spef -corner fast $path
-}
-
-proc net_loads {name} {
-  set net [get_nets $name]
-  set loads {}
-  foreach corner {slow fast} {
-    lappend loads [expr {[$net capacitance [sta::find_corner $corner] min] * 1e15}]
-  }
-  return $loads
-}
+init_sites
 
 extract_and_read [file join $eco_dir reports eco_start.spef]
 set start_load {}
@@ -182,11 +78,6 @@ foreach entry $short {
   dict set start_load [$net getName] [net_loads [$net getName]]
 }
 set launches {}
-
-proc hold_site_take {x y} {
-  global hold_master
-  take_sites $x $y [expr {$x + [$hold_master getWidth]}] [expr {$y + [$hold_master getHeight]}]
-}
 
 # Put delay cells in front of each short scan input, next to its flop
 set log [open [file join $eco_dir reports eco_hold_cells.tsv] w]
@@ -398,6 +289,7 @@ puts "eco: [llength $centers] spare groups, $grid_groups on the grid and [expr {
 
 # Create the groups: every input on the group's low tie, every output open, all kept from resizing and removal
 set spare_count 0
+set spare_names {}
 set spare_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set group 0
 set groups_log [open [file join $eco_dir reports spare_groups.tsv] w]
@@ -417,6 +309,7 @@ foreach center $centers {
       $inst setPlacementStatus PLACED
       incr slot
       incr spare_count
+      lappend spare_names [$inst getName]
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
           continue
@@ -476,108 +369,139 @@ foreach register $control_registers {
 }
 puts [format "eco: every control register within %.1f um of a placed spare group (farthest %s)" $worst_reach $worst_register]
 
-# Route the new and changed nets; the router keeps the other wires where it can
-global_route -end_incremental -congestion_report_file [file join $eco_dir reports eco_congestion.rpt]
-detailed_route -output_drc [file join $eco_dir reports eco_route_drc.rpt] \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
-set violations [detailed_route_num_drvs]
-puts "eco: detailed route left $violations violations"
 
-# Move a delay cell further out wherever its launching net came out lighter than in 1.0, and route again
-proc free_cell_sites {inst} {
-  global free_sites site_width row_height row_x0 row_y0 hold_sites
-  lassign [$inst getLocation] x y
-  set row [expr {($y - $row_y0) / $row_height}]
-  set site [expr {($x - $row_x0) / $site_width}]
-  set sites [lindex $free_sites $row]
-  lset free_sites $row [lreplace $sites $site [expr {$site + $hold_sites - 1}] {*}[lrepeat $hold_sites 0]]
-}
-
-foreach inst [$block getInsts] {
-  if {[string match ${spare_prefix}_* [$inst getName]]} {
-    set box [$inst getBBox]
-    take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+if {$routing eq "held"} {
+  # Held routing: hand the edits to the routing rounds (eco/route_rounds.sh). The nets of every new cell lose their
+  # wires, and every other net keeps its 1.0 wiring, which the rounds hold; eco/finish.tcl writes the database.
+  set changed {}
+  foreach inst [concat $hold_cells [lmap name $spare_names {$block findInst $name}]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
   }
-}
-for {set round 1} {$round <= $load_rounds} {incr round} {
-  extract_and_read [file join $eco_dir reports eco_round_$round.spef]
-  set lighter {}
+  set rounds_dir [file join $eco_dir rounds]
+  file mkdir $rounds_dir
+  write_round [file join $rounds_dir eco_1.def] [file join $rounds_dir eco_1.nets] [dict values $changed]
+  puts "eco: [dict size $changed] changed nets to route, every other net held"
+
+  # What the rounds and the final session need: each launching net with its delay cell and 1.0 load, and the cells
+  # and nets kept from resizing and removal, which a DEF does not carry
+  set file [open [file join $rounds_dir launches.tcl] w]
   foreach launch $launches {
     lassign $launch net_name cell others x y old_loads
-    set deficit 0.0
-    foreach old $old_loads new [net_loads $net_name] {
-      set deficit [expr {max($deficit, $old - $new)}]
-    }
-    if {$deficit > $load_tolerance} {
-      lappend lighter [list $cell $others $x $y $deficit]
+    puts $file [list $net_name [$cell getName] $others $x $y $old_loads]
+  }
+  close $file
+  set file [open [file join $rounds_dir dont_touch.tcl] w]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $file [list inst [$inst getName]]
     }
   }
-  puts "eco: round $round, [llength $lighter] launching nets lighter than in 1.0 by more than $load_tolerance fF"
-  if {[llength $lighter] == 0 || $round == $load_rounds} {
-    break
-  }
-  global_route -start_incremental
-  set moved 0
-  foreach entry $lighter {
-    lassign $entry cell others x y deficit
-    lassign [[$cell findITerm A] getAvgXY] found pin_x pin_y
-    set length [expr {[half_perimeter [concat $others [list [list $pin_x $pin_y]]]] + [dbu [expr {$deficit / $wire_cap_per_um}]]}]
-    free_cell_sites $cell
-    set place [hold_site $x $y $others $length]
-    if {$place eq ""} {
-      lassign [$cell getLocation] site_x site_y
-      hold_site_take $site_x $site_y
-      continue
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      puts $file [list net [$net getName]]
     }
-    lassign $place site_x site_y orient
-    $cell setOrient $orient
-    $cell setLocation $site_x $site_y
-    incr moved
   }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $eco_dir reports eco_route_drc_$round.rpt] \
+  close $file
+} else {
+  # Route the new and changed nets; the router keeps the other wires where it can
+  global_route -end_incremental -congestion_report_file [file join $eco_dir reports eco_congestion.rpt]
+  detailed_route -output_drc [file join $eco_dir reports eco_route_drc.rpt] \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
   set violations [detailed_route_num_drvs]
-  puts "eco: round $round moved $moved delay cells, detailed route left $violations violations"
-}
+  puts "eco: detailed route left $violations violations"
 
-# Report how far the delay cells lie from their flops
-set far_hold 0
-set worst_hold 0.0
-foreach entry $short {
-  set flop [$block findInst [lindex $entry 0]]
-  lassign [$flop getLocation] fx fy
-  set net [[$flop findITerm SI] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] dx dy
-  set distance [expr {[microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]}]
-  if {$distance > $worst_hold} {
-    set worst_hold $distance
+  # Move a delay cell further out wherever its launching net came out lighter than in 1.0, and route again
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      set box [$inst getBBox]
+      take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
-  if {$distance > 5.0} {
-    incr far_hold
+  for {set round 1} {$round <= $load_rounds} {incr round} {
+    extract_and_read [file join $eco_dir reports eco_round_$round.spef]
+    set lighter {}
+    foreach launch $launches {
+      lassign $launch net_name cell others x y old_loads
+      set deficit 0.0
+      foreach old $old_loads new [net_loads $net_name] {
+        set deficit [expr {max($deficit, $old - $new)}]
+      }
+      if {$deficit > $load_tolerance} {
+        lappend lighter [list $cell $others $x $y $deficit]
+      }
+    }
+    puts "eco: round $round, [llength $lighter] launching nets lighter than in 1.0 by more than $load_tolerance fF"
+    if {[llength $lighter] == 0 || $round == $load_rounds} {
+      break
+    }
+    global_route -start_incremental
+    set moved 0
+    foreach entry $lighter {
+      lassign $entry cell others x y deficit
+      lassign [[$cell findITerm A] getAvgXY] found pin_x pin_y
+      set length [expr {[half_perimeter [concat $others [list [list $pin_x $pin_y]]]] + [dbu [expr {$deficit / $wire_cap_per_um}]]}]
+      free_cell_sites $cell
+      set place [hold_site $x $y $others $length]
+      if {$place eq ""} {
+        lassign [$cell getLocation] site_x site_y
+        hold_site_take $site_x $site_y
+        continue
+      }
+      lassign $place site_x site_y orient
+      $cell setOrient $orient
+      $cell setLocation $site_x $site_y
+      incr moved
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $eco_dir reports eco_route_drc_$round.rpt] \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+    set violations [detailed_route_num_drvs]
+    puts "eco: round $round moved $moved delay cells, detailed route left $violations violations"
   }
-}
-puts [format "eco: delay cells lie up to %.1f um from their flops, %d over 5 um" $worst_hold $far_hold]
 
-# Fill the rows again and write the ECO database
-filler_placement $fill_cells
-global_connect
-check_placement
-save_stage 6_final
-write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $eco_dir 6_final.v]
-if {$violations > 0} {
-  error "eco: $violations routing violations remain"
-}
+  # Report how far the delay cells lie from their flops
+  set far_hold 0
+  set worst_hold 0.0
+  foreach entry $short {
+    set flop [$block findInst [lindex $entry 0]]
+    lassign [$flop getLocation] fx fy
+    set net [[$flop findITerm SI] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {[microns [expr {abs($fx - $dx) + abs($fy - $dy)}]]}]
+    if {$distance > $worst_hold} {
+      set worst_hold $distance
+    }
+    if {$distance > 5.0} {
+      incr far_hold
+    }
+  }
+  puts [format "eco: delay cells lie up to %.1f um from their flops, %d over 5 um" $worst_hold $far_hold]
 
-# Extract the ECO layout and time it as the final stage does
-extract_parasitics -ext_model_file $::env(RC_RULES)
-set spef [file join $eco_dir 6_final.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_stage 6_final
-report_cell_usage > [file join $eco_dir reports 6_final_cells.txt]
-file copy -force [file join $start_dir scan_chains.tsv] [file join $eco_dir scan_chains.tsv]
+  # Fill the rows again and write the ECO database
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  save_stage 6_final
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $eco_dir 6_final.v]
+  if {$violations > 0} {
+    error "eco: $violations routing violations remain"
+  }
+
+  # Extract the ECO layout and time it as the final stage does
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  set spef [file join $eco_dir 6_final.spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  report_stage 6_final
+  report_cell_usage > [file join $eco_dir reports 6_final_cells.txt]
+  file copy -force [file join $start_dir scan_chains.tsv] [file join $eco_dir scan_chains.tsv]
+}

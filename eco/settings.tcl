@@ -12,6 +12,13 @@ set load_rounds 6
 set load_tolerance 0.005
 set wire_cap_per_um 0.15
 
+# Held routing only: launches with less functional setup slack than setup_guard (mode of setup_sdc, the one with
+# the least) keep their slow-corner load between critical_tolerance below and load_excess above 1.0 (eco/loads.tcl)
+set load_excess 0.02
+set critical_tolerance 0.06
+set setup_sdc constraints/func_A.sdc
+set setup_guard 50.0
+
 # Spare cells
 set spare_prefix spare
 set spare_vt _ASAP7_75t_R
@@ -32,3 +39,14 @@ set spare_pitch 27.0
 set spare_reach 15.0
 set spare_units {u_sched u_cfg u_corr u_coef}
 set spare_cell_step 1.3
+
+# Held routing (ECO_ROUTING=held, tried and not used for the release): where the router finds a changed net's pin
+# shut in by held metal, the held nets with metal on pin_layers within release_margin of the pin are released and
+# routed again (eco/route_rounds.sh bounds the attempts); held nets named in the router's violations are released in
+# at most release_attempts fixes. Held shapes are indexed in square bins of release_bin. changed_spacing, when set,
+# routes the changed nets under a spacing rule (such as *2).
+set pin_layers {M1 M2 M3}
+set release_margin 0.05
+set release_bin 1.0
+set release_attempts 4
+set changed_spacing ""

@@ -1,0 +1,44 @@
+#!/bin/sh
+# ECO routing rounds: route the changed nets with every other net held (eco/held_route.tcl), splice them into the
+# round's DEF (eco/splice.py), and check the launching nets' loads (eco/loads.tcl), which may move delay cells and
+# start another round. Where the router stops on a pin without access (its message "No access point for
+# INST/PIN"), the pin is listed and the round is routed again with the held nets around it released.
+# PNR_CMD runs a layout session; ECO_ROUNDS_DIR holds the rounds' files; RELEASE_ATTEMPTS bounds the attempts.
+set -e
+: "${PNR_CMD:?}" "${ECO_ROUNDS_DIR:?}" "${ECO_LOGS:?}"
+attempts=${RELEASE_ATTEMPTS:-4}
+rm -f "$ECO_ROUNDS_DIR/last_round"
+round=1
+while :; do
+  shut=$ECO_ROUNDS_DIR/shut_$round.pins
+  : > "$shut"
+  attempt=1
+  while :; do
+    echo "eco: routing round $round, attempt $attempt"
+    log=$ECO_LOGS/held_route_${round}_$attempt.log
+    if ECO_ROUND_DEF=$ECO_ROUNDS_DIR/eco_$round.def ECO_ROUND_NETS=$ECO_ROUNDS_DIR/eco_$round.nets \
+        ECO_SCRATCH_DEF=$ECO_ROUNDS_DIR/scratch_$round.def ECO_SHUT_PINS=$shut \
+        $PNR_CMD eco/held_route.tcl > "$log" 2>&1; then
+      grep '^eco:' "$log"
+      break
+    fi
+    grep '^eco:' "$log" || true
+    before=$(wc -l < "$shut")
+    sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' "$log" | sort -u | cat - "$shut" | sort -u > "$shut.new"
+    mv "$shut.new" "$shut"
+    after=$(wc -l < "$shut")
+    if [ "$after" -le "$before" ] || [ "$attempt" -ge "$attempts" ]; then
+      echo "eco: routing round $round failed, see $log"
+      exit 1
+    fi
+    echo "eco: $((after - before)) pins shut in by held metal, to be released"
+    attempt=$((attempt + 1))
+  done
+  python3 eco/splice.py "$ECO_ROUNDS_DIR/eco_$round.def" "$ECO_ROUNDS_DIR/eco_$round.nets" \
+    "$ECO_ROUNDS_DIR/scratch_$round.def" "$ECO_ROUNDS_DIR/scratch_$round.released" "$ECO_ROUNDS_DIR/routed_$round.def"
+  ECO_ROUND=$round $PNR_CMD eco/loads.tcl > "$ECO_LOGS/loads_$round.log" 2>&1 \
+    || { echo "eco: load check of round $round failed, see $ECO_LOGS/loads_$round.log"; exit 1; }
+  grep '^eco:' "$ECO_LOGS/loads_$round.log"
+  [ -f "$ECO_ROUNDS_DIR/last_round" ] && break
+  round=$((round + 1))
+done
