@@ -6,7 +6,7 @@ ECO_LOGS   := $(E)/logs
 ECO_START_PARASITICS := $(B)/eco-start/parasitics
 
 # ECO_ROUTING = router (the release) lets the router work on the whole database; held routes the changed nets in
-# rounds with every other wire held, as tried for release 1.1 (doc/plan.rst)
+# rounds with every other wire held, and keep also keeps each launching net's wire (doc/plan.rst)
 ECO_ROUTING ?= router
 
 .PHONY: eco eco-views eco-handoff
@@ -32,7 +32,7 @@ $(STAMPS)/eco-start.done: $(STAMPS)/final.done
 
 eco_inputs := $(B)/6_final.odb $(B)/scan_chains.tsv $(ECO_START_PARASITICS)/FF.spef $(ECO_START_PARASITICS)/SS.spef \
               $(COMMON) eco/eco.tcl eco/settings.tcl eco/sites.tcl eco/held_route.tcl eco/splice.py eco/loads.tcl \
-              eco/finish.tcl eco/route_rounds.sh eco/eco.mk eco/picture.py $(FLOW)/scripts/merge_gds.py
+              eco/finish.tcl eco/route_rounds.sh eco/cut_landings.py eco/eco.mk eco/picture.py $(FLOW)/scripts/merge_gds.py
 $(ECO_STAMPS)/eco.inputs: $(STAMPS)/eco-start.done $(ECO_START_PARASITICS)/FF.spef.sha $(ECO_START_PARASITICS)/SS.spef.sha \
                           $(E)/routing.mode FORCE
 	@python3 $(FLOW)/scripts/stamp.py $@ $(filter-out %.spef,$(eco_inputs)) \
@@ -50,8 +50,8 @@ $(ECO_START_PARASITICS)/%.spef.sha: $(STAMPS)/eco-start.done
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.inputs
 	$(call eco_step,eco,STAGE_DIR=$(E) ECO_START=$(B) ECO_DIR=eco ECO_ROUTING=$(ECO_ROUTING) \
 	  ECO_SPEF_SLOW=$(ECO_START_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_START_PARASITICS)/FF.spef $(PNR_CMD) eco/eco.tcl)
-ifeq ($(ECO_ROUTING),held)
-	$(call eco_step,rounds,STAGE_DIR=$(E) ECO_DIR=eco ECO_ROUNDS_DIR=$(E)/rounds ECO_LOGS=$(ECO_LOGS) \
+ifneq ($(ECO_ROUTING),router)
+	$(call eco_step,rounds,STAGE_DIR=$(E) ECO_DIR=eco ECO_ROUTING=$(ECO_ROUTING) ECO_ROUNDS_DIR=$(E)/rounds ECO_LOGS=$(ECO_LOGS) \
 	  PNR_CMD="$(PNR_CMD)" sh eco/route_rounds.sh)
 	$(call eco_step,finish,STAGE_DIR=$(E) ECO_START=$(B) ECO_DIR=eco $(PNR_CMD) eco/finish.tcl)
 endif

@@ -20,10 +20,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Routing of the changed nets: by default the router works on the whole database and may move other wires
-# ("router"); ECO_ROUTING=held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held
+# ("router"); ECO_ROUTING=held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held, and
+# keep does the same but lets each launching net keep its 1.0 wire, cut only where it landed on the scan input
 set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "router"}]
-if {$routing ni {router held}} {
-  error "eco: ECO_ROUTING must be router or held, not $routing"
+if {$routing ni {router held keep}} {
+  error "eco: ECO_ROUTING must be router, held or keep, not $routing"
 }
 puts "eco: routing of the changed nets: $routing"
 
@@ -85,11 +86,17 @@ puts $log "flop\tslack_ps\tstart\tcells"
 set added 0
 set shorter 0
 set hold_cells {}
+set landings {}
 foreach entry $short {
   lassign $entry name slack start
   set inst [$block findInst $name]
   set scan_input [$inst findITerm SI]
   lassign [$scan_input getAvgXY] found x y
+  set landing {}
+  foreach shape [$scan_input getGeometries] {
+    lassign $shape layer box
+    lappend landing [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set others {}
   foreach iterm [[$scan_input getNet] getITerms] {
     if {$iterm ne $scan_input} {
@@ -127,6 +134,7 @@ foreach entry $short {
     set load [$hold_inst findITerm A]
   }
   lappend launches [list [$launch_net getName] $hold_inst $others $x $y [dict get $start_load [$launch_net getName]]]
+  lappend landings [list [$launch_net getName] $landing]
   puts $log [format "%s\t%.2f\t%s\t%d" $name $slack $start $count]
 }
 close $log
@@ -370,22 +378,41 @@ foreach register $control_registers {
 puts [format "eco: every control register within %.1f um of a placed spare group (farthest %s)" $worst_reach $worst_register]
 
 
-if {$routing eq "held"} {
-  # Held routing: hand the edits to the routing rounds (eco/route_rounds.sh). The nets of every new cell lose their
-  # wires, and every other net keeps its 1.0 wiring, which the rounds hold; eco/finish.tcl writes the database.
+if {$routing ne "router"} {
+  # Held routing: hand the edits to the routing rounds (eco/route_rounds.sh). The nets of every new cell are
+  # routed, and every other net keeps its 1.0 wiring, which the rounds hold; eco/finish.tcl writes the database.
+  # In the keep mode the launching nets keep their wires, which eco/cut_landings.py cuts off the scan inputs.
   set changed {}
+  set kept {}
+  foreach launch $launches {
+    dict set kept [lindex $launch 0] 1
+  }
   foreach inst [concat $hold_cells [lmap name $spare_names {$block findInst $name}]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && !($routing eq "keep" && [dict exists $kept [$net getName]])} {
         dict set changed [$net getName] $net
       }
     }
   }
   set rounds_dir [file join $eco_dir rounds]
   file mkdir $rounds_dir
-  write_round [file join $rounds_dir eco_1.def] [file join $rounds_dir eco_1.nets] [dict values $changed]
-  puts "eco: [dict size $changed] changed nets to route, every other net held"
+  set nets_path [file join $rounds_dir eco_1.nets]
+  write_round [file join $rounds_dir eco_1.def] $nets_path [dict values $changed]
+  if {$routing eq "keep"} {
+    set file [open $nets_path a]
+    puts $file [join [lsort [dict keys $kept]] "\n"]
+    close $file
+    set file [open [file join $rounds_dir landings.tsv] w]
+    puts $file "net\tscan_input_shapes"
+    foreach landing $landings {
+      lassign $landing net_name shapes
+      puts $file "$net_name\t[join [lmap shape $shapes {join $shape { }}] {;}]"
+    }
+    close $file
+  }
+  puts "eco: [dict size $changed] changed nets to route, [expr {$routing eq "keep" ? [dict size $kept] : 0}]\
+    launching nets kept, every other net held"
 
   # What the rounds and the final session need: each launching net with its delay cell and 1.0 load, and the cells
   # and nets kept from resizing and removal, which a DEF does not carry

@@ -46,9 +46,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   set wire [$net getWire]
   if {[dict exists $changed $name]} {
-    if {$wire ne "NULL"} {
-      error "eco: changed net $name still has its wire"
-    }
+    # A changed net is routed; a kept launching net keeps what it has of its wire, and the router completes it
     continue
   }
   if {$wire eq "NULL"} {
@@ -142,14 +140,19 @@ foreach pin $shut_pins {
 }
 puts "eco: [llength $released] held nets released around [llength $shut_pins] shut-in pins"
 
-# Route the changed nets alone, at the spacing of changed_spacing from other metal, so that they add little coupling
-# to the held nets beside them; the router stops on a pin that it cannot reach
+# Route the changed nets alone, the new ones at the spacing of changed_spacing from other metal, so that they add
+# little coupling to the held nets beside them (a kept launching net keeps its own rule); the router stops on a pin
+# that it cannot reach
+set mode [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "held"}]
+set changed_spacing [dict get $changed_spacing $mode]
 if {$changed_spacing ne ""} {
   if {[$block findNonDefaultRule eco_changed] eq "NULL"} {
     create_ndr -name eco_changed -spacing $changed_spacing
   }
   foreach name [dict keys $changed] {
-    assign_ndr -ndr eco_changed -net $name
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      assign_ndr -ndr eco_changed -net $name
+    }
   }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -56,7 +56,9 @@ foreach launch $launches {
 close $report
 puts "eco: round $round, [expr {[llength $lighter] - $heavier}] launching nets lighter than in 1.0, $heavier heavier\
   at the slow corner by more than $load_excess fF at a launch with under $setup_guard ps of setup slack"
-if {[llength $lighter] == 0 || $round >= $load_rounds} {
+# In the keep mode a launching net keeps its 1.0 wire and gains a stub, and a move would cost the kept wire: one round
+set keep [expr {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) eq "keep"}]
+if {[llength $lighter] == 0 || $round >= $load_rounds || $keep} {
   set file [open [file join $rounds_dir last_round] w]
   puts $file $round
   close $file

@@ -1,13 +1,17 @@
 #!/bin/sh
 # ECO routing rounds: route the changed nets with every other net held (eco/held_route.tcl), splice them into the
 # round's DEF (eco/splice.py), and check the launching nets' loads (eco/loads.tcl), which may move delay cells and
-# start another round. Where the router stops on a pin without access (its message "No access point for
+# start another round; in the keep mode the launching nets' wires are first cut off the scan inputs
+# (eco/cut_landings.py). Where the router stops on a pin without access (its message "No access point for
 # INST/PIN"), the pin is listed and the round is routed again with the held nets around it released.
 # PNR_CMD runs a layout session; ECO_ROUNDS_DIR holds the rounds' files; RELEASE_ATTEMPTS bounds the attempts.
 set -e
 : "${PNR_CMD:?}" "${ECO_ROUNDS_DIR:?}" "${ECO_LOGS:?}"
 attempts=${RELEASE_ATTEMPTS:-4}
 rm -f "$ECO_ROUNDS_DIR/last_round"
+if [ -f "$ECO_ROUNDS_DIR/landings.tsv" ]; then
+  python3 eco/cut_landings.py "$ECO_ROUNDS_DIR/eco_1.def" "$ECO_ROUNDS_DIR/landings.tsv" "$ECO_ROUNDS_DIR/eco_1.def"
+fi
 round=1
 while :; do
   shut=$ECO_ROUNDS_DIR/shut_$round.pins

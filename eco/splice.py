@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Splice the changed nets' wiring of an ECO routing round into the round's DEF.
 
-The round's DEF holds every unchanged net with its wiring, and the changed nets without any. The scratch session
+The round's DEF holds every unchanged net with its wiring, and the changed nets without any, or, for launching
+nets kept in the keep mode, with the part of their 1.0 wire that the router completes. The scratch session
 (eco/held_route.tcl) held the unchanged nets as special wiring and routed the changed nets; this script copies each
 changed net's entry, wiring included, from the scratch DEF into the round's DEF, together with any via that the
 router made and any routing rule that the scratch session gave the changed nets. Held nets that the scratch session released, because their metal shut a changed net's pin in, are
@@ -92,8 +93,6 @@ def main():
     for name, first, last in entries(base, start, end):
         out.extend(base[previous:first])
         if name in wanted:
-            if any("ROUTED" in line for line in base[first:last]):
-                raise SystemExit(f"splice: changed net {name} already has wiring in the round's DEF")
             out.extend(routed[name])
             replaced += 1
         elif name in again:
