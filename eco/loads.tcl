@@ -56,9 +56,10 @@ foreach launch $launches {
 close $report
 puts "eco: round $round, [expr {[llength $lighter] - $heavier}] launching nets lighter than in 1.0, $heavier heavier\
   at the slow corner by more than $load_excess fF at a launch with under $setup_guard ps of setup slack"
-# In the keep mode a launching net keeps its 1.0 wire and gains a stub, and a move would cost the kept wire: one round
+# In the keep mode a launching net keeps its 1.0 wire; when its delay cell moves, the net goes back to that cut wire
+# (eco/route_rounds.sh) and the router completes it to the new place
 set keep [expr {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) eq "keep"}]
-if {[llength $lighter] == 0 || $round >= $load_rounds || $keep} {
+if {[llength $lighter] == 0 || $round >= $load_rounds} {
   set file [open [file join $rounds_dir last_round] w]
   puts $file $round
   close $file
@@ -91,11 +92,25 @@ if {[llength $moved] == 0} {
   exit
 }
 set nets {}
+set reset {}
 foreach cell $moved {
-  foreach pin {A Y} {
-    lappend nets [[$cell findITerm $pin] getNet]
+  if {$keep} {
+    lappend reset [[[$cell findITerm A] getNet] getName]
+    lappend nets [[$cell findITerm Y] getNet]
+  } else {
+    foreach pin {A Y} {
+      lappend nets [[$cell findITerm $pin] getNet]
+    }
   }
 }
 set next [expr {$round + 1}]
 write_round [file join $rounds_dir eco_$next.def] [file join $rounds_dir eco_$next.nets] $nets
-puts "eco: round $round moved [llength $moved] delay cells, [llength [lsort -unique $nets]] nets to route again"
+if {$keep} {
+  set file [open [file join $rounds_dir eco_$next.nets] a]
+  puts $file [join [lsort -unique $reset] "\n"]
+  close $file
+  set file [open [file join $rounds_dir reset_$next.nets] w]
+  puts $file [join [lsort -unique $reset] "\n"]
+  close $file
+}
+puts "eco: round $round moved [llength $moved] delay cells, [expr {[llength [lsort -unique $nets]] + [llength [lsort -unique $reset]]}] nets to route again"

@@ -45,4 +45,10 @@ while :; do
   grep '^eco:' "$ECO_LOGS/loads_$round.log"
   [ -f "$ECO_ROUNDS_DIR/last_round" ] && break
   round=$((round + 1))
+  if [ -f "$ECO_ROUNDS_DIR/reset_$round.nets" ]; then
+    # Keep mode: the launching nets of moved delay cells go back to their cut 1.0 wire
+    : > "$ECO_ROUNDS_DIR/reset_$round.none"
+    python3 eco/splice.py "$ECO_ROUNDS_DIR/eco_$round.def" "$ECO_ROUNDS_DIR/reset_$round.nets" \
+      "$ECO_ROUNDS_DIR/eco_1.def" "$ECO_ROUNDS_DIR/reset_$round.none" "$ECO_ROUNDS_DIR/eco_$round.def"
+  fi
 done
