@@ -157,7 +157,9 @@ fixed before the ECO was built.
        worst. The first delay cell's input load is at least the ``SI`` load (``HB4xp67``, 0.80 fF), and only the
        nets that the cells touch are routed again.
      - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); run 06 record. The
-       class and setup rules pass, the per-endpoint rule fails on 78 endpoints at FF (listed as open).
+       class and setup rules pass, the per-endpoint rule fails on 78 endpoints at FF (listed as open). Holding the
+       neighbouring wires (routing modes ``held`` and ``keep``) was built and measured, and did not meet every rule
+       either (record "ECO routing trials: held wires and kept launching nets").
    * - ECO1-2
      - medium
      - A goal of +20 ps on the sign-off command's hold figure cannot pass, since that figure is the worst over every

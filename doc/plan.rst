@@ -496,8 +496,28 @@ the scan input's for the falling edge but smaller at the low end of its rising r
 and the router gives a rerouted launching net up to 0.22 fF less wire capacitance than in 1.0, mostly coupling. So
 after routing, every delay cell whose launching net is more than 0.005 fF lighter than in 1.0 moves further out, by
 the missing capacitance over 0.15 fF/um of wire, and the moved cells' nets are routed again. Six such rounds leave
-one net of 2,749 lighter. The functional hold paths from the launching flops then keep their 1.0 timing, and what
-moves is left to the nets that the router shifts to make room.
+one net of 2,749 lighter. The launching flops' own paths then keep their 1.0 load; their neighbours lose the coupling
+of the old launching wires, as the next section shows.
+
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release routes the changed nets incrementally on the whole database, and the router may move other wires to
+make room (``ECO_ROUTING=router``, the default). Two more modes were built and measured, and neither became the
+release (record "ECO routing trials: held wires and kept launching nets" in ``runs/``):
+
+- ``held``: every routing round runs in a scratch session read from the round's DEF, in which every net that the
+  round did not change is copied into special wiring and so cannot move. Only the held nets that shut a new pin in,
+  or that the router names in a violation, are released (56 nets). The launching nets are routed again. This made
+  the per-endpoint hold rule worse (276 endpoints over 0.5 ps at FF, against 78) and cost 2.3 ps of setup, because
+  a rerouted launching net takes its coupling away from the nets that ran beside it in 1.0.
+- ``keep``: as ``held``, but each launching net keeps its 1.0 wire, cut off the scan input, and the router only
+  completes it to the delay cell; new nets route at twice the spacing. This left 35 endpoints over 0.5 ps at FF,
+  but 136 at SS (64 of them the ``coef_data`` outputs, whose reference register changed), and the correlator
+  lanes' worst 0.1 ps below 1.0.
+
+So the cause of the remaining losses is the coupling that the launching nets' old wires gave their neighbours, and
+the clock trunks' new neighbours, rather than the moved wires alone. The rule stays open.
 
 Spare cells
 ~~~~~~~~~~~

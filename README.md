@@ -71,9 +71,13 @@ Open or weak:
 - The ECO comparison with 1.0 (`make check-eco-timing`) fails on one of its rules, so `make signoff` ends with
   `signoff: failed: check-eco-timing`. 78 non-scan hold endpoints at FF in each functional mode, 13 in scan_shift
   and 72 to 75 at SS end more than 0.5 ps below their 1.0 slack, by up to 2.25 ps (4.12 ps at `scan_out[4]` in
-  scan_shift). Every class keeps its 1.0 worst. The ECO holds the load of every launching net of its delay cells, so
-  these come from wires that the router moved to make room. The item is listed in `signoff/pending`
-  (`runs/run06_release_1_1.rst`).
+  scan_shift). Every class keeps its 1.0 worst. The item is listed in `signoff/pending`
+  (`runs/run06_release_1_1.rst`). Two other ways of routing the ECO were built and measured, and neither met every
+  target: holding every unchanged wire (`make eco ECO_ROUTING=held`) made the rule worse (276 endpoints at FF) and
+  cost 2.3 ps of setup, and also keeping each launching net's 1.0 wire (`ECO_ROUTING=keep`) brought FF down to 35
+  endpoints but left 136 at SS and the correlator lanes' worst 0.1 ps below 1.0. The losses come mostly from the
+  coupling that the rerouted launching nets took away from their neighbours, not from moved wires
+  (`runs/eco_routing_trials.rst`). The release keeps the default router mode.
 - The endpoint comparison and the scan-connection check time in the layout tool, which is more pessimistic than the
   sign-off command at some solver registers. The ECO matches loads on the layout tool's own extraction.
 - The spare flops get no clock until a fix connects them, and no check tells whether a spare is tied to its own
