@@ -84,3 +84,22 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 9,185
      - run06_release_1_1.rst
+   * - 07
+     - release 1.1 again, one ``make signoff`` from a fresh clone of ``e4c7a1b``: both layouts byte for byte run
+       06's, SIGNOFF PASS on both; own check ``check-eco-timing`` failed
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run07_release_1_1_again.rst
+   * - trials
+     - ECO routing modes ``held`` and ``keep``: slack group of the sign-off command and the own comparison only
+     - +0.035 to +0.036
+     - 0
+     - +0.010
+     - 0
+     - not run
+     - 9,185
+     - eco_routing_trials.rst

@@ -14,7 +14,9 @@ later fixes in metal, for 60,428 placed cells besides the macros.
 ## Targets
 
 Figures are from run 06, one `make signoff` from a fresh clone of commit `d33248d` (`runs/run06_release_1_1.rst`),
-on the release 1.1 layout, unless the row names another record. The same command rebuilt release 1.0 and signed it
+on the release 1.1 layout, unless the row names another record. Run 07, the same command on commit `e4c7a1b` after
+the ECO scripts gained their trial routing modes, rebuilt both layouts byte for byte and gave the same verdicts and
+figures (`runs/run07_release_1_1_again.rst`). The same command rebuilt release 1.0 and signed it
 off again with the figures of run 04.
 
 | Target | Specification | Measured | State |
