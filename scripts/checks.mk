@@ -48,7 +48,7 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 
 .PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
-.PHONY: check-idle-power-bad
+.PHONY: check-idle-power-bad eco-port-reference
 
 # Release 1.0 misses the scan hold margin, which its run shows with SCAN_HOLD_CHECK=check-scan-hold-bad
 SCAN_HOLD_CHECK ?= check-scan-hold
@@ -209,3 +209,12 @@ check-eco-timing-bad:
 	  env $(call eco_timing_run,--def $(BASE_LAYOUT_DIR)/6_final.def --signoff $(BASE_SIGNOFF_DIR) \
 	  --work $(BASE_LAYOUT_DIR)/owncheck/hold --eco-table $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/hold_slacks.tsv \
 	  --eco-report $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/report.json)
+
+# Output ports' hold timing of an ECO against its release, split into data arrival, reference register and
+# reconvergence credit (a report, not a check)
+eco-port-reference:
+	$(need_layout)
+	$(need_base)
+	@$(HOLD_ENV) python3 $(OWN_DIR)/port_reference.py --base-def $(BASE_LAYOUT_DIR)/6_final.def \
+	  --base-signoff $(BASE_SIGNOFF_DIR) --def $(LAYOUT_DIR)/6_final.def --signoff $(SIGNOFF_DIR) \
+	  --work $(OWNCHECK_BUILD)/port_reference
