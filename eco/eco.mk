@@ -6,7 +6,8 @@ ECO_LOGS   := $(E)/logs
 ECO_START_PARASITICS := $(B)/eco-start/parasitics
 
 # ECO_ROUTING = router (the release) lets the router work on the whole database; held routes the changed nets in
-# rounds with every other wire held, and keep also keeps each launching net's wire (doc/plan.rst)
+# rounds with every other wire held, keep also keeps each launching net's wire, and local is keep with a released
+# net given back its own wire for the router to repair in place (doc/plan.rst)
 ECO_ROUTING ?= router
 
 .PHONY: eco eco-views eco-handoff

@@ -21,10 +21,11 @@ set db [ord::get_db]
 
 # Routing of the changed nets: by default the router works on the whole database and may move other wires
 # ("router"); ECO_ROUTING=held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held, and
-# keep does the same but lets each launching net keep its 1.0 wire, cut only where it landed on the scan input
+# keep does the same but lets each launching net keep its 1.0 wire, cut only where it landed on the scan input;
+# local is keep with each released net given back its own wire, for the router to repair where it must
 set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "router"}]
-if {$routing ni {router held keep}} {
-  error "eco: ECO_ROUTING must be router, held or keep, not $routing"
+if {$routing ni {router held keep local}} {
+  error "eco: ECO_ROUTING must be router, held, keep or local, not $routing"
 }
 puts "eco: routing of the changed nets: $routing"
 
@@ -390,7 +391,7 @@ if {$routing ne "router"} {
   foreach inst [concat $hold_cells [lmap name $spare_names {$block findInst $name}]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && !($routing eq "keep" && [dict exists $kept [$net getName]])} {
+      if {$net ne "NULL" && ![$net isSpecial] && !($routing in {keep local} && [dict exists $kept [$net getName]])} {
         dict set changed [$net getName] $net
       }
     }
@@ -399,7 +400,7 @@ if {$routing ne "router"} {
   file mkdir $rounds_dir
   set nets_path [file join $rounds_dir eco_1.nets]
   write_round [file join $rounds_dir eco_1.def] $nets_path [dict values $changed]
-  if {$routing eq "keep"} {
+  if {$routing in {keep local}} {
     set file [open $nets_path a]
     puts $file [join [lsort [dict keys $kept]] "\n"]
     close $file
@@ -411,7 +412,7 @@ if {$routing ne "router"} {
     }
     close $file
   }
-  puts "eco: [dict size $changed] changed nets to route, [expr {$routing eq "keep" ? [dict size $kept] : 0}]\
+  puts "eco: [dict size $changed] changed nets to route, [expr {$routing in {keep local} ? [dict size $kept] : 0}]\
     launching nets kept, every other net held"
 
   # What the rounds and the final session need: each launching net with its delay cell and 1.0 load, and the cells

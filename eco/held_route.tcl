@@ -37,6 +37,9 @@ proc index_shape {name x0 y0 x1 y1} {
 }
 set held_shapes 0
 set unrouted {}
+# In the local mode a held net's own wire is set aside, not destroyed, so that a released net gets it back
+set mode [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "held"}]
+set set_aside {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -75,7 +78,12 @@ foreach net [$block getNets] {
     }
     incr held_shapes
   }
-  odb::dbWire_destroy $wire
+  if {$mode eq "local"} {
+    $wire detach
+    dict set set_aside $name $wire
+  } else {
+    odb::dbWire_destroy $wire
+  }
   $net setSpecial
   incr held
 }
@@ -84,14 +92,18 @@ if {[llength $unrouted] > 0} {
 }
 puts "eco: $held nets held ($held_shapes shapes), [dict size $changed] changed nets to route"
 
-# Release a held net: it is routed again with the changed nets
+# Release a held net: it is routed again with the changed nets. In the local mode it gets its own wire back, which
+# the router keeps except where it must make room.
 proc release_net {name} {
-  global block changed released
+  global block changed released mode set_aside
   set net [$block findNet $name]
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  if {$mode eq "local"} {
+    [dict get $set_aside $name] attach $net
+  }
   dict set changed $name 1
   lappend released $name
 }
@@ -143,7 +155,6 @@ puts "eco: [llength $released] held nets released around [llength $shut_pins] sh
 # Route the changed nets alone, the new ones at the spacing of changed_spacing from other metal, so that they add
 # little coupling to the held nets beside them (a kept launching net keeps its own rule); the router stops on a pin
 # that it cannot reach
-set mode [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "held"}]
 set changed_spacing [dict get $changed_spacing $mode]
 if {$changed_spacing ne ""} {
   if {[$block findNonDefaultRule eco_changed] eq "NULL"} {
@@ -192,7 +203,7 @@ for {set fix 1} {$fix <= $release_attempts} {incr fix} {
   global_route -start_incremental
   foreach name $names {
     release_net $name
-    if {$changed_spacing ne ""} {
+    if {$changed_spacing ne "" && $mode ne "local"} {
       assign_ndr -ndr eco_changed -net $name
     }
   }

@@ -56,9 +56,9 @@ foreach launch $launches {
 close $report
 puts "eco: round $round, [expr {[llength $lighter] - $heavier}] launching nets lighter than in 1.0, $heavier heavier\
   at the slow corner by more than $load_excess fF at a launch with under $setup_guard ps of setup slack"
-# In the keep mode a launching net keeps its 1.0 wire; when its delay cell moves, the net goes back to that cut wire
+# In the keep and local modes a launching net keeps its 1.0 wire; when its delay cell moves, the net goes back to that cut wire
 # (eco/route_rounds.sh) and the router completes it to the new place
-set keep [expr {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) eq "keep"}]
+set keep [expr {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) in {keep local}}]
 if {[llength $lighter] == 0 || $round >= $load_rounds} {
   set file [open [file join $rounds_dir last_round] w]
   puts $file $round

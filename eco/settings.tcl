@@ -40,13 +40,14 @@ set spare_reach 15.0
 set spare_units {u_sched u_cfg u_corr u_coef}
 set spare_cell_step 1.3
 
-# Held routing (ECO_ROUTING=held, tried and not used for the release): where the router finds a changed net's pin
-# shut in by held metal, the held nets with metal on pin_layers within release_margin of the pin are released and
-# routed again (eco/route_rounds.sh bounds the attempts); held nets named in the router's violations are released in
-# at most release_attempts fixes. Held shapes are indexed in square bins of release_bin. changed_spacing gives, for
+# Held routing (ECO_ROUTING=held, keep and local): where the router finds a changed net's pin shut in by held metal,
+# the held nets with metal on pin_layers within release_margin of the pin are released and routed again
+# (eco/route_rounds.sh bounds the attempts); held nets named in the router's violations are released in at most
+# release_attempts fixes. A released net is routed anew, except in the local mode, where it keeps its own wire and
+# the router changes only what it must. Held shapes are indexed in square bins of release_bin. changed_spacing gives, for
 # each mode, the spacing rule under which new nets are routed (empty: the layer's own).
 set pin_layers {M1 M2 M3}
 set release_margin 0.05
 set release_bin 1.0
 set release_attempts 4
-set changed_spacing {held {} keep *2}
+set changed_spacing {held {} keep *2 local *2}
