@@ -5,10 +5,11 @@ ECO_STAMPS := $(E)/stamps
 ECO_LOGS   := $(E)/logs
 ECO_START_PARASITICS := $(B)/eco-start/parasitics
 
-# ECO_ROUTING = router (the release) lets the router work on the whole database; held routes the changed nets in
-# rounds with every other wire held, keep also keeps each launching net's wire, and local is keep with a released
-# net given back its own wire for the router to repair in place (doc/plan.rst)
-ECO_ROUTING ?= router
+# ECO_ROUTING = local (the release) routes the changed nets in rounds with every other wire held, lets each launching
+# net keep its 1.0 wire, and gives a net that the router must release its own wire back to repair in place; router
+# lets the router work on the whole database (the first build of 1.1), held routes the launching nets anew, and keep
+# routes released nets anew (doc/plan.rst)
+ECO_ROUTING ?= local
 
 .PHONY: eco eco-views eco-handoff
 eco:       $(ECO_STAMPS)/eco.done

@@ -19,10 +19,10 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Routing of the changed nets: by default the router works on the whole database and may move other wires
-# ("router"); ECO_ROUTING=held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held, and
-# keep does the same but lets each launching net keep its 1.0 wire, cut only where it landed on the scan input;
-# local is keep with each released net given back its own wire, for the router to repair where it must
+# Routing of the changed nets (ECO_ROUTING, set by eco/eco.mk): router lets the router work on the whole database
+# and move other wires; held runs the rounds of eco/route_rounds.sh instead, with every unchanged wire held; keep
+# does the same but lets each launching net keep its 1.0 wire, cut only where it landed on the scan input; local,
+# the release, is keep with each released net given back its own wire, for the router to repair where it must
 set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : "router"}]
 if {$routing ni {router held keep local}} {
   error "eco: ECO_ROUTING must be router, held, keep or local, not $routing"
