@@ -34,7 +34,7 @@ $(STAMPS)/eco-start.done: $(STAMPS)/final.done
 
 eco_inputs := $(B)/6_final.odb $(B)/scan_chains.tsv $(ECO_START_PARASITICS)/FF.spef $(ECO_START_PARASITICS)/SS.spef \
               $(COMMON) eco/eco.tcl eco/settings.tcl eco/sites.tcl eco/held_route.tcl eco/splice.py eco/loads.tcl \
-              eco/finish.tcl eco/route_rounds.sh eco/cut_landings.py eco/eco.mk eco/picture.py $(FLOW)/scripts/merge_gds.py
+              eco/finish.tcl eco/route_rounds.sh eco/cut_landings.py eco/fix_kept.py eco/eco.mk eco/picture.py $(FLOW)/scripts/merge_gds.py
 $(ECO_STAMPS)/eco.inputs: $(STAMPS)/eco-start.done $(ECO_START_PARASITICS)/FF.spef.sha $(ECO_START_PARASITICS)/SS.spef.sha \
                           $(E)/routing.mode FORCE
 	@python3 $(FLOW)/scripts/stamp.py $@ $(filter-out %.spef,$(eco_inputs)) \

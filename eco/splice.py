@@ -79,7 +79,8 @@ def main():
     missing = [name for name in changed + released if name not in routed]
     if missing:
         raise SystemExit(f"splice: {len(missing)} changed nets missing from the scratch DEF, such as {missing[:5]}")
-    unrouted = [name for name in changed + released if not any("ROUTED" in line for line in routed[name])]
+    wired = ("+ ROUTED", "+ FIXED")
+    unrouted = [name for name in changed + released if not any(word in line for line in routed[name] for word in wired)]
     if unrouted:
         raise SystemExit(f"splice: {len(unrouted)} changed nets came back without wiring, such as {unrouted[:5]}")
 
@@ -96,7 +97,7 @@ def main():
             out.extend(routed[name])
             replaced += 1
         elif name in again:
-            if not any("ROUTED" in line for line in base[first:last]):
+            if not any(word in line for line in base[first:last] for word in wired):
                 raise SystemExit(f"splice: released net {name} has no wiring in the round's DEF")
             out.extend(routed[name])
             rerouted += 1
