@@ -48,7 +48,7 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 
 .PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
-.PHONY: check-idle-power-bad eco-port-reference
+.PHONY: check-idle-power-bad eco-port-reference eco-wire-change
 
 # Release 1.0 misses the scan hold margin, which its run shows with SCAN_HOLD_CHECK=check-scan-hold-bad
 SCAN_HOLD_CHECK ?= check-scan-hold
@@ -218,3 +218,9 @@ eco-port-reference:
 	@$(HOLD_ENV) python3 $(OWN_DIR)/port_reference.py --base-def $(BASE_LAYOUT_DIR)/6_final.def \
 	  --base-signoff $(BASE_SIGNOFF_DIR) --def $(LAYOUT_DIR)/6_final.def --signoff $(SIGNOFF_DIR) \
 	  --work $(OWNCHECK_BUILD)/port_reference
+
+# Release wire that an ECO layout no longer has, net by net (a report, not a check)
+eco-wire-change:
+	$(need_layout)
+	$(need_base)
+	@python3 $(OWN_DIR)/wire_change.py $(BASE_LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.def

@@ -117,7 +117,11 @@ def main():
             say(f"    worst {port} {change:+.2f}: arrival {e['arrival_ps'] - b['arrival_ps']:+.2f}, reference "
                 f"{b['reference']} -> {e['reference']} clock {e['reference_ps'] - b['reference_ps']:+.2f}, credit "
                 f"{b['credit_ps']:.2f} -> {e['credit_ps']:.2f}")
+            moves = sorted((eco[p]["arrival_ps"] - base[p]["arrival_ps"], p) for p in common)
+            say(f"    data arrival of the outputs from {moves[0][0]:+.2f} ({moves[0][1]}) to {moves[-1][0]:+.2f} "
+                f"({moves[-1][1]})")
             print(f"FIGURE port_reference_changed_{mode}_{corner.lower()} {len(common) - same}", flush=True)
+            print(f"FIGURE port_arrival_earliest_change_{mode}_{corner.lower()}_ps {moves[0][0]:.2f}", flush=True)
     return 0
 
 
