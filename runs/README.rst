@@ -95,11 +95,23 @@ corner, hold at the worst corner, both in ns.
      - 9,185
      - run07_release_1_1_again.rst
    * - trials
-     - ECO routing modes ``held`` and ``keep``: slack group of the sign-off command and the own comparison only
+     - ECO routing modes ``held``, ``keep`` and ``local``: slack group of the sign-off command and the own comparison;
+       full sign-off runs on an early held layout (failed ``grid``), the first local layout (failed only ``rebuilt``,
+       its views not yet committed) and the second (SIGNOFF PASS with ``--release``)
      - +0.035 to +0.036
      - 0
      - +0.010
      - 0
-     - not run
+     - 0 where run
      - 9,185
      - eco_routing_trials.rst
+   * - 08
+     - release 1.1 with the routing held in place (``ECO_ROUTING=local``), one ``make signoff`` from a fresh clone of
+       ``1fac932``: SIGNOFF PASS on 1.0 and on the ECO with ``--release``; own check ``check-eco-timing`` failed
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run08_release_1_1_local.rst

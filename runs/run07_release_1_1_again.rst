@@ -3,9 +3,8 @@ Run 07: release 1.1 rebuilt after the ECO scripts gained their trial modes
 
 Run 07 is ``make signoff THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of commit ``e4c7a1b``, with ``build/``
 linked to an empty folder outside the checkout. That commit split the ECO script's site and load procedures into
-``eco/sites.tcl`` and added the ``held`` routing mode (record "ECO routing trials: held wires and kept launching
-nets"), leaving the default router mode as it was. The run checks that the release still rebuilds from committed
-files. It took 165 minutes, longer than run 06's 95, because the routing trials ran beside it on the same machine.
+``eco/sites.tcl`` and added the ``held`` routing mode (record "ECO routing trials"), leaving the default router
+mode as it was. The run checks that the release still rebuilds from committed files. It took 165 minutes, longer than run 06's 95, because the routing trials ran beside it on the same machine.
 
 Result
 ------
@@ -41,4 +40,4 @@ What was not done
 -----------------
 
 The trial routing modes were not signed off in full; their figures come from the sign-off command's slack group
-and the own comparison alone (record "ECO routing trials: held wires and kept launching nets").
+and the own comparison alone (record "ECO routing trials").
