@@ -156,10 +156,13 @@ fixed before the ECO was built.
      - No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack, and no class's worst below its 1.0
        worst. The first delay cell's input load is at least the ``SI`` load (``HB4xp67``, 0.80 fF), and only the
        nets that the cells touch are routed again.
-     - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); run 06 record. The
-       class and setup rules pass, the per-endpoint rule fails on 78 endpoints at FF (listed as open). Holding the
-       neighbouring wires (routing modes ``held`` and ``keep``) was built and measured, and did not meet every rule
-       either (record "ECO routing trials: held wires and kept launching nets").
+     - Own check ``check-eco-timing`` (per-endpoint and per-class hold, worst setup per mode); runs 06 and 08
+       records. The class and setup rules pass. The per-endpoint rule fails, listed as open: in the first build of
+       1.1 (run 06) on 78 endpoints at FF and 72 to 75 at SS; in release 1.1 as rebuilt with the held and kept
+       wires (run 08) on the 66 coefficient outputs at FF in each functional mode, ``scan_out[3]`` and
+       ``scan_out[4]`` at FF in scan_shift, and one endpoint inside the block at SS (-0.56 ps). The outputs lose
+       through the port budgets' reference register, which each layout chooses anew and no routing can hold
+       (``make eco-port-reference``; record "ECO routing trials").
    * - ECO1-2
      - medium
      - A goal of +20 ps on the sign-off command's hold figure cannot pass, since that figure is the worst over every

@@ -493,31 +493,42 @@ are routed again.
 The launching flop's load is then held at its 1.0 value or above at both corners, measured on the layout's own
 extraction before and after the change. Two things make it fall otherwise. The delay cell's input load is larger than
 the scan input's for the falling edge but smaller at the low end of its rising range (0.40 against 0.45 fF at SS),
-and the router gives a rerouted launching net up to 0.22 fF less wire capacitance than in 1.0, mostly coupling. So
-after routing, every delay cell whose launching net is more than 0.005 fF lighter than in 1.0 moves further out, by
-the missing capacitance over 0.15 fF/um of wire, and the moved cells' nets are routed again. Six such rounds leave
-one net of 2,749 lighter. The launching flops' own paths then keep their 1.0 load; their neighbours lose the coupling
-of the old launching wires, as the next section shows.
+and the new piece of wire from the launching net to the delay cell can be shorter than the one that reached the scan
+input (a launching net routed anew came out up to 0.22 fF lighter, mostly coupling). So after routing, every delay
+cell whose launching net is more than 0.005 fF lighter than in 1.0 moves further out, by the missing capacitance over
+0.15 fF/um of wire, and the moved cells' nets are routed again. Six such rounds leave one net of 2,749 lighter. The
+launching flops' own paths then keep their 1.0 load, and since the launching nets keep their 1.0 wire (next
+section), their neighbours keep its coupling.
 
 Routing of the changed nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release routes the changed nets incrementally on the whole database, and the router may move other wires to
-make room (``ECO_ROUTING=router``, the default). Two more modes were built and measured, and neither became the
-release (record "ECO routing trials: held wires and kept launching nets" in ``runs/``):
+Release 1.1 routes the changed nets in rounds in which every other wire is held (``ECO_ROUTING=local``, the default
+from commit ``6e3d09c``):
 
-- ``held``: every routing round runs in a scratch session read from the round's DEF, in which every net that the
-  round did not change is copied into special wiring and so cannot move. Only the held nets that shut a new pin in,
-  or that the router names in a violation, are released (56 nets). The launching nets are routed again. This made
-  the per-endpoint hold rule worse (276 endpoints over 0.5 ps at FF, against 78) and cost 2.3 ps of setup, because
-  a rerouted launching net takes its coupling away from the nets that ran beside it in 1.0.
-- ``keep``: as ``held``, but each launching net keeps its 1.0 wire, cut off the scan input, and the router only
-  completes it to the delay cell; new nets route at twice the spacing. This left 35 endpoints over 0.5 ps at FF,
-  but 136 at SS (64 of them the ``coef_data`` outputs, whose reference register changed), and the correlator
-  lanes' worst 0.1 ps below 1.0.
+- Every round runs in a scratch session read from the round's DEF. Each net that the round does not change is
+  copied into special wiring, which the router cannot move, and its own wire is set aside.
+- Each launching net keeps its 1.0 wire. ``eco/cut_landings.py`` cuts it off the scan input that it fed, and
+  ``eco/fix_kept.py`` marks it fixed except for its pieces on M1 to M3 at that input and on M1 and M2 over a cell
+  that the ECO added, so that the router only adds the piece to the delay cell. New nets route at twice the
+  spacing.
+- Where held metal shuts a new pin in, or the router names a held net in a violation, that net is released: it
+  gets its own wire back and the router repairs it in place (45 nets in the first round).
+- The routed nets are spliced into the round's DEF (``eco/splice.py``), and the load rounds (section Scan-input hold) move a delay cell whose launching net came out lighter than in 1.0 and route it again. After the last round
+  the fixed wire is written back as ordinary wiring.
 
-So the cause of the remaining losses is the coupling that the launching nets' old wires gave their neighbours, and
-the clock trunks' new neighbours, rather than the moved wires alone. The rule stays open.
+Three other modes were built and measured (record "ECO routing trials" in ``runs/``). ``router``, the first build
+of 1.1, lets the router work on the whole database: it removed 2,920 um of 1.0 wire and 73 endpoints inside the block
+lost more than 0.5 ps of hold at SS. ``held`` also routed the launching nets anew and ``keep`` routed released nets
+anew, and both lost more. The local mode removes 460 um of 1.0 wire, the largest piece 2.1 um, and leaves one
+endpoint inside the block 0.56 ps below its 1.0 hold slack at SS, for 1.0 ps of func_A setup.
+
+The per-endpoint rule still fails at the output ports. Their budgets count from the register nearest the mean
+clock arrival, which each layout chooses anew (section Budgets): the ECO's new wires move the registers' clock
+arrivals by hundredths of a picosecond, the choice falls on another register, and an output's hold slack moves with
+the clock path that this register shares with the output's own. In release 1.1 the ``coef_data``, ``coef_valid``
+and ``coef_last`` outputs lose about 2 ps at FF this way while their data arrives 0.03 ps earlier at worst. No
+routing can hold the choice, so the rule, as written, stays open (``signoff/pending``).
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,11 +1,13 @@
-ECO routing trials: held wires and kept launching nets
-======================================================
+ECO routing trials: held wires, kept launching nets and the local mode
+=====================================================================
 
-Release 1.1 misses one of its own ECO targets: no non-scan hold endpoint may end more than 0.5 ps below its 1.0
-slack (``check-eco-timing``; run 06 found 78 such endpoints at FF and 72 to 75 at SS). The run 06 record put this
-down to wires that the router moved to make room for the new ones. These trials held those wires, measured the
-result, and found a different main cause. None of them became the release: ``make eco`` still builds the run 06
-layout byte for byte (DEF SHA-256 ``c9d7b9e6...``, checked on commits ``e4c7a1b``, ``bcd70c4`` and by run 07).
+The first build of release 1.1 (runs 06 and 07, ``ECO_ROUTING=router``) misses one of its own ECO targets: no
+non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack (``check-eco-timing``; 78 such endpoints at FF
+and 72 to 75 at SS). These trials held the wires that the ECO need not touch, measured the result, and found two
+causes: the coupling that moved 1.0 wires took from their neighbours, and, at the output ports, the choice of the
+register that the port budgets count from. The last mode, ``local``, became the routing of release 1.1 from commit
+``6e3d09c`` on (run 08). The router mode still builds the first 1.1 layout byte for byte (DEF SHA-256
+``c9d7b9e6...``, checked on commits ``e4c7a1b``, ``bcd70c4`` and by run 07).
 
 How each trial was made and judged
 ----------------------------------
@@ -23,8 +25,9 @@ with 1.0 by the own check, exactly as ``make signoff`` compares the release:
 
 The 1.0 side of the comparison is a sign-off run of 1.0 made the same day in the same tree (it failed only the views
 comparison, since the views had not been built there). Only the slack group of the sign-off
-command ran on the trial layouts. Structure, DRC, LVS, equivalence and the rest were not run on them, except for
-one full sign-off of an early held layout, noted below.
+command ran on most trial layouts. The full sign-off ran on an early held layout (noted below), on the first local
+layout (every group passed but ``rebuilt``, since its views were not yet committed) and on the second local layout
+in the working tree with ``--release`` (SIGNOFF PASS, 31 passed, before run 08 repeated it from a fresh clone).
 
 .. list-table:: Trials against the release (figures from the own check on the sign-off parasitics)
    :header-rows: 1
@@ -59,6 +62,18 @@ one full sign-off of an early held layout, noted below.
      - 35 / 136
      - -1.61 / -6.32
      - correlator lanes -0.1 ps (FF)
+   * - Local: keep, and a released net keeps its own wire
+     - ``9652961``, ``234d4723``
+     - -0.7
+     - 66 / 11 (the 66 are outputs; func_B FF: 0)
+     - -2.07 / -0.95
+     - none
+   * - Local, kept wires fixed (release from run 08)
+     - ``a3afde5``, ``1e89749b``
+     - -1.0
+     - 66 / 1 (the 66 are outputs)
+     - -2.04 / -0.56
+     - none
 
 What each mode does
 -------------------
@@ -74,6 +89,12 @@ What each mode does
   the router completes the net to the delay cell's input. New nets route at twice the layer spacing. With load
   rounds, a delay cell whose launching net came out lighter moves out, and its net goes back to the cut wire before
   the router completes it again; six rounds leave no net lighter on the layout tool's extraction.
+- **Local** (``ECO_ROUTING=local``, the release from run 08): as keep, with two changes. A held net that the router
+  must release (23 nets around 5 shut-in pins and 22 named in violations in the first round) gets its own 1.0 wire
+  back and is repaired in place, where keep routed it anew at twice the spacing. From commit ``a3afde5`` on, each
+  kept launching net's wire is also marked fixed for the router (``eco/fix_kept.py``), except its pieces on M1 to M3
+  at the old scan input, which the new net to that input must reach, and its pieces on M1 and M2 over a cell that
+  the ECO added; after the last round the fixed wire is written back as ordinary wiring.
 
 Findings
 --------
@@ -88,21 +109,42 @@ Findings
   (``u_lane[2].u_lane.twiddle_dmc[9]`` to ``k2_high[21]``) lost 2.3 ps, more than the ECO's 2 ps goal. Rerouted
   launching nets of the neighbouring twiddle registers ran beside its held nets (``_023053_`` gained 0.07 fF from
   each of two of them) and its own launching net came out 0.2 fF heavier.
-- **Keeping the launching wires removes most of the FF losses.** The keep mode leaves 17 endpoints over 0.5 ps at
-  FF, against 78 for the release, with setup within 0.7 ps. What remains at FF comes from the clock trunks: new
-  wires beside ``clkbuf_1_0_0__013135_``'s output added 0.56 fF in a keep layout routed at the normal spacing (commit
-  ``bcd70c4`` with the spacing rule off: 285 endpoints at FF) and moved the coefficient stream's capture clock
-  0.65 ps later. Twice the spacing for new nets brought the count to 17.
-- **At SS the keep mode loses more endpoints than the release.** 64 of the 136 to 218 are the ``coef_data``
-  outputs. Their hold is timed against the clock at a reference register. For ``coef_data[51]`` the register that sets the
-  required time changed from ``u_corr.draining`` to ``u_solver.u_resp_lower.addr_q[6]``, whose clock arrival moved
-  by less than 0.1 ps; the required time rose by 4.4 ps through a smaller reconvergence credit (15.3 against
-  20.0 ps). Why that register now sets it was not traced further. The output register's launching net also came
-  out 0.2 fF lighter at SS in the one-round layout (1.1 ps of clock-to-output). In that layout 71 of the other SS endpoints are
-  in the solver, and 156 of all 218 start at a flop that feeds a delay cell; the load rounds brought the count to
-  136.
-- **Neither trial met every ECO target**, and each one missed a class-worst rule that the release meets, so the
-  release keeps the router mode. The rule remains open in ``signoff/pending``.
+- **Most of the release's FF misses are output ports, and their cause is the port budgets' reference register.**
+  The port budgets count from the clock arrival at one register, the one nearest the mean arrival of all registers
+  at the session's corner, chosen anew for each layout (plan, section Port budgets). The port reference report
+  (``make eco-port-reference``, ``scripts/port_reference.py``) split each output's change on run 07's two layouts:
+  66 of the 78 FF misses are ``coef_data``, ``coef_valid`` and ``coef_last``. For ``coef_data[41]`` (-2.25 ps) the
+  data arrived 0.14 ps earlier, but the reference register moved from ``u_lane[0].u_lane.k1_high[13]`` to
+  ``u_solver.delay[69]``, which shares less of the clock tree with the output register, and the reconvergence
+  credit fell from 11.22 to 8.71 ps. In every mode and corner every output timed against a register got a different
+  reference register in the ECO (82 in each functional mode, all 140 in scan_shift); only the 42 outputs timed
+  against the forwarded ``cfg_clk`` kept theirs.
+- **No routing of the ECO can hold that reference.** In 1.0 the chosen register at FF lies 0.0013 ps from the mean,
+  the next one 0.0028 ps. The ECO's new wires beside the flops couple to the clock tree's leaves (in the local
+  layout 259 clock nets gain more than 0.01 fF, up to 0.17 fF), and move the registers' clock arrivals at FF by
+  -0.004 to +0.125 ps (median +0.044 ps, run 07's layouts). These three figures come from one-off comparisons
+  (the registers' clock arrivals in the layout tool's timer, and the two sign-off extractions net by net) whose
+  scripts are not part of the project. Which register ends nearest the mean is therefore a
+  matter of femtoseconds, and whether an output then loses or gains depends only on how much clock path the new
+  register shares with it. In the local layouts the outputs' data arrival changed by -0.03 ps at ``coef_data[59]``
+  while its slack fell 2.04 ps. The rule as written cannot be met at the output ports by routing; the own check
+  keeps it as written and ``signoff/pending`` lists it.
+- **Correction of the earlier reading of the keep mode.** The release's 78 FF misses were 66 outputs and 12
+  endpoints inside the block; the keep layout's 35 were 34 inside the block and one output. The keep mode did not
+  remove the release's FF losses; its outputs kept a favourable reference register by chance, and it lost more
+  endpoints inside the block than the release. At SS the keep layout's outputs changed reference (64 misses at
+  ``coef_data``, credit 15.3 against 20.0 ps for ``coef_data[51]``), which is the same cause.
+- **Inside the block, the cause is metal that the ECO removed.** The wire report (``make eco-wire-change``,
+  ``scripts/wire_change.py``: the length of 1.0 wire that each net no longer has) gives: router 2,920 um over
+  2,420 nets (1,055 nets lose more than 1 um), keep 1,477 um (138 nets; 778 um of it on the 48 held nets that the
+  router had to release and routed anew), local 636 um (57 nets), local with the kept wires fixed 460 um (26 nets,
+  largest 2.07 um). Each step
+  reduced the endpoints inside the block that lose more than 0.5 ps at SS: 73 (router), 67 (keep), 11 (local), 1
+  (local, fixed). The one left, ``u_solver.final4_delay[13]/D`` at SS (-0.56 ps, +129.1 ps left), is driven by
+  a full adder whose output net ``_031233_`` is one of the held nets that the router released for a violation;
+  repaired in place, it came out 0.045 fF lighter.
+- **Holding wires costs a little setup.** The local modes lose 0.7 and 1.0 ps of func_A setup, within the ECO's
+  2 ps goal; the class and setup rules of the own check pass on both local layouts.
 
 Also seen on the way
 --------------------
@@ -120,5 +162,8 @@ Also seen on the way
 What would come next
 --------------------
 
-Keep mode with the new nets also held off the clock trunks, and with the ``coef_data`` output references judged
-against a fixed reference register, would be the next trial. None of these trials changes the release.
+At the output ports only a change of the rule can help: judged against the release's reference register, or by the
+outputs' own data arrival, the local layout would meet it (the outputs' data arrives at most 0.03 ps earlier than in
+1.0 at FF and 0.20 ps at SS, ``make eco-port-reference`` on the run 08 layout). The project has not changed the
+rule. Inside the block, the one endpoint left would need the released full-adder net to keep its 1.0 wire exactly,
+for example by moving the new wire that the router found in violation instead of the held one.

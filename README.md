@@ -9,26 +9,26 @@ layout. Its die is 132.9 x 197.6 um. Release 1.1, the current one, is the first 
 1.0: 2,750 delay cells raise the hold margin of the scan connections, and 45 groups of spare cells (585 cells) allow
 later fixes in metal, for 60,428 placed cells besides the macros.
 
-![Layout of release 1.1 (run 06): spare groups in red, delay cells in blue, macros in grey](runs/run06_layout.png)
+![Layout of release 1.1 (run 08): spare groups in red, delay cells in blue, macros in grey](runs/run08_layout.png)
 
 ## Targets
 
-Figures are from run 06, one `make signoff` from a fresh clone of commit `d33248d` (`runs/run06_release_1_1.rst`),
-on the release 1.1 layout, unless the row names another record. Run 07, the same command on commit `e4c7a1b` after
-the ECO scripts gained their trial routing modes, rebuilt both layouts byte for byte and gave the same verdicts and
-figures (`runs/run07_release_1_1_again.rst`). The same command rebuilt release 1.0 and signed it
-off again with the figures of run 04.
+Figures are from run 08, one `make signoff` from a fresh clone of commit `1fac932` (`runs/run08_release_1_1_local.rst`),
+on the release 1.1 layout, unless the row names another record. Run 08 built the ECO with its routing held in place
+(`ECO_ROUTING=local`, the default from commit `6e3d09c`); runs 06 and 07 had built the first layout of 1.1, which the
+router made on the whole database (`runs/run06_release_1_1.rst`, `runs/run07_release_1_1_again.rst`). The same command
+rebuilt release 1.0 and signed it off again with the figures of run 04.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B); 34,844 and 35,864 at `GUARD` and `TURNAROUND` 255 | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.3 / +253.7 / +516.3 ps (1.0: +37.2 / +253.7 / +516.3) | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.1 / +253.3 / +516.2 ps (1.0: +37.2 / +253.7 / +516.3) | met |
 | Hold at SS and FF, every mode | slack at least 0 | +10.2 ps worst, at FF (1.0: +8.4) | met |
 | Hold of every scan connection at FF, every mode (ECO) | at least +20 ps | +21.0 ps (1.0: +8.4, 2,197 under +20) | met |
-| ECO: setup change per mode | at most 2 ps worse than 1.0 | -0.8 / +0.1 / -0.0 ps | met |
-| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | 78 endpoints at FF in func_A and func_B, 13 in scan_shift and 72 to 75 at SS lose more, by up to 2.25 ps (4.12 ps at `scan_out[4]` in scan_shift) | not met |
+| ECO: setup change per mode | at most 2 ps worse than 1.0 | -1.0 / -0.3 / -0.2 ps | met |
+| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | at FF the 66 coefficient outputs in func_A and func_B (by up to 2.04 ps) and `scan_out[3]`, `scan_out[4]` in scan_shift (4.11 ps) lose more, through the port budgets' reference register; inside the block one endpoint at SS (0.56 ps) | not met |
 | ECO: worst hold of each path class | not below 1.0 | every class at or above its 1.0 worst in every mode and corner | met |
-| ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,603 nets routed again | met |
+| ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,584 nets routed again | met |
 | Spare cells | about 1% of the cells, control registers within reach | 585 cells (1.02%), every control register within 14.9 um | met |
 | Insertion delay, core / sample roots | 350 ps | 326 / 262 ps | met |
 | Insertion delay, clk_cfg / cfg_clk port | 420 ps | 345 / 390 ps | met |
@@ -48,14 +48,16 @@ off again with the figures of run 04.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 06 (commit `d33248d`), made by `make eco` from the routed database of release 1.0
-(plan, section Engineering change of release 1.1). Its RTL, constraints and layout flow are those of 1.0. Release
-notes and rebuild steps are in `doc/release_notes.rst`. Both sign-off runs of run 06 passed, but one own check of
-the ECO did not (the hold comparison with 1.0 below), so release 1.1 is not fully signed off.
+Release 1.1 is the layout of run 08 (commit `1fac932`), made by `make eco` from the routed database of release 1.0
+(plan, section Engineering change of release 1.1). Its RTL, constraints and layout flow are those of 1.0. It
+replaces the first layout of 1.1 (run 06, commit `d33248d`), which had the same cells but let the router move any
+wire; `make eco ECO_ROUTING=router` still builds that one. Release notes and rebuild steps are in
+`doc/release_notes.rst`. Both sign-off runs of run 08 passed, but one own check of the ECO did not (the hold
+comparison with 1.0 below), so release 1.1 is not fully signed off.
 
 Closed:
 
-- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 06 (31 checks passed,
+- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 08 (31 checks passed,
   3 not applicable: antenna, levels, faults), with the frozen check, the ECO's goals on setup and hold, the views in `handoff/1.1/` and the
   ECO's own rows of `runs/signoff.csv` judged. In the same run release 1.0 passed under its own configuration and
   rows.
@@ -71,15 +73,19 @@ Closed:
 Open or weak:
 
 - The ECO comparison with 1.0 (`make check-eco-timing`) fails on one of its rules, so `make signoff` ends with
-  `signoff: failed: check-eco-timing`. 78 non-scan hold endpoints at FF in each functional mode, 13 in scan_shift
-  and 72 to 75 at SS end more than 0.5 ps below their 1.0 slack, by up to 2.25 ps (4.12 ps at `scan_out[4]` in
-  scan_shift). Every class keeps its 1.0 worst. The item is listed in `signoff/pending`
-  (`runs/run06_release_1_1.rst`). Two other ways of routing the ECO were built and measured, and neither met every
-  target: holding every unchanged wire (`make eco ECO_ROUTING=held`) made the rule worse (276 endpoints at FF) and
-  cost 2.3 ps of setup, and also keeping each launching net's 1.0 wire (`ECO_ROUTING=keep`) brought FF down to 35
-  endpoints but left 136 at SS and the correlator lanes' worst 0.1 ps below 1.0. The losses come mostly from the
-  coupling that the rerouted launching nets took away from their neighbours, not from moved wires
-  (`runs/eco_routing_trials.rst`). The release keeps the default router mode.
+  `signoff: failed: check-eco-timing`. No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack. At FF
+  the 66 coefficient outputs (`coef_data`, `coef_valid`, `coef_last`) lose up to 2.04 ps in func_A and func_B, and
+  `scan_out[3]` and `scan_out[4]` 3.96 and 4.11 ps in scan_shift; inside the block one endpoint,
+  `u_solver.final4_delay[13]/D`, loses 0.56 ps at SS in every mode (+129.1 ps left). Every class keeps its 1.0
+  worst, and setup is within 1.0 ps. The item is listed in `signoff/pending`.
+- The outputs lose because their budgets count from the register nearest the mean clock arrival, which each layout
+  chooses anew: the ECO's new wires move the registers' clock arrivals by hundredths of a picosecond, the choice falls
+  on a register that shares less of the clock tree with the output registers, and the reconvergence credit drops
+  (11.22 to 8.71 ps at `coef_data[59]`, whose data arrives only 0.03 ps earlier). No routing of the ECO can hold that
+  choice (`make eco-port-reference`, `runs/eco_routing_trials.rst`), so the rule as written cannot be met there.
+- Inside the block the losses came from 1.0 wire that the ECO removed. The first layout of 1.1 removed 2,920 um and
+  lost 73 endpoints at SS; the release holds every unchanged wire, keeps each launching net's 1.0 wire fixed, and
+  gives a net that the router must release its own wire back (460 um removed, `make eco-wire-change`).
 - The endpoint comparison and the scan-connection check time in the layout tool, which is more pessimistic than the
   sign-off command at some solver registers. The ECO matches loads on the layout tool's own extraction.
 - The spare flops get no clock until a fix connects them, and no check tells whether a spare is tied to its own
@@ -150,6 +156,7 @@ You need the sign-off command `signoff`, the synthesis, layout, simulation and e
 | `make checks` | The own simulation checks (four-state reset, rate switch and its sweep, strobe latency, scan shift, held data, 258 rounds) |
 | `make own-checks` | The own layout, power and view checks (floorplan, utilization, clock tree, SLVT share, idle power, views read-back, hold of the scan connections) |
 | `make check-eco-timing` | Hold and setup of an ECO layout against the release that it was made from |
+| `make eco-port-reference`, `make eco-wire-change` | Reports on an ECO layout against its release: each output's hold change split into data arrival, reference register and reconvergence credit, and the release wire that each net no longer has |
 | `make prove-mutants` | Equivalence proofs of the two surviving mutants of the main draw |
 
 Add `BAD=1` to a simulation check, or run a `-bad` target, to see it fail on its bad input.
@@ -201,14 +208,14 @@ is more than 2 ps worse, or when an endpoint is lost or added. `check-eco-timing
 its own table in which one endpoint of func_A is 1 ps worse at FF, and with a copy of its report in which func_B's setup
 is 3 ps worse, and passes only when all three are caught.
 
-On the ECO database of release 1.1 every own check of `make own-checks` and `make checks` passes with the variables
-above. `check-scan-hold` finds every scan connection at +21.0 ps or more at FF in every mode (at
-`u_lane[1].u_lane.k2_high[13]/SI`, behind one delay cell). `check-eco-timing` fails. In func_A 98 endpoints at FF and
-464 at SS lose more than 0.5 ps (worst 1.46 ps at `u_capture[1].u_capture.u_ram.u_macro/wmask_in[8]` and 3.81 ps at
-`u_solver.final4_gain[8]/D`), 97 to 469 in the other modes, and the worst hold of the solver class drops from +13.7 to
-+13.5 ps at FF and from +35.1 to +34.7 ps at SS. The sign-off runs of the two layouts show the same losses (109
-endpoints over 0.5 ps in func_A at FF, worst 1.455 ps at the same pin). Setup at SS loses 1.0, 0.6 and 0.1 ps in func_A,
-func_B and scan_shift.
+On the ECO database of release 1.1 (run 08) every own check of `make own-checks` and `make checks` passes with the
+variables above. `check-scan-hold` finds every scan connection at +21.0 ps or more at FF in every mode.
+`check-eco-timing` fails on its per-endpoint rule only: at FF 66 outputs in func_A and in func_B lose more than
+0.5 ps (worst 2.04 ps at `coef_data[59]`) and 2 in scan_shift (4.11 ps at `scan_out[4]`), and at SS one endpoint in
+each mode (0.56 ps at `u_solver.final4_delay[13]/D`). Every class keeps its 1.0 worst, and setup at SS changes by
+-1.0, -0.3 and -0.2 ps in func_A, func_B and scan_shift. `make eco-port-reference` splits each output's change into
+its data arrival, the clock arrival at its reference register and the reconvergence credit, and `make
+eco-wire-change` measures the 1.0 wire that the ECO removed; both are reports, not checks.
 
 The checks have these known weaknesses:
 
