@@ -299,6 +299,7 @@ puts "eco: [llength $centers] spare groups, $grid_groups on the grid and [expr {
 # Create the groups: every input on the group's low tie, every output open, all kept from resizing and removal
 set spare_count 0
 set spare_names {}
+set spare_intended {}
 set spare_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set group 0
 set groups_log [open [file join $eco_dir reports spare_groups.tsv] w]
@@ -315,6 +316,7 @@ foreach center $centers {
       set x_offset [expr {($slot % 4 - 1.5) * $spare_cell_step}]
       set y_offset [expr {($slot / 4 - 1.5) * $spare_row_height}]
       $inst setLocation [dbu [expr {$cx + $x_offset}]] [dbu [expr {$cy + $y_offset}]]
+      dict set spare_intended [$inst getName] [list [dbu [expr {$cx + $x_offset}]] [dbu [expr {$cy + $y_offset}]]]
       $inst setPlacementStatus PLACED
       incr slot
       incr spare_count
@@ -346,6 +348,141 @@ foreach {inst status} $start_status {
 }
 foreach inst $hold_cells {
   $inst setPlacementStatus PLACED
+}
+
+# In the local mode a spare cell does not stand under 1.0 wire: where held metal on spare_clear_layers crosses one
+# of its signal pins, the router can reach that pin only by moving the held net, so the spare moves to a free site,
+# within spare_move_rows and spare_move_sites of where the legalizer put it, where no wire of another net crosses
+# any of its pins; of those, the one nearest the cell's place in its group
+if {$routing in $spare_clear_modes} {
+  set clear_bin [dbu 1.0]
+  array set clear_shapes {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {[lsearch -exact $spare_clear_layers $layer] < 0} {
+        continue
+      }
+      set entry [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set bx [expr {[$shape xMin] / $clear_bin}]} {$bx <= [$shape xMax] / $clear_bin} {incr bx} {
+        for {set by [expr {[$shape yMin] / $clear_bin}]} {$by <= [$shape yMax] / $clear_bin} {incr by} {
+          lappend clear_shapes($bx,$by) $entry
+        }
+      }
+    }
+  }
+
+  # The signal pins of an instance where it stands, each crossed by another net's wire or not
+  proc pins_crossed {inst} {
+    global clear_bin clear_shapes
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        for {set bx [expr {$x0 / $clear_bin}]} {$bx <= $x1 / $clear_bin} {incr bx} {
+          for {set by [expr {$y0 / $clear_bin}]} {$by <= $y1 / $clear_bin} {incr by} {
+            if {![info exists clear_shapes($bx,$by)]} {
+              continue
+            }
+            foreach entry $clear_shapes($bx,$by) {
+              lassign $entry net sx0 sy0 sx1 sy1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                return 1
+              }
+            }
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  init_sites
+  set moves {}
+  foreach {label cell copies} $spare_mix {
+    set master [$db findMaster $cell$spare_vt]
+    set width_sites [expr {[$master getWidth] / $site_width}]
+    foreach name [lsort [lsearch -all -inline -glob $spare_names ${spare_prefix}_g*_${label}_*]] {
+      set inst [$block findInst $name]
+      if {![pins_crossed $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] start_x start_y
+      set start_orient [$inst getOrient]
+      set centre_row [expr {($start_y - $row_y0) / $row_height}]
+      set centre_site [expr {($start_x - $row_x0) / $site_width}]
+      set free_sites [lreplace $free_sites $centre_row $centre_row \
+        [lreplace [lindex $free_sites $centre_row] $centre_site [expr {$centre_site + $width_sites - 1}] \
+          {*}[lrepeat $width_sites 0]]]
+      lassign [dict get $spare_intended $name] intended_x intended_y
+      set candidates {}
+      for {set row -$spare_move_rows} {$row <= $spare_move_rows} {incr row} {
+        for {set site -$spare_move_sites} {$site <= $spare_move_sites} {incr site} {
+          set x [expr {$start_x + $site * $site_width}]
+          set y [expr {$start_y + $row * $row_height}]
+          lappend candidates [list [expr {abs($x - $intended_x) + abs($y - $intended_y)}] $row $site \
+                                   [expr {abs($row) * $row_height + abs($site) * $site_width}]]
+        }
+      }
+      set found 0
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost row_step site_step move
+        set row [expr {$centre_row + $row_step}]
+        set site [expr {$centre_site + $site_step}]
+        if {$row < 0 || $row >= $row_count || $site < 0} {
+          continue
+        }
+        set sites [lindex $free_sites $row]
+        if {$site + $width_sites > [llength $sites]
+            || [lsearch -exact [lrange $sites $site [expr {$site + $width_sites - 1}]] 1] >= 0} {
+          continue
+        }
+        $inst setOrient [lindex $row_orient $row]
+        $inst setLocation [expr {$row_x0 + $site * $site_width}] [expr {$row_y0 + $row * $row_height}]
+        if {[pins_crossed $inst]} {
+          continue
+        }
+        lset free_sites $row [lreplace $sites $site [expr {$site + $width_sites - 1}] {*}[lrepeat $width_sites 1]]
+        lappend moves [list $name [microns $move]]
+        set found 1
+        break
+      }
+      if {!$found} {
+        # No clear site in reach: the spare stays where the legalizer put it
+        $inst setOrient $start_orient
+        $inst setLocation $start_x $start_y
+        take_sites $start_x $start_y [expr {$start_x + [$master getWidth]}] [expr {$start_y + [$master getHeight]}]
+        puts "eco: no free site clear of 1.0 wire near $name, which stays"
+      }
+    }
+  }
+  set farthest 0.0
+  foreach move $moves {
+    set farthest [expr {max($farthest, [lindex $move 1])}]
+  }
+  puts [format "eco: %d spare cells moved clear of 1.0 wire on %s, by %.2f um at most" [llength $moves] \
+    [join $spare_clear_layers /] $farthest]
 }
 check_placement
 

@@ -39,6 +39,13 @@ set spare_pitch 27.0
 set spare_reach 15.0
 set spare_units {u_sched u_cfg u_corr u_coef}
 set spare_cell_step 1.3
+# Local mode: a spare whose signal pins lie under 1.0 wire on these layers moves to a clear free site within
+# spare_move_rows rows and spare_move_sites sites of its legalized place, the one nearest its place in the group
+# (eco/eco.tcl)
+set spare_clear_modes {local}
+set spare_clear_layers {M1 M2}
+set spare_move_rows 8
+set spare_move_sites 80
 
 # Held routing (ECO_ROUTING=held, keep and local): where the router finds a changed net's pin shut in by held metal,
 # the held nets with metal on pin_layers within release_margin of the pin are released and routed again
