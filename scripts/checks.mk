@@ -100,7 +100,8 @@ check-floorplan-bad:
 	  --settings $(FLOW_SETTINGS) --lef $(OWN_LEFS) --out $(OWNCHECK_BUILD)/bad/floorplan
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/floorplan.log \
 	  --expect "is R0, not MY" --expect "inside the halo" --expect "on the east edge, not west" \
-	  --expect "reach M8" --expect "on no chain" --expect "spare flop spare_damage_flop" -- \
+	  --expect "reach M8" --expect "on no chain" --expect "spare flop spare_damage_flop" \
+	  --expect "not on one of group spare_g99" -- \
 	  $(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py $(call floorplan_args,$(OWNCHECK_BUILD)/bad/floorplan/placed.def,$(OWNCHECK_BUILD)/bad/floorplan/scan_chains.tsv,$(OWNCHECK_BUILD)/bad/floorplan/settings.tcl)
 
 check-utilization-bad:

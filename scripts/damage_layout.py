@@ -66,6 +66,19 @@ def main():
     spare.setPlacementStatus("PLACED")
     spare.findITerm("D").connect(model.findITerm("D").getNet())
     say(f"damage: spare_damage_flop added with its D on {unescape(model.findITerm('D').getNet().getName())}")
+    # Add a spare flop of group 99 whose inputs are all tied, but to the tie cell of group 98
+    tie = odb.dbInst.create(block, database.findMaster("TIELOx1_ASAP7_75t_R"), "spare_g98_tielo_0")
+    tie.setLocation(*model.getLocation())
+    tie.setPlacementStatus("PLACED")
+    tie_net = odb.dbNet.create(block, "spare_g98_tie_lo")
+    tie.findITerm("L").connect(tie_net)
+    crossed = odb.dbInst.create(block, flop, "spare_g99_sdff_0")
+    crossed.setLocation(*model.getLocation())
+    crossed.setOrient(model.getOrient())
+    crossed.setPlacementStatus("PLACED")
+    for pin in ("CLK", "D", "SE", "SI"):
+        crossed.findITerm(pin).connect(tie_net)
+    say("damage: spare_g99_sdff_0 added with every input on the tie cell of group 98")
     odb.write_def(block, os.path.join(args.out, "placed.def"))
 
     # Drop one flop from the middle of chain 3

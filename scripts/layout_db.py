@@ -149,13 +149,21 @@ def is_tie(master):
     return master.getName().startswith(("TIEHI", "TIELO"))
 
 
-# Spare cells of an ECO are named spare_* and are judged by their wiring too: every input on a tie cell and every
-# output open. Returns None for a cell that is no spare, else the faults found (none for a proper spare).
+# The group of a spare named spare_gNN_KIND_I, or None
+def spare_group(name):
+    match = re.match(r"^(spare_g\d+)_", name)
+    return match.group(1) if match else None
+
+
+# Spare cells of an ECO are named spare_* and are judged by their wiring too: every input on a tie cell of the
+# spare's own group and every output open. Returns None for a cell that is no spare, else the faults found (none
+# for a proper spare).
 def spare_faults(inst):
     name = unescape(inst.getName())
     if not fnmatch.fnmatchcase(name, "spare_*"):
         return None
-    faults = []
+    group = spare_group(name)
+    faults = [] if group else [f"name has no group (spare_gNN_KIND_I)"]
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -168,6 +176,9 @@ def spare_faults(inst):
         driver = driver_of(net)
         if driver is None or not is_tie(driver.getInst().getMaster()):
             faults.append(f"input {pin} is on {unescape(net.getName()) if net else 'no net'}, not on a tie cell")
+        elif group and spare_group(unescape(driver.getInst().getName())) != group:
+            faults.append(f"input {pin} is on the tie cell {unescape(driver.getInst().getName())}, "
+                          f"not on one of group {group}")
     return faults
 
 

@@ -52,12 +52,20 @@ def is_tie(master):
     return master.startswith(("TIEHI", "TIELO"))
 
 
-# Faults of every cell named spare_*: an input not on a tie cell's net, or an output on a net
+# The group of a spare named spare_gNN_KIND_I, or None
+def spare_group(name):
+    match = re.match(r"^(spare_g\d+)_", name)
+    return match.group(1) if match else None
+
+
+# Faults of every cell named spare_*: an input not on the net of a tie cell of its own group, or an output on a net
 def spare_faults(instances, ports):
-    tie_nets = set()
-    for master, _, pins in instances:
+    tie_nets = {}
+    for master, name, pins in instances:
         if is_tie(master):
-            tie_nets.update(unescape(net) for net in pins.values() if net)
+            for net in pins.values():
+                if net:
+                    tie_nets[unescape(net)] = name
     faults = {}
     for master, name, pins in instances:
         if not fnmatch.fnmatchcase(name, "spare_*"):
@@ -66,12 +74,16 @@ def spare_faults(instances, ports):
         if cell is None:
             faults[name] = [f"{master} is no kit cell"]
             continue
-        found = []
+        group = spare_group(name)
+        found = [] if group else ["name has no group (spare_gNN_KIND_I)"]
         for pin in sorted(cell["output"]):
             if pins.get(pin) and not is_tie(master):
                 found.append(f"output {pin} drives {unescape(pins[pin])}")
         for pin in sorted(cell["input"]):
-            if unescape(pins.get(pin, "")) not in tie_nets:
-                found.append(f"input {pin} is on {unescape(pins.get(pin, '')) or 'no net'}, not on a tie cell")
+            net = unescape(pins.get(pin, ""))
+            if net not in tie_nets:
+                found.append(f"input {pin} is on {net or 'no net'}, not on a tie cell")
+            elif group and spare_group(tie_nets[net]) != group:
+                found.append(f"input {pin} is on the tie cell {tie_nets[net]}, not on one of group {group}")
         faults[name] = found
     return faults

@@ -104,7 +104,8 @@ check-scan-shift:
 	@echo "$@: reads $(SCAN_NETLIST), $(SCAN_CHAINS)"
 	$(call scan_shift_run,$(CHECKS_BUILD)/scan_shift,$(BAD))
 
-# A chain cut in the middle must fail the simulation, and a spare_* flop on a working net the count of flops
+# A chain cut in the middle must fail the simulation, and a spare_* flop on a working net or on another group's tie
+# cell the count of flops
 check-scan-shift-bad:
 	$(need_layout)
 	@echo "$@: reads $(SCAN_NETLIST), $(SCAN_CHAINS)"
@@ -114,7 +115,8 @@ check-scan-shift-bad:
 	@grep -q "^scan_shift: FAIL" $(CHECKS_BUILD)/scan_shift_bad/cut.log \
 	  || { echo "$@: FAIL, the cut chain failed without a verdict (log $(CHECKS_BUILD)/scan_shift_bad/cut.log)"; exit 1; }
 	@echo "$@: the cut chain failed as it must: $$(grep '^scan_shift: FAIL' $(CHECKS_BUILD)/scan_shift_bad/cut.log)"
-	@$(EXPECT_MISS) --log $(CHECKS_BUILD)/scan_shift_bad/spare.log --expect "spare_damage_flop" -- \
+	@$(EXPECT_MISS) --log $(CHECKS_BUILD)/scan_shift_bad/spare.log --expect "spare_damage_flop" \
+	  --expect "not on one of group spare_g99" -- \
 	  env $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift_bad/spare,spare)
 
 # Main bench past 128 rounds and through the wrap of ROUNDS, too long for the sign-off list; the bad input holds bit 7

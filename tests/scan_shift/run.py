@@ -79,6 +79,12 @@ def main():
         text = text[:anchor] + f" SDFHx1_ASAP7_75t_R spare_damage_flop (.CLK(1'b0), .D({net}), .SE(1'b0), " \
                                f".SI(1'b0));\n" + text[anchor:]
         print(f"{NAME}: BAD given, spare_damage_flop added with its D on {net} in the copy", flush=True)
+        # and a spare flop of group 99 tied to the tie cell of group 98
+        anchor = text.rfind("endmodule")
+        text = text[:anchor] + " wire spare_g98_tie_lo;\n TIELOx1_ASAP7_75t_R spare_g98_tielo_0 (.L(spare_g98_tie_lo));\n" \
+                               " SDFHx1_ASAP7_75t_R spare_g99_sdff_0 (.CLK(spare_g98_tie_lo), .D(spare_g98_tie_lo), " \
+                               ".SE(spare_g98_tie_lo), .SI(spare_g98_tie_lo));\n" + text[anchor:]
+        print(f"{NAME}: BAD given, spare_g99_sdff_0 added on the tie cell of group 98 in the copy", flush=True)
 
     # Every scan flop of the netlist must be on a chain, except spares with every input tied and every output open
     instances = read_instances(text)
