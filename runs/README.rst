@@ -115,3 +115,14 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 9,185
      - run08_release_1_1_local.rst
+   * - 09
+     - release 1.1 with the spares clear of 1.0 wire, one ``make signoff`` from a fresh clone of ``281ae42``:
+       SIGNOFF PASS on 1.0 and on the ECO with ``--release``; own check ``check-eco-timing`` failed (8 endpoint and
+       corner pairs, 2 of them inside the block)
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run09_release_1_1_spares_clear.rst

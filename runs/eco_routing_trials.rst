@@ -1,12 +1,12 @@
 ECO routing trials: held wires, kept launching nets and the local mode
-=====================================================================
+======================================================================
 
 The first build of release 1.1 (runs 06 and 07, ``ECO_ROUTING=router``) misses one of its own ECO targets: no
 non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack (``check-eco-timing``; 78 such endpoints at FF
 and 72 to 75 at SS). These trials held the wires that the ECO need not touch, measured the result, and found two
 causes: the coupling that moved 1.0 wires took from their neighbours, and, at the output ports, the choice of the
 register that the port budgets count from. The last mode, ``local``, became the routing of release 1.1 from commit
-``6e3d09c`` on (run 08). The router mode still builds the first 1.1 layout byte for byte (DEF SHA-256
+``6e3d09c`` on (run 08), and from commit ``92218cc`` on it moves spares clear of 1.0 wire (run 09). The router mode still builds the first 1.1 layout byte for byte (DEF SHA-256
 ``c9d7b9e6...``, checked on commits ``e4c7a1b``, ``bcd70c4`` and by run 07).
 
 How each trial was made and judged
@@ -68,11 +68,24 @@ in the working tree with ``--release`` (SIGNOFF PASS, 31 passed, before run 08 r
      - 66 / 11 (the 66 are outputs; func_B FF: 0)
      - -2.07 / -0.95
      - none
-   * - Local, kept wires fixed (release from run 08)
+   * - Local, kept wires fixed (release in run 08)
      - ``a3afde5``, ``1e89749b``
      - -1.0
      - 66 / 1 (the 66 are outputs)
      - -2.04 / -0.56
+     - none
+   * - Local, spares moved clear of 1.0 wire within 4 rows and 40 sites of their legalized place (not kept)
+     - working tree, ``1154ddb1``
+     - -1.0
+     - 66 / 66 (all outputs)
+     - -2.11 / -4.72
+     - none
+   * - Local, spares moved clear of 1.0 wire within 8 rows and 80 sites, nearest their place in the group (release
+       from run 09)
+     - ``92218cc``, ``a86ae783``
+     - -1.0
+     - 0 / 2 (``coef_data[22]``, and ``u_cfg.rdata[3]/D`` inside the block)
+     - -0.18 / -0.55
      - none
 
 What each mode does
@@ -159,11 +172,56 @@ Also seen on the way
 - The standalone pin-access command reported every pin reachable while the router found 5 shut in. The rounds
   therefore read the pins from the router's own report and try again.
 
+Spares clear of 1.0 wire (commit ``92218cc``)
+---------------------------------------------
+
+- **Where the releases came from.** In the first routing round of the run 08 layout the router named 23 held nets in
+  37 violations, and 23 of those violations involved a spare: a spare flop's pin, or a spare group's tie net at a
+  spare's pin, under a held M2 wire. ``_031233_``, the net behind the one endpoint left inside the block, was one of
+  them: its M2 wire ran over the scan-enable pin of ``spare_g26_sdff_0``, the router moved 1.2 um of it up to M4, and
+  the net came out 0.045 fF lighter, which made its full adder 0.52 ps faster at SS. A one-off comparison of the 1.0
+  wire with the spares' pins (script not kept) found held M1 or M2 metal over a signal pin of 301 of the 585
+  spares, among them every spare flop named in a violation.
+- **The change.** In the local mode a spare whose signal pins lie under another net's 1.0 wire on M1 or M2 now moves,
+  after legalization, to a free site within 8 rows and 80 sites where none does, the one nearest its place in the
+  group (``eco/eco.tcl``, ``eco/settings.tcl``). 295 spares moved, by 5.7 um at most; 5 spare flops
+  (``spare_g15``, ``g19``, ``g20``, ``g22``, ``g24``) found no such site and stay under 1.0 wire. A later metal fix
+  also finds the moved spares' pins open. The farthest control register lies 14.8 um from a group (14.9 before).
+- **What it gave.** Held nets released fell from 50 to 34 and removed 1.0 wire from 460 to 448 um; ``_031233_``
+  keeps its 1.0 wire, and its endpoint ends 0.02 ps above its 1.0 slack.
+- **A first version searched only 4 rows and 40 sites, nearest the legalized place** (working tree, DEF
+  ``1154ddb1``). It left 9 spare flops under 1.0 wire and put the farthest control register 15.1 um from a group,
+  over the plan's 15 um, so it was not kept. No endpoint inside the block lost more than 0.36 ps there, but all 66
+  coefficient outputs lost up to 2.11 ps at FF and 4.72 ps at SS through the reference register.
+- **What is left inside the block.** On the kept layout ``u_cfg.rdata[3]/D`` loses 0.52 ps at SS in func_A and
+  func_B (+136.5 ps left). Its capture clock, ``clk_cfg``, comes from the clock divider, and the new tie net of
+  spare group 42 runs 1.9 um beside the divider's output net ``_012160_`` on M3, two tracks away: 0.074 fF of
+  coupling, which delays ``clk_cfg`` by 0.31 ps at SS. The launching net of ``u_solver.delay[67]`` came out 0.015 fF
+  lighter, and the data arrives 0.21 ps earlier. 12 endpoints inside the block lose more than 0.3 ps at SS in
+  func_A (2 in the first version), most of them registers of the coefficient stream, whose paths were not read.
+- **The outputs still follow the reference register.** On the kept layout the coefficient outputs lose at most
+  0.55 ps (``coef_data[22]``, SS) and ``scan_out[3]`` and ``scan_out[4]`` lose 3.98 and 4.12 ps at FF and 5.91 and
+  6.19 ps at SS; on the first version the coefficient outputs lost 2 to 5 ps. The layouts differ only in where a
+  few hundred spares stand, which shows again that the outputs' result is set by which register ends nearest the mean
+  clock arrival, not by their own paths.
+
+Blockages around the clock network (not kept)
+---------------------------------------------
+
+To keep new wire off the clock network, a trial traced it from the tree's nets back through the cells that make its
+roots (451 nets, the divider's output among them) and put a blockage 0.1 um wide around each held clock wire on M3
+to M7 in every routing session, except where a routed net's wire or a new cell lay within reach (14,815
+blockages). The router counts a blockage against held metal as a violation: the first round reported 46,816
+violations against held metal and released 10,454 held nets, so the trial was stopped in its second round and not
+measured. Keeping new wire off the clock network would need the blockages cut around every held wire, or a spacing
+rule that the router applies to the clock nets alone; neither was tried.
+
 What would come next
 --------------------
 
 At the output ports only a change of the rule can help: judged against the release's reference register, or by the
 outputs' own data arrival, the local layout would meet it (the outputs' data arrives at most 0.03 ps earlier than in
 1.0 at FF and 0.20 ps at SS, ``make eco-port-reference`` on the run 08 layout). The project has not changed the
-rule. Inside the block, the one endpoint left would need the released full-adder net to keep its 1.0 wire exactly,
-for example by moving the new wire that the router found in violation instead of the held one.
+rule. Inside the block, the spares no longer make the router move held nets, but new wire still couples to its
+neighbours: the endpoint left in release 1.1 loses through the clock divider's output net, beside which a spare
+group's tie net runs. New wire kept at a distance from the clock network (see above) is the next step there.
