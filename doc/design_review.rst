@@ -160,9 +160,11 @@ fixed before the ECO was built.
        records. The class and setup rules pass. The per-endpoint rule fails, listed as open: in the first build of
        1.1 (run 06) on 78 endpoints at FF and 72 to 75 at SS; in release 1.1 as rebuilt with the held and kept
        wires (run 08) on the 66 coefficient outputs at FF in each functional mode, ``scan_out[3]`` and
-       ``scan_out[4]`` at FF in scan_shift, and one endpoint inside the block at SS (-0.56 ps). The outputs lose
-       through the port budgets' reference register, which each layout chooses anew and no routing can hold
-       (``make eco-port-reference``; record "ECO routing trials").
+       ``scan_out[4]`` at FF in scan_shift, and one endpoint inside the block at SS (-0.56 ps); in release 1.1 with
+       the spares clear of 1.0 wire (run 09) on ``scan_out[3]`` and ``scan_out[4]`` at FF and SS, ``coef_data[22]``
+       at SS, and one endpoint inside the block at SS (``u_cfg.rdata[3]/D``, -0.52 ps). The outputs lose through
+       the port budgets' reference register, which each layout chooses anew and no routing can hold (``make
+       eco-port-reference``; record "ECO routing trials").
    * - ECO1-2
      - medium
      - A goal of +20 ps on the sign-off command's hold figure cannot pass, since that figure is the worst over every
@@ -175,9 +177,12 @@ fixed before the ECO was built.
      - The spare scan flops fail the scan shift check (scan flops against the chain list) and the floorplan check
        (a flop on no chain). The own checks named the 1.0 build folder, and the floorplan check read a placement
        file that the ECO build lacks, so a pass on 1.1 could quietly check 1.0 again.
-     - The own checks recognise spares by name and structure (inputs tied, output open) and count them apart,
-       take their layout from the folder they are given, judge the ECO's final DEF and print what they read.
-     - Every own check run on both layouts by ``make signoff``, with the folder printed.
+     - The own checks recognise spares by name and structure (every input on a tie cell of the spare's own group,
+       output open) and count them apart, take their layout from the folder they are given, judge the ECO's final
+       DEF and print what they read.
+     - Every own check run on both layouts by ``make signoff``, with the folder printed. The bad inputs of the
+       floorplan and scan shift checks add a spare flop on a working net and, from commit ``281ae42``, one tied to
+       another group's tie cell; both checks catch both.
    * - ECO1-4
      - medium
      - Views of 1.1 placed beside those of 1.0 in ``handoff/`` match the 1.0 configuration's rebuilt entries, so

@@ -332,7 +332,10 @@ The layout holds 45 groups of spare cells for fixes in the metal layers. Each gr
 through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input from the tie net and
 wire it to the fix in metal. A spare flop needs its clock pin moved from the tie net to a leaf net of its domain,
 since no tree reaches it. Every register of the pilot scheduler, the configuration registers, the correlator control
-and the coefficient stream lies within 15 um (Manhattan) of a group.
+and the coefficient stream lies within 15 um (Manhattan) of a group. No 1.0 wire on M1 or M2 crosses a signal pin
+of a spare, except at the spare flops of groups 15, 19, 20, 22 and 24, which found no clear site near their group;
+a fix that uses one of those five must move the crossing wire. The table gives the centre that each group was
+placed around; every spare cell's origin lies within 7.3 um (Manhattan) of its group's centre.
 
 .. include:: spare_groups.rst
 

@@ -512,23 +512,32 @@ from commit ``6e3d09c``):
   ``eco/fix_kept.py`` marks it fixed except for its pieces on M1 to M3 at that input and on M1 and M2 over a cell
   that the ECO added, so that the router only adds the piece to the delay cell. New nets route at twice the
   spacing.
+- A spare whose signal pins lie under another net's 1.0 wire on M1 or M2 moves, after legalization, to the free
+  site within 8 rows and 80 sites of it where none does, the one nearest its place in the group (295 spares, 5.7 um
+  at most), since the router could otherwise reach its pins only by moving the held net, and a later metal fix
+  would find them covered too. Five spare flops find no such site and stay (section Spare cells).
 - Where held metal shuts a new pin in, or the router names a held net in a violation, that net is released: it
-  gets its own wire back and the router repairs it in place (45 nets in the first round).
+  gets its own wire back and the router repairs it in place (30 nets in the first round, 34 in all).
 - The routed nets are spliced into the round's DEF (``eco/splice.py``), and the load rounds (section Scan-input hold) move a delay cell whose launching net came out lighter than in 1.0 and route it again. After the last round
   the fixed wire is written back as ordinary wiring.
 
 Three other modes were built and measured (record "ECO routing trials" in ``runs/``). ``router``, the first build
 of 1.1, lets the router work on the whole database: it removed 2,920 um of 1.0 wire and 73 endpoints inside the block
 lost more than 0.5 ps of hold at SS. ``held`` also routed the launching nets anew and ``keep`` routed released nets
-anew, and both lost more. The local mode removes 460 um of 1.0 wire, the largest piece 2.1 um, and leaves one
-endpoint inside the block 0.56 ps below its 1.0 hold slack at SS, for 1.0 ps of func_A setup.
+anew, and both lost more. The local mode removed 460 um of 1.0 wire, the largest piece 2.1 um, and left one
+endpoint inside the block 0.56 ps below its 1.0 hold slack at SS, for 1.0 ps of func_A setup; that endpoint's net
+had been released around a spare flop. With the spares clear of 1.0 wire (from commit ``92218cc``), 448 um are
+removed and the endpoint keeps its 1.0 slack, but another one, ``u_cfg.rdata[3]/D``, ends 0.52 ps below its 1.0
+slack at SS: a spare group's new tie net runs beside the clock divider's output net and delays ``clk_cfg`` by 0.31 ps.
 
 The per-endpoint rule still fails at the output ports. Their budgets count from the register nearest the mean
 clock arrival, which each layout chooses anew (section Budgets): the ECO's new wires move the registers' clock
 arrivals by hundredths of a picosecond, the choice falls on another register, and an output's hold slack moves with
-the clock path that this register shares with the output's own. In release 1.1 the ``coef_data``, ``coef_valid``
-and ``coef_last`` outputs lose about 2 ps at FF this way while their data arrives 0.03 ps earlier at worst. No
-routing can hold the choice, so the rule, as written, stays open (``signoff/pending``).
+the clock path that this register shares with the output's own. The run 08 layout of release 1.1 lost about 2 ps
+at the ``coef_data``, ``coef_valid`` and ``coef_last`` outputs at FF this way while their data arrived 0.03 ps
+earlier at worst; the current layout loses 0.55 ps at ``coef_data[22]`` at SS and about 4 to 6 ps at ``scan_out[3]``
+and ``scan_out[4]`` in scan_shift. No routing can hold the choice, so the rule, as written, stays open
+(``signoff/pending``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -581,5 +590,7 @@ The groups are placed in two steps:
   capacitance), well inside the units' setup slack.
 
 Each group's centre is moved to the nearest bin of eight rows that has free room for twice the group's area, so that
-the legalizer keeps the group together. After placement the farthest control register lies 14.9 um from a group.
-The groups are listed by place in the integration notes.
+the legalizer keeps the group together. In the local routing mode, a spare whose signal pins lie under 1.0 wire then
+moves clear of it (section Routing of the changed nets); five spare flops (groups 15, 19, 20, 22 and 24) find no
+clear site nearby and stay where the legalizer put them. After placement the farthest control register lies
+14.8 um from a group. The groups are listed by place in the integration notes.

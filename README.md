@@ -9,27 +9,29 @@ layout. Its die is 132.9 x 197.6 um. Release 1.1, the current one, is the first 
 1.0: 2,750 delay cells raise the hold margin of the scan connections, and 45 groups of spare cells (585 cells) allow
 later fixes in metal, for 60,428 placed cells besides the macros.
 
-![Layout of release 1.1 (run 08): spare groups in red, delay cells in blue, macros in grey](runs/run08_layout.png)
+![Layout of release 1.1 (run 09): spare groups in red, delay cells in blue, macros in grey](runs/run09_layout.png)
 
 ## Targets
 
-Figures are from run 08, one `make signoff` from a fresh clone of commit `1fac932` (`runs/run08_release_1_1_local.rst`),
-on the release 1.1 layout, unless the row names another record. Run 08 built the ECO with its routing held in place
-(`ECO_ROUTING=local`, the default from commit `6e3d09c`); runs 06 and 07 had built the first layout of 1.1, which the
-router made on the whole database (`runs/run06_release_1_1.rst`, `runs/run07_release_1_1_again.rst`). The same command
-rebuilt release 1.0 and signed it off again with the figures of run 04.
+Figures are from run 09, one `make signoff` from a fresh clone of commit `281ae42`
+(`runs/run09_release_1_1_spares_clear.rst`), on the release 1.1 layout, unless the row names another record. Run 09
+built the ECO with its routing held in place (`ECO_ROUTING=local`, the default from commit `6e3d09c`) and its spares
+moved clear of 1.0 wire (from commit `92218cc`). Run 08 (`runs/run08_release_1_1_local.rst`) had built the same
+cells without that move, and runs 06 and 07 the first layout of 1.1, which the router made on the whole database
+(`runs/run06_release_1_1.rst`, `runs/run07_release_1_1_again.rst`). The same command rebuilt release 1.0 and signed
+it off again with the figures of run 04.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B); 34,844 and 35,864 at `GUARD` and `TURNAROUND` 255 | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.1 / +253.3 / +516.2 ps (1.0: +37.2 / +253.7 / +516.3) | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.2 / +253.2 / +516.2 ps (1.0: +37.2 / +253.7 / +516.3) | met |
 | Hold at SS and FF, every mode | slack at least 0 | +10.2 ps worst, at FF (1.0: +8.4) | met |
 | Hold of every scan connection at FF, every mode (ECO) | at least +20 ps | +21.0 ps (1.0: +8.4, 2,197 under +20) | met |
-| ECO: setup change per mode | at most 2 ps worse than 1.0 | -1.0 / -0.3 / -0.2 ps | met |
-| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | at FF the 66 coefficient outputs in func_A and func_B (by up to 2.04 ps) and `scan_out[3]`, `scan_out[4]` in scan_shift (4.11 ps) lose more, through the port budgets' reference register; inside the block one endpoint at SS (0.56 ps) | not met |
+| ECO: setup change per mode | at most 2 ps worse than 1.0 | -1.0 / -0.5 / -0.2 ps | met |
+| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | `scan_out[3]`, `scan_out[4]` in scan_shift (up to 4.12 ps at FF, 6.19 at SS) and `coef_data[22]` at SS in func_A and func_B (0.55 ps) lose more, through the port budgets' reference register; inside the block `u_cfg.rdata[3]/D` at SS in func_A and func_B (0.52 ps) | not met |
 | ECO: worst hold of each path class | not below 1.0 | every class at or above its 1.0 worst in every mode and corner | met |
-| ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,584 nets routed again | met |
-| Spare cells | about 1% of the cells, control registers within reach | 585 cells (1.02%), every control register within 14.9 um | met |
+| ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,570 nets routed again | met |
+| Spare cells | about 1% of the cells, control registers within reach | 585 cells (1.02%), every control register within 14.8 um | met |
 | Insertion delay, core / sample roots | 350 ps | 326 / 262 ps | met |
 | Insertion delay, clk_cfg / cfg_clk port | 420 ps | 345 / 390 ps | met |
 | Skew, core / sample / clk_cfg | 80 ps | 44 / 26 / 9 ps | met |
@@ -48,48 +50,57 @@ rebuilt release 1.0 and signed it off again with the figures of run 04.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 08 (commit `1fac932`), made by `make eco` from the routed database of release 1.0
+Release 1.1 is the layout of run 09 (commit `281ae42`), made by `make eco` from the routed database of release 1.0
 (plan, section Engineering change of release 1.1). Its RTL, constraints and layout flow are those of 1.0. It
-replaces the first layout of 1.1 (run 06, commit `d33248d`), which had the same cells but let the router move any
-wire; `make eco ECO_ROUTING=router` still builds that one. Release notes and rebuild steps are in
-`doc/release_notes.rst`. Both sign-off runs of run 08 passed, but one own check of the ECO did not (the hold
-comparison with 1.0 below), so release 1.1 is not fully signed off.
+replaces the layout of run 08 (commit `1fac932`), which had the same cells with the spares where the legalizer put
+them, and the first layout of 1.1 (run 06, commit `d33248d`), which let the router move any wire; `make eco
+ECO_ROUTING=router` still builds that one. Release notes and rebuild steps are in `doc/release_notes.rst`. Both
+sign-off runs of run 09 passed, but one own check of the ECO did not (the hold comparison with 1.0 below), so
+release 1.1 is not fully signed off.
 
 Closed:
 
-- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 08 (31 checks passed,
-  3 not applicable: antenna, levels, faults), with the frozen check, the ECO's goals on setup and hold, the views in `handoff/1.1/` and the
-  ECO's own rows of `runs/signoff.csv` judged. In the same run release 1.0 passed under its own configuration and
-  rows.
+- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 09 (31 checks passed,
+  3 not applicable: antenna, levels, faults), with the frozen check, the ECO's goals on setup and hold, the views in
+  `handoff/1.1/` and the ECO's own rows of `runs/signoff.csv` judged. In the same run release 1.0 passed under its own
+  configuration and rows.
 - Scan connections: every one has at least +21.0 ps of hold at FF in every mode, on the sign-off run's parasitics
   (`make check-scan-hold`, which fails on 1.0 as it must).
-- Spares: 45 groups, placed on a grid and over the control units, every input tied and every output open, held
-  against resizing and removal, and listed by place in the integration notes.
+- Spares: 45 groups, placed on a grid and over the control units, every input tied to its own group's tie cell and
+  every output open, held against resizing and removal, and listed by place in the integration notes. No 1.0 wire
+  on M1 or M2 crosses a spare's signal pin except at five spare flops.
 - The three surviving mutants of the control draw of 1.0 are settled: the guard mutant is killed by the `timeout`
   run, the `diff_valid` mutant is proved equivalent, and the draining mutant is killed by the own drain-reset check
   (`tb/README.rst`).
-- Own checks, all run by `make signoff` on both layouts: scan shift through all 16 chains with the 45 spare flops counted apart, scan-connection hold, four-state reset, rate switch and its sweep, strobe latency, held data, the 258-round run, the drain reset, clock tree, SLVT share, utilization and floorplan, idle power, the read-back of the views of each release and the mutant proofs. All pass on both layouts except the ECO comparison below.
+- Own checks, all run by `make signoff` on both layouts: scan shift through all 16 chains with the 45 spare flops
+  counted apart, scan-connection hold, four-state reset, rate switch and its sweep, strobe latency, held data, the
+  258-round run, the drain reset, clock tree, SLVT share, utilization and floorplan, idle power, the read-back of the
+  views of each release and the mutant proofs. All pass on both layouts except the ECO comparison below.
 
 Open or weak:
 
 - The ECO comparison with 1.0 (`make check-eco-timing`) fails on one of its rules, so `make signoff` ends with
-  `signoff: failed: check-eco-timing`. No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack. At FF
-  the 66 coefficient outputs (`coef_data`, `coef_valid`, `coef_last`) lose up to 2.04 ps in func_A and func_B, and
-  `scan_out[3]` and `scan_out[4]` 3.96 and 4.11 ps in scan_shift; inside the block one endpoint,
-  `u_solver.final4_delay[13]/D`, loses 0.56 ps at SS in every mode (+129.1 ps left). Every class keeps its 1.0
-  worst, and setup is within 1.0 ps. The item is listed in `signoff/pending`.
+  `signoff: failed: check-eco-timing`. No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack. In
+  scan_shift `scan_out[3]` and `scan_out[4]` lose 3.98 and 4.12 ps at FF and 5.91 and 6.19 ps at SS, and in func_A
+  and func_B `coef_data[22]` loses 0.55 ps at SS; inside the block `u_cfg.rdata[3]/D` loses 0.52 ps at SS in func_A
+  and func_B (+136.5 ps left). Every class keeps its 1.0 worst, and setup is within 1.0 ps. The item is listed in
+  `signoff/pending`.
 - The outputs lose because their budgets count from the register nearest the mean clock arrival, which each layout
-  chooses anew: the ECO's new wires move the registers' clock arrivals by hundredths of a picosecond, the choice falls
-  on a register that shares less of the clock tree with the output registers, and the reconvergence credit drops
-  (11.22 to 8.71 ps at `coef_data[59]`, whose data arrives only 0.03 ps earlier). No routing of the ECO can hold that
-  choice (`make eco-port-reference`, `runs/eco_routing_trials.rst`), so the rule as written cannot be met there.
-- Inside the block the losses came from 1.0 wire that the ECO removed. The first layout of 1.1 removed 2,920 um and
-  lost 73 endpoints at SS; the release holds every unchanged wire, keeps each launching net's 1.0 wire fixed, and
-  gives a net that the router must release its own wire back (460 um removed, `make eco-wire-change`).
+  chooses anew: the ECO's new wires move the registers' clock arrivals by hundredths of a picosecond, the choice
+  falls on another register, and the output's slack moves with the clock path that register shares with the output
+  register (for `scan_out[4]` at FF the reconvergence credit fell from 19.76 to 15.49 ps while its data arrives
+  0.06 ps later). Which outputs lose is a matter of that choice: run 08's layout, with the same cells, lost up to
+  2.04 ps at the 66 coefficient outputs at FF instead. No routing of the ECO can hold the choice
+  (`make eco-port-reference`, `runs/eco_routing_trials.rst`), so the rule as written cannot be met there.
+- Inside the block the losses come from the ECO's wiring. Removed 1.0 wire was the main cause (the first layout of
+  1.1 removed 2,920 um and lost 73 endpoints at SS; the release removes 448 um, `make eco-wire-change`). The last
+  one comes from new wire beside the clock network: spare group 42's tie net runs beside the clock divider's output
+  net and delays `clk_cfg` by 0.31 ps at SS. A trial that kept new wire off the clock network by blockages failed,
+  since the router counts a blockage against held metal as a violation (record "ECO routing trials").
 - The endpoint comparison and the scan-connection check time in the layout tool, which is more pessimistic than the
   sign-off command at some solver registers. The ECO matches loads on the layout tool's own extraction.
-- The spare flops get no clock until a fix connects them, and no check tells whether a spare is tied to its own
-  group's tie cell.
+- The spare flops get no clock until a fix connects them. Five spare flops (groups 15, 19, 20, 22 and 24) have 1.0
+  wire over a signal pin.
 - Everything listed as open or weak for release 1.0 below still holds for 1.1, except the scan hold margin and the
   control-draw mutants.
 
@@ -208,12 +219,12 @@ is more than 2 ps worse, or when an endpoint is lost or added. `check-eco-timing
 its own table in which one endpoint of func_A is 1 ps worse at FF, and with a copy of its report in which func_B's setup
 is 3 ps worse, and passes only when all three are caught.
 
-On the ECO database of release 1.1 (run 08) every own check of `make own-checks` and `make checks` passes with the
+On the ECO database of release 1.1 (run 09) every own check of `make own-checks` and `make checks` passes with the
 variables above. `check-scan-hold` finds every scan connection at +21.0 ps or more at FF in every mode.
-`check-eco-timing` fails on its per-endpoint rule only: at FF 66 outputs in func_A and in func_B lose more than
-0.5 ps (worst 2.04 ps at `coef_data[59]`) and 2 in scan_shift (4.11 ps at `scan_out[4]`), and at SS one endpoint in
-each mode (0.56 ps at `u_solver.final4_delay[13]/D`). Every class keeps its 1.0 worst, and setup at SS changes by
--1.0, -0.3 and -0.2 ps in func_A, func_B and scan_shift. `make eco-port-reference` splits each output's change into
+`check-eco-timing` fails on its per-endpoint rule only: in scan_shift `scan_out[3]` and `scan_out[4]` lose more
+than 0.5 ps at FF and SS (worst 6.19 ps), and at SS in func_A and func_B `coef_data[22]` (0.55 ps) and
+`u_cfg.rdata[3]/D` (0.52 ps). Every class keeps its 1.0 worst, and setup at SS changes by -1.0, -0.5 and -0.2 ps in
+func_A, func_B and scan_shift. `make eco-port-reference` splits each output's change into
 its data arrival, the clock arrival at its reference register and the reconvergence credit, and `make
 eco-wire-change` measures the 1.0 wire that the ECO removed; both are reports, not checks.
 
@@ -226,7 +237,8 @@ The checks have these known weaknesses:
   The hold slack of output ports differs by up to 23.8 ps, because the port budgets count from the mean clock arrival
   that each timer measures. The ECO comparison times both layouts in the same session, so these offsets cancel unless
   the ECO changes the paths.
-- A spare input may sit on the tie cell of another spare group, which no check tells apart.
+- The floorplan and scan shift checks tell a spare tied to another group's tie cell by the group in the names
+  (`spare_gNN_`), not by where the cells stand.
 - The comparison of an ECO covers hold in every mode and corner but setup only through the worst figure of each mode.
 
 ## Documents
