@@ -161,6 +161,87 @@ proc in_macro {x y boxes margin} {
   return 0
 }
 
+# Clock sources: the cells on the nets that lead to a clock net's driver through the inputs of combinational cells and
+# the clock pins of sequential ones without being clock nets themselves (the divider, the inverter and buffer after
+# it, the test multiplexers and their select), and the cells on clock nets that a port drives (the root gates). Their
+# nets carry a fraction of a femtofarad, so a spare group's tie net beside them moves every arrival of that clock: in
+# the modes of spare_clock_modes, no group and no moved spare comes within spare_clock_clearance of one.
+proc clock_sources {} {
+  global block
+  set found {}
+  set todo {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    lappend todo $net
+    if {[llength [$net getBTerms]] > 0} {
+      foreach iterm [$net getITerms] {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inputs {}
+      set sequential 0
+      foreach term [[$iterm getInst] getITerms] {
+        if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
+          lappend inputs $term
+          if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+            set sequential 1
+          }
+        }
+      }
+      foreach term $inputs {
+        if {$sequential && [[$term getMTerm] getSigType] ne "CLOCK"} {
+          continue
+        }
+        set next [$term getNet]
+        if {$next eq "NULL" || [$next isSpecial] || [dict exists $found [$next getName]]} {
+          continue
+        }
+        dict set found [$next getName] 1
+        lappend todo $next
+        foreach other [$next getITerms] {
+          dict set cells [[$other getInst] getName] 1
+        }
+      }
+    }
+  }
+  set boxes {}
+  foreach name [lsort [dict keys $cells]] {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  return $boxes
+}
+set clock_source_boxes {}
+if {$routing in $spare_clock_modes} {
+  set clock_source_boxes [clock_sources]
+  puts "eco: [llength $clock_source_boxes] clock source cells, kept $spare_clock_clearance um from spare cells"
+}
+
+# Whether a box, in microns, comes within spare_clock_clearance of a clock source cell
+proc near_clock_source {x0 y0 x1 y1} {
+  global clock_source_boxes spare_clock_clearance
+  foreach box $clock_source_boxes {
+    lassign $box cx0 cy0 cx1 cy1
+    if {$cx0 < $x1 + $spare_clock_clearance && $cx1 > $x0 - $spare_clock_clearance
+        && $cy0 < $y1 + $spare_clock_clearance && $cy1 > $y0 - $spare_clock_clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Free area in bins of eight rows, so that each group goes where its cells fit
 set bin [expr {8 * [microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
 set bin_columns [expr {int(ceil(([microns [$core xMax]] - [microns [$core xMin]]) / $bin))}]
@@ -192,9 +273,14 @@ foreach {label cell copies} $spare_mix {
   set group_area [expr {$group_area + $copies * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Move a group's centre to the nearest bin with room for twice its cells, and take that room
+# Half the width and height of a group's cells around its centre, as placed below (four to a row)
+set group_half_width [expr {2.0 * $spare_cell_step + 1.0}]
+set group_half_height [expr {2.0 * [microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+
+# Move a group's centre to the nearest bin with room for twice its cells, away from the clock sources, and take that
+# room
 proc free_bin {x y} {
-  global bin bin_columns bin_rows used core group_area
+  global bin bin_columns bin_rows used core group_area group_half_width group_half_height
   set column [expr {int(($x - [microns [$core xMin]]) / $bin)}]
   set row [expr {int(($y - [microns [$core yMin]]) / $bin)}]
   for {set ring 0} {$ring < 10} {incr ring} {
@@ -205,7 +291,11 @@ proc free_bin {x y} {
           continue
         }
         set taken [expr {[info exists used($c,$r)] ? $used($c,$r) : 0.0}]
-        if {$bin * $bin - $taken >= 2.0 * $group_area} {
+        set gx [expr {[microns [$core xMin]] + ($c + 0.5) * $bin}]
+        set gy [expr {[microns [$core yMin]] + ($r + 0.5) * $bin}]
+        if {$bin * $bin - $taken >= 2.0 * $group_area
+            && ![near_clock_source [expr {$gx - $group_half_width}] [expr {$gy - $group_half_height}] \
+                   [expr {$gx + $group_half_width}] [expr {$gy + $group_half_height}]]} {
           set distance [expr {abs($c - $column) + abs($r - $row)}]
           if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $c $r]
@@ -460,7 +550,9 @@ if {$routing in $spare_clear_modes} {
         }
         $inst setOrient [lindex $row_orient $row]
         $inst setLocation [expr {$row_x0 + $site * $site_width}] [expr {$row_y0 + $row * $row_height}]
-        if {[pins_crossed $inst]} {
+        set box [$inst getBBox]
+        if {[pins_crossed $inst] || [near_clock_source [microns [$box xMin]] [microns [$box yMin]] \
+                                       [microns [$box xMax]] [microns [$box yMax]]]} {
           continue
         }
         lset free_sites $row [lreplace $sites $site [expr {$site + $width_sites - 1}] {*}[lrepeat $width_sites 1]]

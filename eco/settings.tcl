@@ -39,6 +39,10 @@ set spare_pitch 27.0
 set spare_reach 15.0
 set spare_units {u_sched u_cfg u_corr u_coef}
 set spare_cell_step 1.3
+# In the modes of spare_clock_modes, no spare group and no moved spare comes within spare_clock_clearance (um) of a
+# clock source cell (eco/eco.tcl)
+set spare_clock_modes {local}
+set spare_clock_clearance 1.0
 # Local mode: a spare whose signal pins lie under 1.0 wire on these layers moves to a clear free site within
 # spare_move_rows rows and spare_move_sites sites of its legalized place, the one nearest its place in the group
 # (eco/eco.tcl)
