@@ -5,7 +5,8 @@ The port budgets count from the clock arrival at one reference register, the one
 session's corner. An output's hold slack therefore moves both with its own path and with the choice of that register.
 This report times every output port in each mode at FF and SS on both layouts (scripts/port_reference.tcl) and
 splits each change of slack into the change of data arrival, of the reference register's clock arrival and of the
-reconvergence credit. It is a report, not a check: it passes or fails nothing of the ECO's targets, and stops with
+reconvergence credit. For each clock it also lists how far the nearest registers lie from the mean arrival, which
+shows how small a change of clock arrival can make a layout count from another register. It is a report, not a check: it passes or fails nothing of the ECO's targets, and stops with
 an error only when a session or a table cannot be read.
 
     port_reference.py --base-def D --base-signoff S --def D --signoff S --work W
@@ -24,6 +25,7 @@ ROOT = HERE.parent
 MODES = ["func_A", "func_B", "scan_shift"]
 CORNERS = {"FF": "FAST_LIBS", "SS": "SLOW_LIBS"}
 COLUMNS = ["mode", "corner", "port", "slack_ps", "arrival_ps", "reference", "reference_ps", "credit_ps"]
+RANKING = ["mode", "corner", "clock", "registers", "rank", "register", "offset_ps"]
 LIMIT_S = 1800
 NAME = "port-reference"
 
@@ -68,6 +70,27 @@ def read(table, log):
     return rows
 
 
+def read_ranking(table):
+    """The five registers of each clock nearest its mean arrival, as {clock: (registers, [(offset, register)])}."""
+    path = Path(table).with_name(Path(table).stem + "_ranking.tsv")
+    if not path.is_file():
+        raise SystemExit(f"{NAME}: FAIL, {path} not found")
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != RANKING:
+            raise SystemExit(f"{NAME}: FAIL, {path} does not have the columns {' '.join(RANKING)}")
+        clocks = {}
+        for number, row in enumerate(reader, 2):
+            try:
+                count, offset = int(row["registers"]), float(row["offset_ps"])
+            except (TypeError, ValueError):
+                raise SystemExit(f"{NAME}: FAIL, {path}:{number}: unreadable line")
+            clocks.setdefault(row["clock"], (count, []))[1].append((offset, row["register"]))
+    if not clocks:
+        raise SystemExit(f"{NAME}: FAIL, {path} holds no clock")
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base-def", required=True)
@@ -97,6 +120,18 @@ def main():
     for process in running:
         process.wait(timeout=LIMIT_S)
     tables = {(side, mode, corner): read(table, log) for side, mode, corner, _, _, table, log in jobs}
+    rankings = {(side, mode, corner): read_ranking(table) for side, mode, corner, _, _, table, _ in jobs}
+
+    say("per layout, mode and corner: each clock's register nearest its mean arrival, which the budgets count from, "
+        "and how much further off the next one lies (ps)")
+    for side in ("release", "eco"):
+        for mode in MODES:
+            for corner in CORNERS:
+                for clock, (count, nearest) in sorted(rankings[(side, mode, corner)].items()):
+                    first = nearest[0]
+                    gap = nearest[1][0] - first[0] if len(nearest) > 1 else float("nan")
+                    say(f"  {side} {mode} {corner} {clock}: {count} registers, nearest {first[1]} at "
+                        f"{first[0]:.4f}, next {gap:+.4f} further, fifth at {nearest[-1][0]:.4f}")
 
     say("per mode and corner: reference register of the worst-changed output in each layout, and that output's "
         "slack change split into data arrival, reference clock arrival and reconvergence credit (ps)")

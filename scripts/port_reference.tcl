@@ -90,5 +90,49 @@ close $out
 if {$ports == 0} {
   fail "no output port has a hold path"
 }
+
+# How near the registers of each clock come to its mean arrival. The budgets count from the nearest; where the next
+# one lies only a little further off, a layout change that moves the clock arrivals by more than the gap makes the
+# next layout count from another register. The five nearest of each clock, ranked as the budgets rank them: by their
+# distance from the mean at the session's corner, then by name.
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  fail "the budgets' helper has no ::clock_arrival::sinks in this session"
+}
+set ranking [file rootname $table]_ranking.tsv
+set out [open $ranking w]
+puts $out [join {mode corner clock registers rank register offset_ps} "\t"]
+set ranked_clocks 0
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  set offsets {}
+  dict for {scene pins} [::clock_arrival::sinks $name] {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      set off [expr {abs($time - $mean)}]
+      if {![dict exists $offsets $pin] || [dict get $offsets $pin] < $off} {
+        dict set offsets $pin $off
+      }
+    }
+  }
+  if {[dict size $offsets] == 0} {
+    continue
+  }
+  set rows [lmap {pin off} $offsets {list $off [get_full_name $pin]}]
+  set rows [lsort -real -index 0 [lsort -index 1 $rows]]
+  set rank 0
+  foreach row [lrange $rows 0 4] {
+    incr rank
+    puts $out [join [list $mode $corner $name [dict size $offsets] $rank [lindex $row 1] [format %.6f [lindex $row 0]]] "\t"]
+  }
+  incr ranked_clocks
+}
+close $out
+if {$ranked_clocks == 0} {
+  fail "no clock reaches a register"
+}
+puts "$label $ranked_clocks clocks ranked in $ranking"
 puts "$label $ports output ports in $table"
 puts "$label session done"
