@@ -126,3 +126,14 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 9,185
      - run09_release_1_1_spares_clear.rst
+   * - 10
+     - release 1.1 with the spares kept 1 um from the clock source cells, one ``make signoff`` from a fresh clone of
+       ``345837a``: SIGNOFF PASS on 1.0 and on the ECO with ``--release``; own check ``check-eco-timing`` failed
+       (266 endpoint, mode and corner triples, all at output ports)
+     - +0.036
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 9,185
+     - run10_release_1_1_clock_sources.rst

@@ -6,7 +6,8 @@ non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack (``check-eco
 and 72 to 75 at SS). These trials held the wires that the ECO need not touch, measured the result, and found two
 causes: the coupling that moved 1.0 wires took from their neighbours, and, at the output ports, the choice of the
 register that the port budgets count from. The last mode, ``local``, became the routing of release 1.1 from commit
-``6e3d09c`` on (run 08), and from commit ``92218cc`` on it moves spares clear of 1.0 wire (run 09). The router mode still builds the first 1.1 layout byte for byte (DEF SHA-256
+``6e3d09c`` on (run 08), from commit ``92218cc`` on it moves spares clear of 1.0 wire (run 09), and from commit
+``6e44253`` on it keeps them 1 um from the clock source cells (run 10). The router mode still builds the first 1.1 layout byte for byte (DEF SHA-256
 ``c9d7b9e6...``, checked on commits ``e4c7a1b``, ``bcd70c4`` and by run 07).
 
 How each trial was made and judged
@@ -81,11 +82,23 @@ in the working tree with ``--release`` (SIGNOFF PASS, 31 passed, before run 08 r
      - -2.11 / -4.72
      - none
    * - Local, spares moved clear of 1.0 wire within 8 rows and 80 sites, nearest their place in the group (release
-       from run 09)
+       in run 09)
      - ``92218cc``, ``a86ae783``
      - -1.0
      - 0 / 2 (``coef_data[22]``, and ``u_cfg.rdata[3]/D`` inside the block)
      - -0.18 / -0.55
+     - none
+   * - Local, spares also kept 2 um from the clock source cells (not kept)
+     - working tree, ``3811c2f8``
+     - -1.0
+     - 0 / 66 (all outputs)
+     - -0.18 / -4.75
+     - none
+   * - Local, spares kept 1 um from the clock source cells (release from run 10)
+     - ``6e44253``, ``18a18460``
+     - -1.0
+     - 66 / 66 (all outputs)
+     - -2.11 / -4.69
      - none
 
 What each mode does
@@ -216,12 +229,51 @@ violations against held metal and released 10,454 held nets, so the trial was st
 measured. Keeping new wire off the clock network would need the blockages cut around every held wire, or a spacing
 rule that the router applies to the clock nets alone; neither was tried.
 
+Spares kept off the clock sources (commit ``6e44253``)
+-----------------------------------------------------
+
+- **Keep-out boxes around the clock network (not kept).** A first trial held each wire of the clock network (the
+  441 clock nets and the 10 nets that lead to their roots, traced back through combinational cells and clock pins)
+  with a second box one track wider on every side, on M2 to M7, except within 0.1 um of a pin of a changed net
+  (30,807 boxes, 7,734 left out). The router checks held shapes against each other: the first round reported 34,082
+  violations between those boxes and the held wires, vias and supply rails beside them (shorts, spacing, end of
+  line, and the kit's rectangle, width and on-grid rules, which a widened box breaks), and released 6,790 held nets,
+  the clock nets among them. It was stopped in its third round and not measured. Held metal cannot stand in for a
+  spacing rule with this router.
+- **The change.** The cause of the last endpoint inside the block was one tie net beside one clock source, so the
+  fix went to the spares' placement instead (``eco/eco.tcl``, ``eco/settings.tcl``). In the local mode no spare group
+  is placed, and no spare is moved clear of 1.0 wire, within 1 um of a clock source cell: the cells on the nets
+  that lead to a clock net's driver without being clock nets themselves (the divider, the inverter and buffer after
+  it, the test multiplexers and their select) and the cells on clock nets that a port drives (17 cells). The
+  divider's two nets carry 0.36 and 0.22 fF, so a few hundredths of a femtofarad move every arrival of its clock. Group 42 moves from
+  (70.2, 11.9) to (70.2, 9.7) um, below the divider (the message of commit ``6e44253`` gives (74.5, 16.2) um, the
+  place that the 2 um trial below gave it, by mistake). The spare ``spare_g20_ao22_0``, beside the forwarded clock's buffer, finds no
+  clear site farther off and stays under 1.0 wire, with the six spare flops of groups 9, 15, 19, 20, 22 and 24;
+  the record of run 09 counted five of those flops and missed group 9's. 294 spares moved clear of 1.0 wire, and
+  the router released 33 held nets (34 before).
+- **What it gave.** In the sign-off extraction the divider's output net ``_012160_`` keeps its 1.0 capacitance
+  (0.359 fF; 0.396 fF in run 09; one-off comparison of the two extractions, script not kept), and
+  ``u_cfg.rdata[3]/D`` ends 0.25 ps below its 1.0 slack at SS (0.52 ps in run 09), what its earlier data leaves. No endpoint
+  inside the block loses more than 0.36 ps in any mode or corner (``u_capture[1].u_capture.u_ram.u_macro`` data
+  input 22 at SS). The forwarded clock's port net ``net2552`` still gains 0.009 fF (1%).
+- **A clearance of 2 um** (working tree, DEF ``3811c2f8``) gave the same endpoints inside the block and the same
+  capacitance of the clock source nets in the sign-off extraction, but left six more spares of group 20 under
+  1.0 wire, so 1 um was kept.
+- **The outputs again.** The three layouts with the same delay cells (run 09's and the two clearances) differ only in
+  where a few dozen spares stand, and their coefficient outputs lose up to 0.55, 4.75 and 4.69 ps at SS and 0, 0
+  and 2.11 ps at FF, while on run 09's layout and the release's the outputs' data arrival changes by -0.04 ps at FF
+  and -0.19 ps at SS at worst. The port reference report now also ranks each clock's registers by their distance from the mean
+  clock arrival: on release 1.0 the chosen register and the next one lie 0.0001 to 0.0036 ps apart for every clock
+  with more than two registers (0.0005 ps for ``clk_pll_a`` at SS in func_A, 0.0001 ps for ``clk_scan`` at SS), so
+  a change of a clock arrival by a thousandth of a picosecond anywhere in the tree picks another register.
+
 What would come next
 --------------------
 
 At the output ports only a change of the rule can help: judged against the release's reference register, or by the
 outputs' own data arrival, the local layout would meet it (the outputs' data arrives at most 0.03 ps earlier than in
-1.0 at FF and 0.20 ps at SS, ``make eco-port-reference`` on the run 08 layout). The project has not changed the
-rule. Inside the block, the spares no longer make the router move held nets, but new wire still couples to its
-neighbours: the endpoint left in release 1.1 loses through the clock divider's output net, beside which a spare
-group's tie net runs. New wire kept at a distance from the clock network (see above) is the next step there.
+1.0 at FF and 0.20 ps at SS, ``make eco-port-reference`` on the run 08 layout, and 0.04 and 0.19 ps on the run 10
+layout). The project has not changed the rule. Inside the block the rule is met from commit ``6e44253`` on. New wire
+still couples to the clock tree's leaves beside the delay cells (324 of 360 leaf nets change in the layout tool's
+extraction of the run 10 layout, by a one-off comparison whose script is not kept); a spacing rule for the clock nets alone, which the router does not offer, is what
+would remove that.
