@@ -513,11 +513,11 @@ from commit ``6e3d09c``):
   that the ECO added, so that the router only adds the piece to the delay cell. New nets route at twice the
   spacing.
 - A spare whose signal pins lie under another net's 1.0 wire on M1 or M2 moves, after legalization, to the free
-  site within 8 rows and 80 sites of it where none does, the one nearest its place in the group (295 spares, 5.7 um
+  site within 8 rows and 80 sites of it where none does, the one nearest its place in the group (294 spares, 5.7 um
   at most), since the router could otherwise reach its pins only by moving the held net, and a later metal fix
-  would find them covered too. Five spare flops find no such site and stay (section Spare cells).
+  would find them covered too. Six spare flops and one AO22 find no such site and stay (section Spare cells).
 - Where held metal shuts a new pin in, or the router names a held net in a violation, that net is released: it
-  gets its own wire back and the router repairs it in place (30 nets in the first round, 34 in all).
+  gets its own wire back and the router repairs it in place (30 nets in the first round, 33 in all).
 - The routed nets are spliced into the round's DEF (``eco/splice.py``), and the load rounds (section Scan-input hold) move a delay cell whose launching net came out lighter than in 1.0 and route it again. After the last round
   the fixed wire is written back as ordinary wiring.
 
@@ -527,17 +527,22 @@ lost more than 0.5 ps of hold at SS. ``held`` also routed the launching nets ane
 anew, and both lost more. The local mode removed 460 um of 1.0 wire, the largest piece 2.1 um, and left one
 endpoint inside the block 0.56 ps below its 1.0 hold slack at SS, for 1.0 ps of func_A setup; that endpoint's net
 had been released around a spare flop. With the spares clear of 1.0 wire (from commit ``92218cc``), 448 um are
-removed and the endpoint keeps its 1.0 slack, but another one, ``u_cfg.rdata[3]/D``, ends 0.52 ps below its 1.0
-slack at SS: a spare group's new tie net runs beside the clock divider's output net and delays ``clk_cfg`` by 0.31 ps.
+removed and the endpoint keeps its 1.0 slack, but another one, ``u_cfg.rdata[3]/D``, ended 0.52 ps below its 1.0
+slack at SS: a spare group's new tie net ran beside the clock divider's output net and delayed ``clk_cfg`` by
+0.31 ps. From commit ``6e44253`` the spares keep 1 um from the clock source cells (section Spare cells); the
+divider's nets keep their 1.0 capacitance, and no endpoint inside the block loses more than 0.36 ps of hold in any
+mode or corner (run 10).
 
 The per-endpoint rule still fails at the output ports. Their budgets count from the register nearest the mean
 clock arrival, which each layout chooses anew (section Budgets): the ECO's new wires move the registers' clock
 arrivals by hundredths of a picosecond, the choice falls on another register, and an output's hold slack moves with
-the clock path that this register shares with the output's own. The run 08 layout of release 1.1 lost about 2 ps
-at the ``coef_data``, ``coef_valid`` and ``coef_last`` outputs at FF this way while their data arrived 0.03 ps
-earlier at worst; the current layout loses 0.55 ps at ``coef_data[22]`` at SS and about 4 to 6 ps at ``scan_out[3]``
-and ``scan_out[4]`` in scan_shift. No routing can hold the choice, so the rule, as written, stays open
-(``signoff/pending``).
+the clock path that this register shares with the output's own. On release 1.0 the chosen register and the next
+one lie 0.0001 to 0.0036 ps apart for every clock with more than two registers (``make eco-port-reference``), so
+no ECO that adds wire near the clock tree's leaves keeps the choice. Layouts that differ only in where a few dozen
+spares stand lose 0.55 ps (run 09) or 4.7 ps (run 10) at the coefficient outputs at SS, and 0 or 2.1 ps at FF,
+while the outputs' data arrives at most 0.04 ps earlier at FF and 0.19 ps at SS; ``scan_out[3]`` and
+``scan_out[4]`` lose about 6 ps at SS in scan_shift in both. No routing can hold the choice, so the rule, as
+written, stays open (``signoff/pending``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -590,7 +595,13 @@ The groups are placed in two steps:
   capacitance), well inside the units' setup slack.
 
 Each group's centre is moved to the nearest bin of eight rows that has free room for twice the group's area, so that
-the legalizer keeps the group together. In the local routing mode, a spare whose signal pins lie under 1.0 wire then
-moves clear of it (section Routing of the changed nets); five spare flops (groups 15, 19, 20, 22 and 24) find no
-clear site nearby and stay where the legalizer put them. After placement the farthest control register lies
+the legalizer keeps the group together. In the local routing mode that bin also keeps the group's cells 1 um from
+every clock source cell: the cells on the nets that lead to a clock net's driver without being clock nets
+themselves (the clock divider, the inverter and buffer after it, the test multiplexers and their select) and the
+cells on clock nets that a port drives, 17 in all. Those nets carry a fraction of a femtofarad (the divider's output
+0.36 fF at SS) behind small drivers, so a tie net beside one moves every arrival of its clock: in run 09 group 42
+stood beside the divider and its tie net delayed ``clk_cfg`` by 0.31 ps. A spare whose signal pins lie under 1.0
+wire then moves clear of it (section Routing of the changed nets), but not to within 1 um of a clock source cell;
+six spare flops (groups 9, 15, 19, 20, 22 and 24) and ``spare_g20_ao22_0``, beside the forwarded clock's buffer,
+find no such site nearby and stay where the legalizer put them. After placement the farthest control register lies
 14.8 um from a group. The groups are listed by place in the integration notes.

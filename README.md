@@ -9,26 +9,27 @@ layout. Its die is 132.9 x 197.6 um. Release 1.1, the current one, is the first 
 1.0: 2,750 delay cells raise the hold margin of the scan connections, and 45 groups of spare cells (585 cells) allow
 later fixes in metal, for 60,428 placed cells besides the macros.
 
-![Layout of release 1.1 (run 09): spare groups in red, delay cells in blue, macros in grey](runs/run09_layout.png)
+![Layout of release 1.1 (run 10): spare groups in red, delay cells in blue, macros in grey](runs/run10_layout.png)
 
 ## Targets
 
-Figures are from run 09, one `make signoff` from a fresh clone of commit `281ae42`
-(`runs/run09_release_1_1_spares_clear.rst`), on the release 1.1 layout, unless the row names another record. Run 09
-built the ECO with its routing held in place (`ECO_ROUTING=local`, the default from commit `6e3d09c`) and its spares
-moved clear of 1.0 wire (from commit `92218cc`). Run 08 (`runs/run08_release_1_1_local.rst`) had built the same
-cells without that move, and runs 06 and 07 the first layout of 1.1, which the router made on the whole database
-(`runs/run06_release_1_1.rst`, `runs/run07_release_1_1_again.rst`). The same command rebuilt release 1.0 and signed
-it off again with the figures of run 04.
+Figures are from run 10, one `make signoff` from a fresh clone of commit `345837a`
+(`runs/run10_release_1_1_clock_sources.rst`), on the release 1.1 layout, unless the row names another record. Run 10
+built the ECO with its routing held in place (`ECO_ROUTING=local`, the default from commit `6e3d09c`), its spares
+moved clear of 1.0 wire (from commit `92218cc`) and kept 1 um from the clock source cells (from commit `6e44253`).
+Run 09 (`runs/run09_release_1_1_spares_clear.rst`) had built the same cells with one spare group beside the clock
+divider, run 08 (`runs/run08_release_1_1_local.rst`) without the spare move, and runs 06 and 07 the first layout of
+1.1, which the router made on the whole database (`runs/run06_release_1_1.rst`, `runs/run07_release_1_1_again.rst`).
+The same command rebuilt release 1.0 and signed it off again with the figures of run 04.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Round length, both modes | under 36,000 core cycles | 34,346 (A), 35,194 (B); 34,844 and 35,864 at `GUARD` and `TURNAROUND` 255 | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.2 / +253.2 / +516.2 ps (1.0: +37.2 / +253.7 / +516.3) | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +36.2 / +253.9 / +516.2 ps (1.0: +37.2 / +253.7 / +516.3) | met |
 | Hold at SS and FF, every mode | slack at least 0 | +10.2 ps worst, at FF (1.0: +8.4) | met |
 | Hold of every scan connection at FF, every mode (ECO) | at least +20 ps | +21.0 ps (1.0: +8.4, 2,197 under +20) | met |
-| ECO: setup change per mode | at most 2 ps worse than 1.0 | -1.0 / -0.5 / -0.2 ps | met |
-| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | `scan_out[3]`, `scan_out[4]` in scan_shift (up to 4.12 ps at FF, 6.19 at SS) and `coef_data[22]` at SS in func_A and func_B (0.55 ps) lose more, through the port budgets' reference register; inside the block `u_cfg.rdata[3]/D` at SS in func_A and func_B (0.52 ps) | not met |
+| ECO: setup change per mode | at most 2 ps worse than 1.0 | -1.0 / +0.3 / -0.2 ps | met |
+| ECO: hold of each non-scan endpoint | at most 0.5 ps below 1.0 | inside the block every endpoint within 0.36 ps; at the outputs the 66 coefficient outputs in func_A and func_B (up to 2.11 ps at FF, 4.69 at SS) and `scan_out[3]`, `scan_out[4]` at SS in scan_shift (up to 6.19 ps) lose more, through the port budgets' reference register, while their data arrives at most 0.04 ps (FF) and 0.19 ps (SS) earlier | not met at the outputs |
 | ECO: worst hold of each path class | not below 1.0 | every class at or above its 1.0 worst in every mode and corner | met |
 | ECO: frozen ports, logic, clock tree, placement, pins, pin order, outline | unchanged | unchanged; 3,290 cells added, 0 removed, resized or moved, 5,570 nets routed again | met |
 | Spare cells | about 1% of the cells, control registers within reach | 585 cells (1.02%), every control register within 14.8 um | met |
@@ -50,17 +51,17 @@ it off again with the figures of run 04.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 09 (commit `281ae42`), made by `make eco` from the routed database of release 1.0
+Release 1.1 is the layout of run 10 (commit `345837a`), made by `make eco` from the routed database of release 1.0
 (plan, section Engineering change of release 1.1). Its RTL, constraints and layout flow are those of 1.0. It
-replaces the layout of run 08 (commit `1fac932`), which had the same cells with the spares where the legalizer put
-them, and the first layout of 1.1 (run 06, commit `d33248d`), which let the router move any wire; `make eco
-ECO_ROUTING=router` still builds that one. Release notes and rebuild steps are in `doc/release_notes.rst`. Both
-sign-off runs of run 09 passed, but one own check of the ECO did not (the hold comparison with 1.0 below), so
-release 1.1 is not fully signed off.
+replaces the layout of run 09 (commit `281ae42`), in which one spare group stood beside the clock divider, that of
+run 08 (commit `1fac932`), with the spares where the legalizer put them, and the first layout of 1.1 (run 06, commit
+`d33248d`), which let the router move any wire; `make eco ECO_ROUTING=router` still builds that one. Release notes
+and rebuild steps are in `doc/release_notes.rst`. Both sign-off runs of run 10 passed, but one own check of the ECO
+did not (the hold comparison with 1.0 below, at the output ports only), so release 1.1 is not fully signed off.
 
 Closed:
 
-- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 09 (31 checks passed,
+- Sign-off: `SIGNOFF PASS` of the ECO configuration `copepodin_cal_eco` with `--release` in run 10 (31 checks passed,
   3 not applicable: antenna, levels, faults), with the frozen check, the ECO's goals on setup and hold, the views in
   `handoff/1.1/` and the ECO's own rows of `runs/signoff.csv` judged. In the same run release 1.0 passed under its own
   configuration and rows.
@@ -68,7 +69,12 @@ Closed:
   (`make check-scan-hold`, which fails on 1.0 as it must).
 - Spares: 45 groups, placed on a grid and over the control units, every input tied to its own group's tie cell and
   every output open, held against resizing and removal, and listed by place in the integration notes. No 1.0 wire
-  on M1 or M2 crosses a spare's signal pin except at five spare flops.
+  on M1 or M2 crosses a spare's signal pin except at six spare flops and one AO22, and no spare group stands within
+  1 um of a clock source cell.
+- Hold inside the block: no non-scan endpoint other than an output port ends more than 0.36 ps below its 1.0 hold
+  slack, in any mode or corner (`make check-eco-timing`, run 10). The last one over 0.5 ps, `u_cfg.rdata[3]/D`
+  (0.52 ps in run 09), lost through a spare group's tie net beside the clock divider's output net, which now keeps
+  its 1.0 capacitance.
 - The three surviving mutants of the control draw of 1.0 are settled: the guard mutant is killed by the `timeout`
   run, the `diff_valid` mutant is proved equivalent, and the draining mutant is killed by the own drain-reset check
   (`tb/README.rst`).
@@ -80,27 +86,24 @@ Closed:
 Open or weak:
 
 - The ECO comparison with 1.0 (`make check-eco-timing`) fails on one of its rules, so `make signoff` ends with
-  `signoff: failed: check-eco-timing`. No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack. In
-  scan_shift `scan_out[3]` and `scan_out[4]` lose 3.98 and 4.12 ps at FF and 5.91 and 6.19 ps at SS, and in func_A
-  and func_B `coef_data[22]` loses 0.55 ps at SS; inside the block `u_cfg.rdata[3]/D` loses 0.52 ps at SS in func_A
-  and func_B (+136.5 ps left). Every class keeps its 1.0 worst, and setup is within 1.0 ps. The item is listed in
-  `signoff/pending`.
+  `signoff: failed: check-eco-timing`. No non-scan hold endpoint may end more than 0.5 ps below its 1.0 slack. The
+  66 coefficient outputs (`coef_data`, `coef_valid`, `coef_last`) lose up to 2.11 ps at FF and 4.69 ps at SS in
+  func_A and func_B, and `scan_out[3]` and `scan_out[4]` lose 5.91 and 6.19 ps at SS in scan_shift (266 endpoint,
+  mode and corner triples, every one an output port). Every class keeps its 1.0 worst, and setup is within 1.0 ps.
+  The item is listed in `signoff/pending`.
 - The outputs lose because their budgets count from the register nearest the mean clock arrival, which each layout
-  chooses anew: the ECO's new wires move the registers' clock arrivals by hundredths of a picosecond, the choice
-  falls on another register, and the output's slack moves with the clock path that register shares with the output
-  register (for `scan_out[4]` at FF the reconvergence credit fell from 19.76 to 15.49 ps while its data arrives
-  0.06 ps later). Which outputs lose is a matter of that choice: run 08's layout, with the same cells, lost up to
-  2.04 ps at the 66 coefficient outputs at FF instead. No routing of the ECO can hold the choice
-  (`make eco-port-reference`, `runs/eco_routing_trials.rst`), so the rule as written cannot be met there.
-- Inside the block the losses come from the ECO's wiring. Removed 1.0 wire was the main cause (the first layout of
-  1.1 removed 2,920 um and lost 73 endpoints at SS; the release removes 448 um, `make eco-wire-change`). The last
-  one comes from new wire beside the clock network: spare group 42's tie net runs beside the clock divider's output
-  net and delays `clk_cfg` by 0.31 ps at SS. A trial that kept new wire off the clock network by blockages failed,
-  since the router counts a blockage against held metal as a violation (record "ECO routing trials").
+  chooses anew. On release 1.0 the chosen register and the next one lie 0.0001 to 0.0036 ps apart for every clock
+  with more than two registers (`make eco-port-reference`); the ECO's new wires beside the delay cells couple to the
+  clock tree's leaves and move the registers' arrivals by hundredths of a picosecond, so the choice falls on another
+  register, and each output's slack moves with the clock path that register shares with the output register (for
+  `coef_data[22]` at SS the reconvergence credit fell from 20.00 to 15.34 ps while its data arrives 0.19 ps
+  earlier). Layouts that differ only in where a few dozen spares stand lose 0.55 ps (run 09) or 4.7 ps (run 10) at
+  the coefficient outputs at SS. No routing of the ECO can hold the choice (`runs/eco_routing_trials.rst`), so the
+  rule as written cannot be met at the outputs; judged by the outputs' own data arrival it would be.
 - The endpoint comparison and the scan-connection check time in the layout tool, which is more pessimistic than the
   sign-off command at some solver registers. The ECO matches loads on the layout tool's own extraction.
-- The spare flops get no clock until a fix connects them. Five spare flops (groups 15, 19, 20, 22 and 24) have 1.0
-  wire over a signal pin.
+- The spare flops get no clock until a fix connects them. Six spare flops (groups 9, 15, 19, 20, 22 and 24) and
+  `spare_g20_ao22_0` have 1.0 wire over a signal pin (run 09's record counted five flops).
 - Everything listed as open or weak for release 1.0 below still holds for 1.1, except the scan hold margin and the
   control-draw mutants.
 
@@ -167,7 +170,7 @@ You need the sign-off command `signoff`, the synthesis, layout, simulation and e
 | `make checks` | The own simulation checks (four-state reset, rate switch and its sweep, strobe latency, scan shift, held data, 258 rounds) |
 | `make own-checks` | The own layout, power and view checks (floorplan, utilization, clock tree, SLVT share, idle power, views read-back, hold of the scan connections) |
 | `make check-eco-timing` | Hold and setup of an ECO layout against the release that it was made from |
-| `make eco-port-reference`, `make eco-wire-change` | Reports on an ECO layout against its release: each output's hold change split into data arrival, reference register and reconvergence credit, and the release wire that each net no longer has |
+| `make eco-port-reference`, `make eco-wire-change` | Reports on an ECO layout against its release: each output's hold change split into data arrival, reference register and reconvergence credit, with each clock's registers nearest its mean arrival, and the release wire that each net no longer has |
 | `make prove-mutants` | Equivalence proofs of the two surviving mutants of the main draw |
 
 Add `BAD=1` to a simulation check, or run a `-bad` target, to see it fail on its bad input.
