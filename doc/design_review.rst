@@ -164,8 +164,8 @@ fixed before the ECO was built.
        the spares clear of 1.0 wire (run 09) on ``scan_out[3]`` and ``scan_out[4]`` at FF and SS, ``coef_data[22]``
        at SS, and one endpoint inside the block at SS (``u_cfg.rdata[3]/D``, -0.52 ps); in release 1.1 with the
        spares kept off the clock sources (run 10) on output ports only: the 66 coefficient outputs at FF and SS in
-       func_A and func_B and ``scan_out[3]`` and ``scan_out[4]`` at SS, while no endpoint inside the block loses more
-       than 0.36 ps. The outputs lose through the port budgets' reference register, which each layout chooses anew
+       func_A and func_B and ``scan_out[3]`` and ``scan_out[4]`` at SS, while no non-scan endpoint inside the
+       block loses more than 0.36 ps. The outputs lose through the port budgets' reference register, which each layout chooses anew
        among registers 0.0001 to 0.0036 ps apart, and which no routing can hold (``make eco-port-reference``;
        record "ECO routing trials").
    * - ECO1-2

@@ -530,8 +530,8 @@ had been released around a spare flop. With the spares clear of 1.0 wire (from c
 removed and the endpoint keeps its 1.0 slack, but another one, ``u_cfg.rdata[3]/D``, ended 0.52 ps below its 1.0
 slack at SS: a spare group's new tie net ran beside the clock divider's output net and delayed ``clk_cfg`` by
 0.31 ps. From commit ``6e44253`` the spares keep 1 um from the clock source cells (section Spare cells); the
-divider's nets keep their 1.0 capacitance, and no endpoint inside the block loses more than 0.36 ps of hold in any
-mode or corner (run 10).
+divider's nets keep their 1.0 capacitance, and no non-scan endpoint inside the block loses more than 0.36 ps of hold
+in any mode or corner (run 10).
 
 The per-endpoint rule still fails at the output ports. Their budgets count from the register nearest the mean
 clock arrival, which each layout chooses anew (section Budgets): the ECO's new wires move the registers' clock
@@ -598,7 +598,7 @@ Each group's centre is moved to the nearest bin of eight rows that has free room
 the legalizer keeps the group together. In the local routing mode that bin also keeps the group's cells 1 um from
 every clock source cell: the cells on the nets that lead to a clock net's driver without being clock nets
 themselves (the clock divider, the inverter and buffer after it, the test multiplexers and their select) and the
-cells on clock nets that a port drives, 17 in all. Those nets carry a fraction of a femtofarad (the divider's output
+cells on clock nets that a port drives, 17 in all. Most of those nets carry under a femtofarad (the divider's output
 0.36 fF at SS) behind small drivers, so a tie net beside one moves every arrival of its clock: in run 09 group 42
 stood beside the divider and its tie net delayed ``clk_cfg`` by 0.31 ps. A spare whose signal pins lie under 1.0
 wire then moves clear of it (section Routing of the changed nets), but not to within 1 um of a clock source cell;

@@ -253,9 +253,9 @@ Spares kept off the clock sources (commit ``6e44253``)
   the router released 33 held nets (34 before).
 - **What it gave.** In the sign-off extraction the divider's output net ``_012160_`` keeps its 1.0 capacitance
   (0.359 fF; 0.396 fF in run 09; one-off comparison of the two extractions, script not kept), and
-  ``u_cfg.rdata[3]/D`` ends 0.25 ps below its 1.0 slack at SS (0.52 ps in run 09), what its earlier data leaves. No endpoint
-  inside the block loses more than 0.36 ps in any mode or corner (``u_capture[1].u_capture.u_ram.u_macro`` data
-  input 22 at SS). The forwarded clock's port net ``net2552`` still gains 0.009 fF (1%).
+  ``u_cfg.rdata[3]/D`` ends 0.25 ps below its 1.0 slack at SS (0.52 ps in run 09), what its earlier data leaves.
+  No non-scan endpoint inside the block loses more than 0.36 ps in any mode or corner
+  (``u_capture[1].u_capture.u_ram.u_macro`` data input 22 at SS). The forwarded clock's port net ``net2552`` still gains 0.009 fF (1%).
 - **A clearance of 2 um** (working tree, DEF ``3811c2f8``) gave the same endpoints inside the block and the same
   capacitance of the clock source nets in the sign-off extraction, but left six more spares of group 20 under
   1.0 wire, so 1 um was kept.
