@@ -4,6 +4,7 @@
     "rtl/cal_sync.sv",
     "rtl/cal_reset_sync.sv",
     "rtl/cal_clock_gate.sv",
+    "rtl/cal_leaf_gate.sv",
     "rtl/cal_clock_mux.sv",
     "rtl/cal_clock_divider.sv",
     "rtl/cal_clock_ctrl.sv",

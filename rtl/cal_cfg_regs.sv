@@ -3,6 +3,7 @@
 module cal_cfg_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic [11:0]  s_axi_awaddr,
   input  logic         s_axi_awvalid,
@@ -108,6 +109,18 @@ module cal_cfg_regs (
   logic [31:0] read_value;
   logic        read_mapped;
 
+  // Clocks of the register banks
+  // Each bank whose every change comes from a clk_cfg register or a port has a leaf gate on clk_cfg, enabled in the
+  // cycle before each edge at which the bank may change. The channel handshake flops, the write response and the
+  // flops that a core signal sets (done_seen, abort_seen, irq_status) stay on clk_cfg itself: a core toggle changes
+  // at the same core edge as clk_cfg rises, and a gate that it enabled would pass that edge or not by event order.
+  logic        clk_aw;
+  logic        clk_w;
+  logic        clk_read;
+  logic        clk_ctrl;
+  logic        clk_settings;
+  logic        settings_write;
+
   // Decode a register word
   function automatic logic word_mapped(input logic [9:0] word);
     if (word <= 10'h00F) begin
@@ -126,26 +139,54 @@ module cal_cfg_regs (
   assign write_go = aw_held && w_held;
   assign write_mapped = aw_aligned && word_mapped(aw_word);
 
+  cal_leaf_gate u_aw_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (aw_take),
+    .test_enable (test_enable),
+    .gated_clk   (clk_aw)
+  );
+
+  cal_leaf_gate u_w_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (w_take),
+    .test_enable (test_enable),
+    .gated_clk   (clk_w)
+  );
+
+  always_ff @(posedge clk_aw) begin
+    if (!rst_n) begin
+      aw_word <= '0;
+      aw_aligned <= 1'b0;
+    end else if (aw_take) begin
+      aw_word <= s_axi_awaddr[11:2];
+      aw_aligned <= s_axi_awaddr[1:0] == 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk_w) begin
+    if (!rst_n) begin
+      w_data <= '0;
+      w_strb <= '0;
+    end else if (w_take) begin
+      w_data <= s_axi_wdata[15:0];
+      w_strb <= s_axi_wstrb[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
-      aw_word <= '0;
-      aw_aligned <= 1'b0;
       w_held <= 1'b0;
-      w_data <= '0;
-      w_strb <= '0;
       bvalid <= 1'b0;
       bresp <= RESP_OKAY;
     end else begin
       if (aw_take) begin
         aw_held <= 1'b1;
-        aw_word <= s_axi_awaddr[11:2];
-        aw_aligned <= s_axi_awaddr[1:0] == 2'b00;
       end
       if (w_take) begin
         w_held <= 1'b1;
-        w_data <= s_axi_wdata[15:0];
-        w_strb <= s_axi_wstrb[1:0];
       end
       if (write_go) begin
         aw_held <= 1'b0;
@@ -167,7 +208,17 @@ module cal_cfg_regs (
   assign start_accept = ctrl_write && w_data[0] && start_allowed;
   assign refuse = ctrl_write && ((w_data[0] && !start_allowed) || (rate_change && !rate_allowed));
 
-  always_ff @(posedge clk) begin
+  // The control bank and the settings' copy change only on a control write or while the start settles. The
+  // accepted start and the rate change also depend on core status, so the gate opens on every control write.
+  cal_leaf_gate u_ctrl_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (ctrl_write || settling),
+    .test_enable (test_enable),
+    .gated_clk   (clk_ctrl)
+  );
+
+  always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
       rate_b <= 1'b0;
       start_toggle <= 1'b0;
@@ -186,7 +237,17 @@ module cal_cfg_regs (
   end
 
   // Settings
-  always_ff @(posedge clk) begin
+  assign settings_write = write_go && write_mapped;
+
+  cal_leaf_gate u_settings_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (settings_write),
+    .test_enable (test_enable),
+    .gated_clk   (clk_settings)
+  );
+
+  always_ff @(posedge clk_settings) begin
     if (!rst_n) begin
       irq_enable <= '0;
       guard_reg <= 8'd32;
@@ -196,7 +257,7 @@ module cal_cfg_regs (
       for (int panel = 0; panel < 8; panel++) begin
         turnaround_reg[panel] <= 8'd16;
       end
-    end else if (write_go && write_mapped) begin
+    end else if (settings_write) begin
       if (aw_word == WORD_IRQ_ENABLE && w_strb[0]) begin
         irq_enable <= w_data[4:0];
       end
@@ -225,7 +286,7 @@ module cal_cfg_regs (
 
   // Hand the settings over on an accepted start
   // The copy changes only together with the start toggle, so the sample side can take it as held data.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
       guard <= 8'd32;
       timeout <= 16'd1024;
@@ -307,17 +368,32 @@ module cal_cfg_regs (
     endcase
   end
 
+  // The read data and response change only on an accepted read address.
+  cal_leaf_gate u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (ar_take),
+    .test_enable (test_enable),
+    .gated_clk   (clk_read)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rvalid <= 1'b0;
+    end else if (ar_take) begin
+      rvalid <= 1'b1;
+    end else if (rvalid && s_axi_rready) begin
+      rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_read) begin
+    if (!rst_n) begin
       rdata <= '0;
       rresp <= RESP_OKAY;
     end else if (ar_take) begin
-      rvalid <= 1'b1;
       rdata <= read_mapped ? read_value : 32'd0;
       rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-    end else if (rvalid && s_axi_rready) begin
-      rvalid <= 1'b0;
     end
   end
 

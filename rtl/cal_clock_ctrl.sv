@@ -15,10 +15,12 @@ module cal_clock_ctrl (
   input  logic solver_clk_en,
   input  logic coefmem_clk_en,
   input  logic capture_clk_en,
+  input  logic stream_clk_en,
   output logic clk_core,
   output logic clk_corr,
   output logic clk_solver,
   output logic clk_coefmem,
+  output logic clk_stream,
   output logic clk_smp,
   output logic clk_capture,
   output logic clk_cfg,
@@ -130,6 +132,14 @@ module cal_clock_ctrl (
     .enable      (coefmem_clk_en),
     .test_enable (scan_en),
     .gated_clk   (clk_coefmem)
+  );
+
+  cal_clock_gate u_stream_gate (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .enable      (stream_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stream)
   );
 
   cal_clock_gate u_capture_gate (

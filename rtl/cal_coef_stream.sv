@@ -2,6 +2,7 @@
 
 module cal_coef_stream (
   input  logic        clk,
+  input  logic        clk_stream,
   input  logic        clk_coefmem,
   input  logic        rst_n,
 
@@ -17,8 +18,15 @@ module cal_coef_stream (
   output logic        coef_last,
 
   output logic        stream_busy,
-  output logic        coefmem_clk_en
+  output logic        coefmem_clk_en,
+  output logic        stream_clk_en
 );
+
+  // Clocks
+  // clk is the core root's always-on branch: it clocks the done handshake and the enables of both gates, with
+  // their hold counter, so that none of them freezes behind a gate that it controls. Every other register runs on
+  // clk_stream, whose root gate opens while the solver writes the coefficients, three edges after coef_writing
+  // rises and long before the done event, and closes eight cycles after the last word has been taken.
 
   localparam int BUFFER_DEPTH = 4;
 
@@ -45,11 +53,17 @@ module cal_coef_stream (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_seen <= 1'b0;
+    end else if (!frame_active && done_toggle != done_seen) begin
+      done_seen <= done_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_stream) begin
+    if (!rst_n) begin
       frame_active <= 1'b0;
       wake_count <= '0;
     end else if (!frame_active) begin
       if (done_toggle != done_seen) begin
-        done_seen <= done_toggle;
         frame_active <= 1'b1;
         wake_count <= '0;
       end
@@ -65,11 +79,13 @@ module cal_coef_stream (
 
   assign stream_busy = frame_active;
 
-  // Keep the memory clock running while it is written or read
+  // Keep the memory clock running while it is written or read, and the stream clock from the solver's
+  // coefficient phase until the frame is over
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= '0;
       coefmem_clk_en <= 1'b0;
+      stream_clk_en <= 1'b0;
     end else begin
       if (coef_writing | frame_active) begin
         hold_count <= 4'd8;
@@ -77,6 +93,7 @@ module cal_coef_stream (
         hold_count <= hold_count - 4'd1;
       end
       coefmem_clk_en <= coef_writing | frame_active | (hold_count != 4'd0);
+      stream_clk_en <= coef_writing | frame_active | (hold_count != 4'd0) | (done_toggle != done_seen);
     end
   end
 
@@ -86,7 +103,7 @@ module cal_coef_stream (
   assign awake = (wake_count == 3'd4);
   assign read_go = frame_active & awake & ~read_addr[7] & (reserved < 3'(BUFFER_DEPTH)) & ~coef_wr_en;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (!rst_n || !frame_active) begin
       read_addr <= '0;
     end else if (read_go) begin
@@ -94,7 +111,7 @@ module cal_coef_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
@@ -102,7 +119,7 @@ module cal_coef_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (!rst_n) begin
       reserved <= '0;
     end else if (read_go & ~output_load) begin
@@ -128,7 +145,7 @@ module cal_coef_stream (
   assign output_load = (buffer_count != 3'd0) & (~coef_valid | coef_ready);
   assign output_taken = coef_valid & coef_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (!rst_n) begin
       buffer_head <= '0;
       buffer_tail <= '0;
@@ -148,7 +165,7 @@ module cal_coef_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (buffer_push) begin
       buffer[buffer_tail] <= memory_rdata;
     end
@@ -162,7 +179,7 @@ module cal_coef_stream (
     !(coef_wr_en & frame_active));
 
   // Stream registers, held until taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stream) begin
     if (!rst_n) begin
       coef_data <= '0;
       coef_valid <= 1'b0;

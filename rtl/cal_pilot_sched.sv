@@ -4,6 +4,7 @@ module cal_pilot_sched (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_top_n,
+  input  logic        test_enable,
 
   input  logic        start_toggle,
   input  logic        prepare_toggle,
@@ -64,6 +65,8 @@ module cal_pilot_sched (
   logic        late_release;
   logic        timed_out;
   logic [2:0]  turn_next;
+  logic        round_clk_en;
+  logic        clk_round;
 
   // Synchronize the core events
   // The synchronizer sees only rst_n, and the history reloads during the sample reset, so leaving it makes no
@@ -131,8 +134,25 @@ module cal_pilot_sched (
     endcase
   end
 
+  // Gate the round registers between rounds
+  // The round state, the settings' copies, the timers and the abort report change only while the scheduler is out
+  // of IDLE, in the cycle that a start event is detected, or when a release event is noted. The gate opens in that
+  // cycle, so that the edge that leaves IDLE passes, and closes once the state is back in IDLE, which the drain
+  // countdown reaches at its end. The synchronizers, their edge history and the capture gate's enable and hold
+  // countdown stay on the sample root, because the capture gate must still close after the round. The sample
+  // reset opens the gate, and rst_top_n never falls without it.
+  assign round_clk_en = start_event || release_event || state != IDLE;
+
+  cal_leaf_gate u_round_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (round_clk_en),
+    .test_enable (test_enable),
+    .gated_clk   (clk_round)
+  );
+
   // Round state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_round) begin
     if (!rst_n) begin
       state <= IDLE;
       turn <= '0;
@@ -225,7 +245,7 @@ module cal_pilot_sched (
 
   // Report an abort once the writes have drained
   // These registers see only rst_n, so a sample reset makes no abort event.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_round) begin
     if (!rst_top_n) begin
       abort_toggle <= 1'b0;
       abort_cause <= '0;

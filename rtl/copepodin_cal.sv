@@ -54,6 +54,7 @@ module copepodin_cal #(
   logic clk_corr;
   logic clk_solver;
   logic clk_coefmem;
+  logic clk_stream;
   logic clk_smp;
   logic clk_capture;
   logic clk_cfg;
@@ -67,6 +68,7 @@ module copepodin_cal #(
   logic solver_clk_en;
   logic coefmem_clk_en;
   logic capture_clk_en;
+  logic stream_clk_en;
 
   // Configuration
   logic         cfg_start_toggle;
@@ -149,10 +151,12 @@ module copepodin_cal #(
     .solver_clk_en  (solver_clk_en),
     .coefmem_clk_en (coefmem_clk_en),
     .capture_clk_en (capture_clk_en),
+    .stream_clk_en  (stream_clk_en),
     .clk_core       (clk_core),
     .clk_corr       (clk_corr),
     .clk_solver     (clk_solver),
     .clk_coefmem    (clk_coefmem),
+    .clk_stream     (clk_stream),
     .clk_smp        (clk_smp),
     .clk_capture    (clk_capture),
     .clk_cfg        (clk_cfg),
@@ -168,6 +172,7 @@ module copepodin_cal #(
   cal_cfg_regs u_cfg (
     .clk           (clk_cfg),
     .rst_n         (rst_cfg_n),
+    .test_enable   (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -214,6 +219,7 @@ module copepodin_cal #(
     .clk            (clk_smp),
     .rst_n          (rst_smp_n_sync),
     .rst_top_n      (rst_smp_top_n),
+    .test_enable    (scan_en),
     .start_toggle   (sched_start_toggle),
     .prepare_toggle (prepare_toggle),
     .release_toggle (release_toggle),
@@ -359,6 +365,7 @@ module copepodin_cal #(
 
   cal_coef_stream u_coef (
     .clk            (clk_core),
+    .clk_stream     (clk_stream),
     .clk_coefmem    (clk_coefmem),
     .rst_n          (rst_core_n),
     .coef_wr_en     (coef_wr_en),
@@ -371,7 +378,8 @@ module copepodin_cal #(
     .coef_valid     (stream_valid),
     .coef_last      (coef_last),
     .stream_busy    (stream_busy),
-    .coefmem_clk_en (coefmem_clk_en)
+    .coefmem_clk_en (coefmem_clk_en),
+    .stream_clk_en  (stream_clk_en)
   );
 
   // Hold the stream invalid from the moment rst_n falls
