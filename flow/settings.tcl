@@ -3,9 +3,10 @@
 # Floorplan
 set core_utilization 0.52
 set core_aspect 1.5
-# The outline that the frozen RTL's netlist gives at 52% and 1.5, held so that later flow changes never move it
-set core_width 128.628
-set core_height 193.320
+# The outline that release 1.2's netlist gives at 52% and 1.5 (cells 7,452.8 um2, macros 5,403.9 um2), held so
+# that later flow changes never move it
+set core_width 128.386
+set core_height 192.579
 set core_margin 2.16
 set macro_halo 2.0
 set capture_channel 23.0
