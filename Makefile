@@ -123,32 +123,22 @@ ci-flow: $(STAMPS)/gpl.done
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
-include eco/eco.mk
-ECO_CHECKS ?= $(if $(wildcard scripts/checks.mk),check-eco-timing)
 OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks) \
               $(if $(wildcard tests/proofs/proofs.mk),prove-mutants)
 SIGNOFF_THREADS ?= 8
-SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= --release
+SIGNOFF_FLAGS ?= --release
 
-# Release 1.0 misses the scan-connection hold target, which its own-check run shows by the bad variant. The ECO has
-# no placement or synthesis of its own.
-release_check_vars = VIEWS_DIR=$(HANDOFF_DIR) SCAN_HOLD_CHECK=check-scan-hold-bad
-eco_check_vars = VIEWS_DIR=$(ECO_HANDOFF_DIR) FLOORPLAN_DEF=$(E)/6_final.def SYNTH_NETLIST=$(B)/synth/$(DESIGN).v \
-                 BASE_LAYOUT_DIR=$(B)
-
-# Release 1.0 and the 1.1 ECO on it, each signed off and put through every own check on its own layout
-signoff_run = $(SIGNOFF_CMD) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3)/signoff || failed="$$failed $(1)"; \
-  for check in $(OWN_CHECKS) $(4); do \
-    echo "signoff: own checks $$check on $(3)"; \
-    $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(3) SIGNOFF_DIR=$(3)/signoff $(5) || failed="$$failed $$check($(3))"; \
-  done
-signoff: final views eco-views
+# Release 1.2: the sign-off run, then every own check on the same layout and its parasitics
+signoff: final views
 	@failed=""; \
-	  $(call signoff_run,$(DESIGN),$(SIGNOFF_FLAGS),$(B),,$(release_check_vars)); \
-	  $(call signoff_run,$(DESIGN)_eco,$(ECO_SIGNOFF_FLAGS),$(E),$(ECO_CHECKS),$(eco_check_vars)); \
+	  $(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff || failed=" sign-off"; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "signoff: own checks $$check on $(B)"; \
+	    $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(B) SIGNOFF_DIR=$(B)/signoff VIEWS_DIR=$(HANDOFF_DIR) \
+	      || failed="$$failed $$check"; \
+	  done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	  echo "signoff: both sign-off runs and every own check passed ($(OWN_CHECKS) $(ECO_CHECKS))"
+	  echo "signoff: the sign-off run and every own check passed ($(OWN_CHECKS))"
 
 clean:
 	rm -rf $(B)
