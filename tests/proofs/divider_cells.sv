@@ -1,4 +1,4 @@
-// Logic of the divider's kit cells
+// Logic of the kit cells of the divider and the leaf gates
 
 module BUFx4_ASAP7_75t_R (
   input  logic A,
@@ -27,5 +27,25 @@ module AO22x2_ASAP7_75t_R (
 );
 
   assign Y = (A1 && A2) || (B1 && B2);
+
+endmodule
+
+// The latch is open while the clock is low, so an enable that changes after the rising edge acts at the next one.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
 
 endmodule

@@ -4,7 +4,7 @@ PROOFS_DIR    := $(dir $(lastword $(MAKEFILE_LIST)))
 PROOFS_BUILD  ?= $(CURDIR)/build/proofs
 PROOF_TIMEOUT ?= 900
 
-start_seen_rtl = cal_sync cal_reset_sync cal_clock_divider cal_cfg_regs cal_twiddle_ram cal_corr_ctrl
+start_seen_rtl = cal_sync cal_reset_sync cal_leaf_gate cal_clock_divider cal_cfg_regs cal_twiddle_ram cal_corr_ctrl
 
 # Walk of the solver estimates against its mutant: $(1) mutant, $(2) expected outcome
 define estimate_walk_proof

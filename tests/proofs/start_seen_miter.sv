@@ -91,6 +91,7 @@ module start_seen_miter (
   cal_cfg_regs u_cfg (
     .clk           (clk_cfg),
     .rst_n         (rst_cfg_n),
+    .test_enable   (1'b0),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (),
