@@ -84,9 +84,9 @@ MUTANTS = {
         "source": "rtl/cal_cfg_regs.sv",
         "module": "cal_cfg_regs",
         "edits": [
-            (235, "    end else if (start_accept) begin", "    end else begin"),
-            (237, "      timeout <= timeout_reg;", "      if (start_accept) begin timeout <= timeout_reg;"),
-            (243, "    end", "    end end"),
+            (296, "    end else if (start_accept) begin", "    end else begin"),
+            (298, "      timeout <= timeout_reg;", "      if (start_accept) begin timeout <= timeout_reg;"),
+            (304, "    end", "    end end"),
         ],
     },
 }
