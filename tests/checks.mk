@@ -16,9 +16,10 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
 .PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad check-scan-shift-bad
+.PHONY: check-gate-transparency check-gate-transparency-bad check-gate-cases check-gate-cases-bad
 
 checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds \
-        check-drain-reset
+        check-drain-reset check-gate-transparency check-gate-cases
 
 check-fourstate:
 	@echo "$@: reads no layout, only the RTL"
@@ -151,5 +152,42 @@ check-drain-reset-bad:
 	@echo "$@: reads no layout, only the RTL"
 	@mkdir -p $(DRAIN_BUILD)
 	$(EXPECT_MISS) --log $(DRAIN_BUILD)/bad.log --expect "response macro writes" -- env $(call drain_run,bad,1)
+
+# Clock gates against a copy of the RTL with every gate held open, on the locked bench's workload and resets runs
+# and on directed cases. GATE_FAULT plants one of the faults listed in tests/gates/gate_check.py.
+GATES_BUILD ?= $(CHECKS_BUILD)/gates
+gate_transparency_run = FILE_LIST=$(GATES_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) GATE_FAULT=$(2) \
+    SIM_WORKLOAD='$(call SIM_4STATE,copepodin_cal_tb,$(GATES_BUILD)/$(1)/files.f,+test=workload)' \
+    SIM_RESETS='$(call SIM_4STATE,copepodin_cal_tb,$(GATES_BUILD)/$(1)/files.f,+test=resets +seed=1)' \
+    python3 tests/gates/transparency.py
+gate_cases_run = FILE_LIST=$(GATES_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) GATE_FAULT=$(2) \
+    SIM_COMMAND='$(call SIM_4STATE,tb_gate_cases,$(GATES_BUILD)/$(1)/files.f)' \
+    python3 tests/gates/cases.py
+
+check-gate-transparency:
+	@echo "$@: reads no layout, only the RTL"
+	$(call gate_transparency_run,transparency,)
+
+# Without settling in the control gate's enable, the start countdown freezes
+check-gate-transparency-bad:
+	@echo "$@: reads no layout, only the RTL"
+	@mkdir -p $(GATES_BUILD)
+	$(EXPECT_MISS) --log $(GATES_BUILD)/transparency_bad.log --expect "u_cfg.start_settle" -- \
+	  env $(call gate_transparency_run,transparency_bad,settling)
+
+check-gate-cases:
+	@echo "$@: reads no layout, only the RTL"
+	$(call gate_cases_run,cases,)
+
+# One fault for each group of cases: the control gate, the stream gate on the last word, the scheduler gate in reset
+check-gate-cases-bad:
+	@echo "$@: reads no layout, only the RTL"
+	@mkdir -p $(GATES_BUILD)
+	$(EXPECT_MISS) --log $(GATES_BUILD)/cases_bad_settling.log --expect "u_cfg.start_settle" -- \
+	  env $(call gate_cases_run,cases_bad_settling,settling)
+	$(EXPECT_MISS) --log $(GATES_BUILD)/cases_bad_last_word.log --expect "output coef_valid" -- \
+	  env $(call gate_cases_run,cases_bad_last_word,last_word)
+	$(EXPECT_MISS) --log $(GATES_BUILD)/cases_bad_round_reset.log --expect "u_sched.guard_set" -- \
+	  env $(call gate_cases_run,cases_bad_round_reset,round_reset)
 
 .DEFAULT_GOAL := $(checks_default_goal)

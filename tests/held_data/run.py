@@ -38,7 +38,7 @@ def sources():
 
 def clock_gates():
     rtl_dir = Path(os.environ.get("RTL_DIR", ROOT / "rtl"))
-    pattern = re.compile(r"^\s*cal_clock_gate\b(?:\s*#\s*\(.*?\))?\s+(\w+)\s*\(", re.M | re.S)
+    pattern = re.compile(r"^\s*cal_(?:clock|leaf)_gate\b(?:\s*#\s*\(.*?\))?\s+(\w+)\s*\(", re.M | re.S)
     names = []
     for path in sorted(rtl_dir.glob("*.sv")):
         names += pattern.findall(path.read_text())
@@ -88,15 +88,15 @@ def main():
     if not figures:
         fail("no figures from the testbench")
 
-    # Every root gate of the RTL must be among those checked in scan shift
+    # Every root and leaf gate of the RTL must be among those checked in scan shift
     gates = clock_gates()
     if not gates:
-        fail("no cal_clock_gate instance found in the RTL")
+        fail("no cal_clock_gate or cal_leaf_gate instance found in the RTL")
     checked = [line.split()[3] for line in lines if line.startswith(f"{NAME}: scan gate ")]
     missing = [gate for gate in gates if not any(name.split(".")[-1] == gate for name in checked)]
     if missing:
-        fail(f"root gates not checked in scan shift: {', '.join(missing)}")
-    print(f"{NAME}: {len(gates)} root gates of the RTL checked in scan shift", flush=True)
+        fail(f"clock gates not checked in scan shift: {', '.join(missing)}")
+    print(f"{NAME}: {len(gates)} clock gates of the RTL checked in scan shift", flush=True)
     print(f"{NAME}: PASS ({len(figures)} figures)", flush=True)
 
 

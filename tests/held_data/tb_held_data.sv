@@ -339,19 +339,33 @@ module tb_held_data;
     end
   end
 
-  // Clock edges in scan shift
-  wire [7:0] scan_clocks = {dut.clk_capture, dut.clk_coefmem, dut.clk_solver, dut.clk_corr, cfg_clk, dut.clk_cfg,
-                            dut.clk_smp, dut.clk_core};
-  wire [3:0] gate_test_enables = {dut.u_clocks.u_capture_gate.u_icg.SE, dut.u_clocks.u_coefmem_gate.u_icg.SE,
-                                  dut.u_clocks.u_solver_gate.u_icg.SE, dut.u_clocks.u_corr_gate.u_icg.SE};
-  string     scan_clock_names [8] = '{"clk_core", "clk_smp", "clk_cfg", "cfg_clk", "clk_corr", "clk_solver",
-                                      "clk_coefmem", "clk_capture"};
-  string     gate_names [4] = '{"u_clocks.u_corr_gate", "u_clocks.u_solver_gate", "u_clocks.u_coefmem_gate",
-                                "u_clocks.u_capture_gate"};
-  bit        counting;
-  int        scan_edges [8];
+  // Clock edges in scan shift: four roots, then the clocks of the five root gates and the six leaf gates
+  localparam int ROOT_CLOCKS = 4;
+  localparam int GATES = 11;
+  localparam int SCAN_CLOCKS = ROOT_CLOCKS + GATES;
 
-  for (genvar clock = 0; clock < 8; clock++) begin : g_scan_clock
+  wire [SCAN_CLOCKS-1:0] scan_clocks = {dut.u_sched.clk_round, dut.u_cfg.clk_settings, dut.u_cfg.clk_ctrl,
+                                        dut.u_cfg.clk_read, dut.u_cfg.clk_w, dut.u_cfg.clk_aw, dut.clk_stream,
+                                        dut.clk_capture, dut.clk_coefmem, dut.clk_solver, dut.clk_corr, cfg_clk,
+                                        dut.clk_cfg, dut.clk_smp, dut.clk_core};
+  wire [GATES-1:0] gate_test_enables = {dut.u_sched.u_round_gate.u_icg.SE, dut.u_cfg.u_settings_gate.u_icg.SE,
+                                        dut.u_cfg.u_ctrl_gate.u_icg.SE, dut.u_cfg.u_read_gate.u_icg.SE,
+                                        dut.u_cfg.u_w_gate.u_icg.SE, dut.u_cfg.u_aw_gate.u_icg.SE,
+                                        dut.u_clocks.u_stream_gate.u_icg.SE, dut.u_clocks.u_capture_gate.u_icg.SE,
+                                        dut.u_clocks.u_coefmem_gate.u_icg.SE, dut.u_clocks.u_solver_gate.u_icg.SE,
+                                        dut.u_clocks.u_corr_gate.u_icg.SE};
+  string     scan_clock_names [SCAN_CLOCKS] = '{"clk_core", "clk_smp", "clk_cfg", "cfg_clk", "clk_corr",
+                                                "clk_solver", "clk_coefmem", "clk_capture", "clk_stream",
+                                                "u_cfg.clk_aw", "u_cfg.clk_w", "u_cfg.clk_read", "u_cfg.clk_ctrl",
+                                                "u_cfg.clk_settings", "u_sched.clk_round"};
+  string     gate_names [GATES] = '{"u_clocks.u_corr_gate", "u_clocks.u_solver_gate", "u_clocks.u_coefmem_gate",
+                                    "u_clocks.u_capture_gate", "u_clocks.u_stream_gate", "u_cfg.u_aw_gate",
+                                    "u_cfg.u_w_gate", "u_cfg.u_read_gate", "u_cfg.u_ctrl_gate",
+                                    "u_cfg.u_settings_gate", "u_sched.u_round_gate"};
+  bit        counting;
+  int        scan_edges [SCAN_CLOCKS];
+
+  for (genvar clock = 0; clock < SCAN_CLOCKS; clock++) begin : g_scan_clock
     always @(posedge scan_clocks[clock]) begin
       if (counting) begin
         scan_edges[clock]++;
@@ -510,29 +524,38 @@ module tb_held_data;
   // Every root runs on clk_scan, and scan_en must open every gate with its functional enable low
   task automatic scan_shift_clocks();
     int gated_while_captured;
+    int gated_edges;
 
     checking = 1'b0;
     force dut.u_clocks.u_corr_gate.enable = 1'b0;
     force dut.u_clocks.u_solver_gate.enable = 1'b0;
     force dut.u_clocks.u_coefmem_gate.enable = 1'b0;
     force dut.u_clocks.u_capture_gate.enable = 1'b0;
+    force dut.u_clocks.u_stream_gate.enable = 1'b0;
+    force dut.u_cfg.u_aw_gate.enable = 1'b0;
+    force dut.u_cfg.u_w_gate.enable = 1'b0;
+    force dut.u_cfg.u_read_gate.enable = 1'b0;
+    force dut.u_cfg.u_ctrl_gate.enable = 1'b0;
+    force dut.u_cfg.u_settings_gate.enable = 1'b0;
+    force dut.u_sched.u_round_gate.enable = 1'b0;
     @(negedge clk_scan);
     test_mode = 1'b1;
     repeat (4) @(negedge clk_scan);
-    $display("held_data: test_mode 1 at %0.3f ns, enables of the four root gates held low", $realtime);
+    $display("held_data: test_mode 1 at %0.3f ns, enables of the five root gates and six leaf gates held low",
+             $realtime);
 
     // Gates shut with scan_en low
-    for (int clock = 0; clock < 8; clock++) begin
+    for (int clock = 0; clock < SCAN_CLOCKS; clock++) begin
       scan_edges[clock] = 0;
     end
     counting = 1'b1;
     repeat (SCAN_CYCLES) @(negedge clk_scan);
     counting = 1'b0;
     gated_while_captured = 0;
-    for (int clock = 4; clock < 8; clock++) begin
+    for (int clock = ROOT_CLOCKS; clock < SCAN_CLOCKS; clock++) begin
       gated_while_captured += scan_edges[clock];
     end
-    for (int clock = 0; clock < 4; clock++) begin
+    for (int clock = 0; clock < ROOT_CLOCKS; clock++) begin
       if (scan_edges[clock] != SCAN_CYCLES) begin
         failures++;
         $error("held_data: %s rose %0d times in %0d scan cycles with test_mode 1", scan_clock_names[clock],
@@ -547,13 +570,13 @@ module tb_held_data;
     // Gates open on scan_en alone
     scan_en = 1'b1;
     repeat (2) @(negedge clk_scan);
-    for (int clock = 0; clock < 8; clock++) begin
+    for (int clock = 0; clock < SCAN_CLOCKS; clock++) begin
       scan_edges[clock] = 0;
     end
     counting = 1'b1;
     for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
       @(posedge clk_scan);
-      for (int gate = 0; gate < 4; gate++) begin
+      for (int gate = 0; gate < GATES; gate++) begin
         if (gate_test_enables[gate] !== 1'b1) begin
           failures++;
           $error("held_data: %s SE is %b with scan_en 1 at %0.3f ns", gate_names[gate], gate_test_enables[gate],
@@ -563,7 +586,7 @@ module tb_held_data;
       @(negedge clk_scan);
     end
     counting = 1'b0;
-    for (int clock = 0; clock < 8; clock++) begin
+    for (int clock = 0; clock < SCAN_CLOCKS; clock++) begin
       $display("held_data: scan shift %s rose %0d times in %0d cycles of clk_scan", scan_clock_names[clock],
                scan_edges[clock], SCAN_CYCLES);
       if (scan_edges[clock] != SCAN_CYCLES) begin
@@ -572,7 +595,7 @@ module tb_held_data;
                scan_edges[clock], SCAN_CYCLES);
       end
     end
-    for (int gate = 0; gate < 4; gate++) begin
+    for (int gate = 0; gate < GATES; gate++) begin
       $display("held_data: scan gate %s has SE from scan_en", gate_names[gate]);
     end
     $display("held_data: the swap of D for SI in the scan flops is in the netlist and is checked by scan shift");
@@ -584,7 +607,18 @@ module tb_held_data;
     release dut.u_clocks.u_solver_gate.enable;
     release dut.u_clocks.u_coefmem_gate.enable;
     release dut.u_clocks.u_capture_gate.enable;
-    $display("FIGURE scan_gated_clock_edges %0d", scan_edges[4] + scan_edges[5] + scan_edges[6] + scan_edges[7]);
+    release dut.u_clocks.u_stream_gate.enable;
+    release dut.u_cfg.u_aw_gate.enable;
+    release dut.u_cfg.u_w_gate.enable;
+    release dut.u_cfg.u_read_gate.enable;
+    release dut.u_cfg.u_ctrl_gate.enable;
+    release dut.u_cfg.u_settings_gate.enable;
+    release dut.u_sched.u_round_gate.enable;
+    gated_edges = 0;
+    for (int clock = ROOT_CLOCKS; clock < SCAN_CLOCKS; clock++) begin
+      gated_edges += scan_edges[clock];
+    end
+    $display("FIGURE scan_gated_clock_edges %0d", gated_edges);
     $display("FIGURE scan_gated_edges_with_scan_en_low %0d", gated_while_captured);
   endtask
 
@@ -812,9 +846,9 @@ module tb_held_data;
         join
       end
       "scan": begin
-        // The port shares the scan_en net, so the force reaches every root gate
+        // The port shares the scan_en net, so the force reaches every root and leaf gate
         force dut.u_clocks.u_corr_gate.test_enable = 1'b0;
-        $display("held_data: +bad, test enable of the root gates forced to 0");
+        $display("held_data: +bad, test enable of the clock gates forced to 0");
         scan_shift_clocks();
       end
       default: begin

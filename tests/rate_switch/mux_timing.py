@@ -35,6 +35,13 @@ GATES = [
     ("clk_solver gate", r"u_clocks\.u_solver_gate\.u_icg/ENA", True),
     ("clk_coefmem gate", r"u_clocks\.u_coefmem_gate\.u_icg/ENA", True),
     ("clk_capture gate", r"u_clocks\.u_capture_gate\.u_icg/ENA", True),
+    ("clk_stream gate", r"u_clocks\.u_stream_gate\.u_icg/ENA", True),
+    ("u_cfg write address gate", r"u_cfg\.u_aw_gate\.u_icg/ENA", True),
+    ("u_cfg write data gate", r"u_cfg\.u_w_gate\.u_icg/ENA", True),
+    ("u_cfg read data gate", r"u_cfg\.u_read_gate\.u_icg/ENA", True),
+    ("u_cfg control gate", r"u_cfg\.u_ctrl_gate\.u_icg/ENA", True),
+    ("u_cfg settings gate", r"u_cfg\.u_settings_gate\.u_icg/ENA", True),
+    ("u_sched round gate", r"u_sched\.u_round_gate\.u_icg/ENA", True),
 ]
 
 
