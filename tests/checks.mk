@@ -17,9 +17,10 @@ checks_default_goal := $(.DEFAULT_GOAL)
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
 .PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad check-scan-shift-bad
 .PHONY: check-gate-transparency check-gate-transparency-bad check-gate-cases check-gate-cases-bad
+.PHONY: check-settings-copy check-settings-copy-bad
 
 checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds \
-        check-drain-reset check-gate-transparency check-gate-cases
+        check-drain-reset check-gate-transparency check-gate-cases check-settings-copy
 
 check-fourstate:
 	@echo "$@: reads no layout, only the RTL"
@@ -189,5 +190,22 @@ check-gate-cases-bad:
 	  env $(call gate_cases_run,cases_bad_last_word,last_word)
 	$(EXPECT_MISS) --log $(GATES_BUILD)/cases_bad_round_reset.log --expect "u_sched.guard_set" -- \
 	  env $(call gate_cases_run,cases_bad_round_reset,round_reset)
+
+# Settings' copy held from the accepted start through the settle window, refused starts and control writes without
+# START; the bad input is the guard mutant of the control draw, whose copy follows GUARD at every control gate edge
+SETTINGS_COPY_BUILD ?= $(CHECKS_BUILD)/settings_copy
+settings_copy_run = FILE_LIST=$(SETTINGS_COPY_BUILD)/$(1)/files.f KIT_MODELS=$(KIT_MODELS) BAD=$(2) \
+                    SIM_COMMAND='$(call SIM_4STATE,tb_settings_copy,$(SETTINGS_COPY_BUILD)/$(1)/files.f)' \
+                    python3 tests/settings_copy/run.py
+
+check-settings-copy:
+	@echo "$@: reads no layout, only the RTL"
+	$(call settings_copy_run,good,$(BAD))
+
+check-settings-copy-bad:
+	@echo "$@: reads no layout, only the RTL"
+	@mkdir -p $(SETTINGS_COPY_BUILD)
+	$(EXPECT_MISS) --log $(SETTINGS_COPY_BUILD)/bad.log --expect "u_cfg.guard" --expect "u_sched.guard_set" \
+	  --expect "fe_tx_en[0] rose" -- env $(call settings_copy_run,bad,1)
 
 .DEFAULT_GOAL := $(checks_default_goal)
