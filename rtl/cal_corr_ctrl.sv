@@ -8,6 +8,7 @@ module cal_corr_ctrl #(
   input  logic                   clk,
   input  logic                   clk_corr,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   // Configuration
   input  logic                   cfg_start_toggle,
@@ -142,7 +143,25 @@ module cal_corr_ctrl #(
   assign startable        = table_ready & smp_reset_sync_n;
   assign correlation_done = turn_done & (turn_index == 3'd7);
 
-  always_ff @(posedge clk) begin
+  // Gate the round state between rounds
+  // In IDLE the state changes only on a start event or a pending start, and its pulses clear one cycle after they
+  // were set. The enable comes from the core root's own registers and the start toggle of clk_cfg, whose edges
+  // fall after the core edge that the gate has already passed.
+  logic state_clk_en;
+  logic clk_state;
+
+  assign state_clk_en = start_event || start_pending || state != STATE_IDLE || go || stop || round_start ||
+                        round_abort;
+
+  cal_leaf_gate u_state_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (state_clk_en),
+    .test_enable (test_enable),
+    .gated_clk   (clk_state)
+  );
+
+  always_ff @(posedge clk_state) begin
     if (!rst_n) begin
       state         <= STATE_IDLE;
       start_pending <= 1'b0;

@@ -261,6 +261,7 @@ module copepodin_cal #(
     .clk                 (clk_core),
     .clk_corr            (clk_corr),
     .rst_n               (rst_core_n),
+    .test_enable         (scan_en),
     .cfg_start_toggle    (cfg_start_toggle),
     .rate_active         (rate_active),
     .guard               (guard),

@@ -339,16 +339,16 @@ module tb_held_data;
     end
   end
 
-  // Clock edges in scan shift: four roots, then the clocks of the five root gates and the six leaf gates
+  // Clock edges in scan shift: four roots, then the clocks of the five root gates and the seven leaf gates
   localparam int ROOT_CLOCKS = 4;
-  localparam int GATES = 11;
+  localparam int GATES = 12;
   localparam int SCAN_CLOCKS = ROOT_CLOCKS + GATES;
 
-  wire [SCAN_CLOCKS-1:0] scan_clocks = {dut.u_sched.clk_round, dut.u_cfg.clk_settings, dut.u_cfg.clk_ctrl,
+  wire [SCAN_CLOCKS-1:0] scan_clocks = {dut.u_corr.clk_state, dut.u_sched.clk_round, dut.u_cfg.clk_settings, dut.u_cfg.clk_ctrl,
                                         dut.u_cfg.clk_read, dut.u_cfg.clk_w, dut.u_cfg.clk_aw, dut.clk_stream,
                                         dut.clk_capture, dut.clk_coefmem, dut.clk_solver, dut.clk_corr, cfg_clk,
                                         dut.clk_cfg, dut.clk_smp, dut.clk_core};
-  wire [GATES-1:0] gate_test_enables = {dut.u_sched.u_round_gate.u_icg.SE, dut.u_cfg.u_settings_gate.u_icg.SE,
+  wire [GATES-1:0] gate_test_enables = {dut.u_corr.u_state_gate.u_icg.SE, dut.u_sched.u_round_gate.u_icg.SE, dut.u_cfg.u_settings_gate.u_icg.SE,
                                         dut.u_cfg.u_ctrl_gate.u_icg.SE, dut.u_cfg.u_read_gate.u_icg.SE,
                                         dut.u_cfg.u_w_gate.u_icg.SE, dut.u_cfg.u_aw_gate.u_icg.SE,
                                         dut.u_clocks.u_stream_gate.u_icg.SE, dut.u_clocks.u_capture_gate.u_icg.SE,
@@ -357,11 +357,11 @@ module tb_held_data;
   string     scan_clock_names [SCAN_CLOCKS] = '{"clk_core", "clk_smp", "clk_cfg", "cfg_clk", "clk_corr",
                                                 "clk_solver", "clk_coefmem", "clk_capture", "clk_stream",
                                                 "u_cfg.clk_aw", "u_cfg.clk_w", "u_cfg.clk_read", "u_cfg.clk_ctrl",
-                                                "u_cfg.clk_settings", "u_sched.clk_round"};
+                                                "u_cfg.clk_settings", "u_sched.clk_round", "u_corr.clk_state"};
   string     gate_names [GATES] = '{"u_clocks.u_corr_gate", "u_clocks.u_solver_gate", "u_clocks.u_coefmem_gate",
                                     "u_clocks.u_capture_gate", "u_clocks.u_stream_gate", "u_cfg.u_aw_gate",
                                     "u_cfg.u_w_gate", "u_cfg.u_read_gate", "u_cfg.u_ctrl_gate",
-                                    "u_cfg.u_settings_gate", "u_sched.u_round_gate"};
+                                    "u_cfg.u_settings_gate", "u_sched.u_round_gate", "u_corr.u_state_gate"};
   bit        counting;
   int        scan_edges [SCAN_CLOCKS];
 
@@ -538,10 +538,11 @@ module tb_held_data;
     force dut.u_cfg.u_ctrl_gate.enable = 1'b0;
     force dut.u_cfg.u_settings_gate.enable = 1'b0;
     force dut.u_sched.u_round_gate.enable = 1'b0;
+    force dut.u_corr.u_state_gate.enable = 1'b0;
     @(negedge clk_scan);
     test_mode = 1'b1;
     repeat (4) @(negedge clk_scan);
-    $display("held_data: test_mode 1 at %0.3f ns, enables of the five root gates and six leaf gates held low",
+    $display("held_data: test_mode 1 at %0.3f ns, enables of the five root gates and seven leaf gates held low",
              $realtime);
 
     // Gates shut with scan_en low
@@ -614,6 +615,7 @@ module tb_held_data;
     release dut.u_cfg.u_ctrl_gate.enable;
     release dut.u_cfg.u_settings_gate.enable;
     release dut.u_sched.u_round_gate.enable;
+    release dut.u_corr.u_state_gate.enable;
     gated_edges = 0;
     for (int clock = ROOT_CLOCKS; clock < SCAN_CLOCKS; clock++) begin
       gated_edges += scan_edges[clock];

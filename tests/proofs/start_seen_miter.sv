@@ -168,6 +168,7 @@ module start_seen_miter (
     .clk (clk_core), \
     .clk_corr (clk_corr), \
     .rst_n (rst_core_n), \
+    .test_enable (1'b0), \
     .cfg_start_toggle (cfg_start_toggle), \
     .rate_active (rate_active), \
     .guard (guard), \

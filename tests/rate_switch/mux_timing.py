@@ -42,6 +42,7 @@ GATES = [
     ("u_cfg control gate", r"u_cfg\.u_ctrl_gate\.u_icg/ENA", True),
     ("u_cfg settings gate", r"u_cfg\.u_settings_gate\.u_icg/ENA", True),
     ("u_sched round gate", r"u_sched\.u_round_gate\.u_icg/ENA", True),
+    ("u_corr state gate", r"u_corr\.u_state_gate\.u_icg/ENA", True),
 ]
 
 
