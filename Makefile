@@ -26,9 +26,9 @@ synth_inputs     := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/config.mk too
 floorplan_inputs := $(NETLIST) $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl $(FLOW)/pins.tcl \
                     $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl $(FLOW)/clock_region.tcl
 gpl_inputs       := $(B)/2_floorplan.odb $(COMMON) $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl
-place_inputs     := $(B)/3_1_gpl.odb $(COMMON) $(FLOW)/place.tcl
-cts_inputs       := $(B)/3_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/scan_hold.tcl $(SCAN_SDC)
-route_inputs     := $(B)/4_cts.odb $(COMMON) $(FLOW)/route.tcl
+place_inputs     := $(B)/3_1_gpl.odb $(COMMON) $(FLOW)/place.tcl $(FLOW)/spares.tcl
+cts_inputs       := $(B)/3_place.odb $(COMMON) $(FLOW)/cts.tcl $(FLOW)/scan_hold.tcl $(FLOW)/scripts/scan_hops.tcl $(SCAN_SDC)
+route_inputs     := $(B)/4_cts.odb $(COMMON) $(FLOW)/route.tcl $(FLOW)/scan_hold_route.tcl $(FLOW)/scripts/scan_hops.tcl
 final_inputs     := $(B)/5_route.odb $(COMMON) $(FLOW)/final.tcl $(FLOW)/scripts/merge_gds.py $(FLOW)/picture.tcl
 views_inputs     := $(B)/6_final.odb $(B)/6_final.spef $(COMMON) $(FLOW)/views.tcl $(wildcard constraints/*.sdc)
 
@@ -86,6 +86,7 @@ $(STAMPS)/gpl.done: $(STAMPS)/gpl.inputs
 	@touch $@
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(call run_stage,place,$(PNR_CMD) $(FLOW)/place.tcl)
+	$(call run_stage,spares,$(PNR_CMD) $(FLOW)/spares.tcl)
 	@touch $@
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(call run_stage,cts,$(PNR_CMD) $(FLOW)/cts.tcl)
@@ -93,6 +94,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	@touch $@
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(call run_stage,route,$(PNR_CMD) $(FLOW)/route.tcl)
+	$(call run_stage,scan-hold-route-func_A,FLOW_SDC=constraints/func_A.sdc $(PNR_CMD) $(FLOW)/scan_hold_route.tcl)
+	$(call run_stage,scan-hold-route-func_B,FLOW_SDC=constraints/func_B.sdc $(PNR_CMD) $(FLOW)/scan_hold_route.tcl)
 	@touch $@
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(call run_stage,final,$(PNR_CMD) $(FLOW)/final.tcl)

@@ -306,6 +306,23 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set_dont_use $hold_delay_cells
+
+# Pad the scan connections at the fast corner in mode A, the mode of this session. Mode B is padded again only after
+# routing, because a session holds one mode. Its clocks reach every register through the same trees below the root
+# muxes, and after the tree its scan connections were timed with the same slack as in mode A.
+source [file join $::env(FLOW_DIR) scripts scan_hops.tcl]
+set scan_target [expr {$scan_hold_target + $scan_hold_cts_margin}]
+set hops [scan_hops]
+report_scan_hops $hops $scan_target "after the tree"
+for {set round 1} {$round <= $scan_hold_rounds} {incr round} {
+  if {[pad_scan_hops $hops $scan_target scan_hold_cts_$round] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set hops [scan_hops]
+  report_scan_hops $hops $scan_target "after round $round"
+}
+
 detailed_placement
 check_placement -verbose
 

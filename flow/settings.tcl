@@ -65,6 +65,39 @@ set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
 set dont_touch_clock_cells 1
 
+# Spare cells
+set spare_prefix spare
+set spare_vt _ASAP7_75t_R
+set spare_mix {
+  inv   INVx1   2
+  buf   BUFx2   1
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  ao22  AO22x1  1
+  sdff  SDFHx1  1
+  tiehi TIEHIx1 1
+  tielo TIELOx1 1
+}
+set spare_tie_low_pin L
+set spare_pitch 27.0
+set spare_reach 15.0
+set spare_units {u_sched u_cfg u_corr u_coef}
+set spare_cell_step 1.3
+set spare_clock_clearance 1.0
+# A spare flop may take its clock only from a root gate or an ungated root, never from a leaf gate
+set spare_clock_sources {
+  u_clocks.u_core_mux.u_test_mux  clk_core
+  u_clocks.u_corr_gate.u_icg      clk_corr
+  u_clocks.u_solver_gate.u_icg    clk_solver
+  u_clocks.u_coefmem_gate.u_icg   clk_coefmem
+  u_clocks.u_stream_gate.u_icg    clk_stream
+  u_clocks.u_smp_mux.u_test_mux   clk_smp
+  u_clocks.u_capture_gate.u_icg   clk_capture
+  u_clocks.u_divider.u_test_mux   clk_cfg
+}
+
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -87,6 +120,19 @@ set scan_hold_margin 10.0
 set scan_in_delay_cell HB4xp67_ASAP7_75t_R
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_max_utilization 80
+
+# Scan connection hold
+set scan_hold_target 20.0
+# Margins from the Q-to-SI hops near the target. Routing took up to 8.3 ps from a hop's slack after the tree, and
+# over 3.5 ps from one hop in 100, so 5 ps after the tree leaves about 30 hops to the routed stage. 10 ps left 3 and
+# cost 3,000 more delay cells. On the routed layout the sign-off extraction gave up to 2.5 ps less slack than the
+# flow's own (0.55 ps at the median), which the 3 ps after routing covers.
+set scan_hold_cts_margin 5.0
+set scan_hold_route_margin 3.0
+set scan_hold_rounds 2
+# Hold that each delay cell adds in front of one SI pin at the fast corner, as timed after the tree, smallest first
+set scan_hold_cell_gains {HB1xp67_ASAP7_75t_R 12.0 HB2xp67_ASAP7_75t_R 21.0 HB3xp67_ASAP7_75t_R 31.0
+  HB4xp67_ASAP7_75t_R 42.0}
 
 # Finishing
 set fill_cells {}

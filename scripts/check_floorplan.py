@@ -11,7 +11,7 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import CheckError, clock_pins, clock_root, driver_of, input_net, is_flop, is_latch, \
     layer_number, matches_any, microns, need_file, read_layout, read_limits, read_settings, run, say, setting, \
-    spare_faults, unescape
+    spare_clock, spare_faults, unescape
 import utilization
 
 ASPECT_TARGET = 1.5
@@ -496,17 +496,20 @@ def check_scan(block, settings, chain_path, report):
         faults = spare_faults(inst)
         if faults == []:
             spares += 1
+            source, _ = spare_clock(inst.findITerm("CLK"))
+            say(f"scan: spare flop {name} clocked from the {source}")
         elif faults:
-            broken.append(f"spare flop {name} is not tied and open: {'; '.join(faults)}")
+            broken.append(f"spare flop {name} is no proper spare: {'; '.join(faults)}")
         elif matches_any(name, UNCHAINED):
             say(f"scan: off the chains by rule: {name}")
         else:
             missing.append(name)
-    say(f"scan: {spares} spare flops off the chains, every input tied and every output open")
+    say(f"scan: {spares} spare flops off the chains, each clocked from a root gate or an ungated root, its other "
+        f"inputs tied and its output open")
     for text in broken[:10]:
         report.miss(text)
     if len(broken) > 10:
-        report.miss(f"{len(broken) - 10} more spare flops not tied and open, so on no chain")
+        report.miss(f"{len(broken) - 10} more spare flops that are no proper spares, so on no chain")
     for name in missing[:10]:
         report.miss(f"flop {name} is on no chain")
     if len(missing) > 10:

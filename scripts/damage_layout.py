@@ -79,6 +79,22 @@ def main():
     for pin in ("CLK", "D", "SE", "SI"):
         crossed.findITerm(pin).connect(tie_net)
     say("damage: spare_g99_sdff_0 added with every input on the tie cell of group 98")
+    # Add a spare flop of group 97, tied to its own group, but clocked by a leaf gate of u_cfg
+    leaf = next(inst for name, inst in insts.items()
+                if name.startswith("u_cfg.") and inst.getMaster().getName().startswith("ICG"))
+    tie = odb.dbInst.create(block, database.findMaster("TIELOx1_ASAP7_75t_R"), "spare_g97_tielo_0")
+    tie.setLocation(*model.getLocation())
+    tie.setPlacementStatus("PLACED")
+    tie_net = odb.dbNet.create(block, "spare_g97_tie_lo")
+    tie.findITerm("L").connect(tie_net)
+    gated = odb.dbInst.create(block, flop, "spare_g97_sdff_0")
+    gated.setLocation(*model.getLocation())
+    gated.setOrient(model.getOrient())
+    gated.setPlacementStatus("PLACED")
+    for pin in ("D", "SE", "SI"):
+        gated.findITerm(pin).connect(tie_net)
+    gated.findITerm("CLK").connect(leaf.findITerm("GCLK").getNet())
+    say(f"damage: spare_g97_sdff_0 added on its own tie cell, clocked by the leaf gate {unescape(leaf.getName())}")
     odb.write_def(block, os.path.join(args.out, "placed.def"))
 
     # Drop one flop from the middle of chain 3

@@ -120,6 +120,10 @@ def clock_pins(inst):
     return found
 
 
+def clock_pin_names(inst):
+    return {iterm.getMTerm().getName() for iterm in clock_pins(inst)}
+
+
 # Follow a clock pin back through buffers, inverters and clock gates to the first cell that is none of
 # these (a root's test mux) or to a port. Returns the root's name and the first clock gate passed.
 def clock_root(iterm):
@@ -155,15 +159,97 @@ def spare_group(name):
     return match.group(1) if match else None
 
 
-# Spare cells of an ECO are named spare_* and are judged by their wiring too: every input on a tie cell of the
-# spare's own group and every output open. Returns None for a cell that is no spare, else the faults found (none
-# for a proper spare).
+# Follow a clock pin back through clock buffers and inverters to the cell that drives the clock. Returns that cell, or
+# None and the reason.
+def clock_driver(iterm):
+    net = iterm.getNet()
+    for _ in range(200):
+        if net is None:
+            return None, "is on no net"
+        driver = driver_of(net)
+        if driver is None:
+            terms = list(net.getBTerms())
+            where = f"the port {terms[0].getName()}" if terms else "nothing"
+            return None, f"is on {unescape(net.getName())}, driven by {where}"
+        cell = driver.getInst()
+        if re.match(r"^(BUF|INV|CKINV)", cell.getMaster().getName()):
+            net = input_net(cell, "A")
+            continue
+        return cell, None
+    raise CheckError(f"clock path of {unescape(iterm.getInst().getName())} does not end")
+
+
+def is_spare(inst):
+    return fnmatch.fnmatchcase(unescape(inst.getName()), "spare_*")
+
+
+# Whether a net clocks a register or clock gate other than a spare, directly or through clock buffers and inverters
+def clocks_registers(net):
+    frontier = [net]
+    seen = set()
+    for _ in range(50):
+        following = []
+        for current in frontier:
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal() or is_spare(iterm.getInst()):
+                    continue
+                master = iterm.getInst().getMaster()
+                sequential = master.isSequential() or master.getName().startswith("ICG")
+                if sequential and iterm.getMTerm().getName() in clock_pin_names(iterm.getInst()):
+                    return True
+                if re.match(r"^(BUF|INV|CKINV)", master.getName()):
+                    following.append(input_net(iterm.getInst(), "Y"))
+        if not following:
+            return False
+        frontier = following
+    return False
+
+
+# An ungated root is a combinational cell of the clock controller (a root's test mux) that clocks other registers.
+def is_ungated_root(cell):
+    master = cell.getMaster()
+    if not unescape(cell.getName()).startswith("u_clocks.") or master.isSequential() \
+            or master.getName().startswith("ICG"):
+        return False
+    return any(iterm.isOutputSignal() and clocks_registers(iterm.getNet()) for iterm in cell.getITerms())
+
+
+# The clock of a spare flop's clock pin: a root gate (a clock gate of the clock controller fed by an ungated root) or
+# an ungated root, never a leaf gate, whose clock runs only while its bank is written. Returns the source's name and
+# the fault, or None for a proper clock.
+def spare_clock(iterm):
+    cell, reason = clock_driver(iterm)
+    if cell is None:
+        return None, reason
+    name = unescape(cell.getName())
+    master = cell.getMaster().getName()
+    if master.startswith("ICG"):
+        if not name.startswith("u_clocks."):
+            return name, f"is on the clock of leaf gate {name}, which runs only while its bank is written"
+        upstream, _ = clock_driver(cell.findITerm("CLK"))
+        if upstream is None or not is_ungated_root(upstream):
+            return name, f"is on the clock gate {name}, which is no root gate"
+        return f"root gate {name}", None
+    if is_ungated_root(cell):
+        return f"ungated root {name}", None
+    if is_tie(cell.getMaster()):
+        return name, f"is on the tie cell {name}, not on a clock"
+    return name, f"is on a net from {name}, which is neither a root gate nor an ungated root"
+
+
+# Spare cells are named spare_gNN_KIND_I and are judged by their wiring too: every input on a tie cell of the spare's
+# own group, except a spare flop's clock pin, which must be on a root gate or an ungated root, and every output open.
+# Returns None for a cell that is no spare, else the faults found (none for a proper spare).
 def spare_faults(inst):
     name = unescape(inst.getName())
-    if not fnmatch.fnmatchcase(name, "spare_*"):
+    if not is_spare(inst):
         return None
     group = spare_group(name)
     faults = [] if group else [f"name has no group (spare_gNN_KIND_I)"]
+    flop = is_flop(inst.getMaster())
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -172,6 +258,11 @@ def spare_faults(inst):
         if iterm.isOutputSignal():
             if net is not None and not is_tie(inst.getMaster()):
                 faults.append(f"output {pin} drives {unescape(net.getName())}")
+            continue
+        if flop and pin in clock_pin_names(inst):
+            source, fault = spare_clock(iterm)
+            if fault:
+                faults.append(f"clock pin {pin} {fault}")
             continue
         driver = driver_of(net)
         if driver is None or not is_tie(driver.getInst().getMaster()):

@@ -6,8 +6,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import CheckError, area_um2, is_eco_hold, is_physical, microns, need_file, read_layout, read_settings, \
-    run, say, setting, spare_faults
+from layout_db import CheckError, area_um2, is_eco_hold, is_flop, is_physical, microns, need_file, read_layout, \
+    read_settings, run, say, setting, spare_clock, spare_faults
 
 STARTING_TARGET_PCT = 52.0
 
@@ -49,6 +49,7 @@ def measure(database, block, netlist, settings):
     spares = [0, 0.0]
     holds = [0, 0.0]
     broken = []
+    flop_clocks = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
@@ -62,7 +63,10 @@ def measure(database, block, netlist, settings):
                 spares[0] += 1
                 spares[1] += area_um2(block, master)
                 if faults:
-                    broken.append(f"spare cell {inst.getName()} is not tied and open: {'; '.join(faults)}")
+                    broken.append(f"spare cell {inst.getName()} is no proper spare: {'; '.join(faults)}")
+                elif is_flop(master):
+                    source, _ = spare_clock(inst.findITerm("CLK"))
+                    flop_clocks[source] = flop_clocks.get(source, 0) + 1
             elif is_eco_hold(inst):
                 holds[0] += 1
                 holds[1] += area_um2(block, master)
@@ -74,7 +78,11 @@ def measure(database, block, netlist, settings):
     say(f"utilization: placed cells {placed_area:.1f} um2, taps {tap_area:.1f} um2")
     say(f"utilization: of the placed cells, {spares[0]} spare cells {spares[1]:.1f} um2 and {holds[0]} ECO hold "
         f"cells {holds[1]:.1f} um2")
-    misses = broken[:10] + ([f"{len(broken) - 10} more spare cells not tied and open"] if len(broken) > 10 else [])
+    for source, count in sorted(flop_clocks.items()):
+        say(f"utilization: {count} spare flops clocked from the {source}")
+    misses = broken[:10]
+    if len(broken) > 10:
+        misses.append(f"{len(broken) - 10} more spare cells that are no proper spares")
 
     flow_target = 100.0 * float(setting(settings, "core_utilization"))
     if abs(flow_target - STARTING_TARGET_PCT) > 1e-6:
