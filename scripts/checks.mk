@@ -13,8 +13,7 @@ include $(OWN_DIR)/layout.mk
 # The latest placement, detailed or global (CI stops after global placement)
 PLACED_DEF     ?= $(firstword $(shell ls -t $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_1_gpl.def 2>/dev/null) \
                   $(LAYOUT_DIR)/3_1_gpl.def)
-# The floorplan and utilization checks judge this DEF. An ECO folder has no placement of its own, so its run gives
-# FLOORPLAN_DEF=$(LAYOUT_DIR)/6_final.def and the synthesized netlist of the release it was made from.
+# The floorplan and utilization checks judge this DEF
 FLOORPLAN_DEF  ?= $(PLACED_DEF)
 SYNTH_NETLIST  ?= $(LAYOUT_DIR)/synth/$(DESIGN).v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
@@ -48,12 +47,9 @@ idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(
 
 .PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
-.PHONY: check-idle-power-bad eco-port-reference eco-wire-change
+.PHONY: check-idle-power-bad
 
-# Release 1.0 misses the scan hold margin, which its run shows with SCAN_HOLD_CHECK=check-scan-hold-bad
-SCAN_HOLD_CHECK ?= check-scan-hold
-
-own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views $(SCAN_HOLD_CHECK)
+own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views check-scan-hold
 
 # Placed design against the floorplan and scan targets
 check-floorplan:
@@ -82,7 +78,7 @@ check-slvt:
 	@echo "$@: reads $(FINAL_NETLIST)"
 	python3 $(OWN_DIR)/slvt_share.py $(FINAL_NETLIST)
 
-# Mode A against the limit, and mode B for information
+# Mode A against its bars, and mode B for information
 check-idle-power:
 	$(need_layout)
 	@echo "$@: reads $(FINAL_NETLIST), $(FINAL_DEF), $(FINAL_SPEF)"
@@ -101,7 +97,7 @@ check-floorplan-bad:
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/floorplan.log \
 	  --expect "is R0, not MY" --expect "inside the halo" --expect "on the east edge, not west" \
 	  --expect "reach M8" --expect "on no chain" --expect "spare flop spare_damage_flop" \
-	  --expect "not on one of group spare_g99" -- \
+	  --expect "not on one of group spare_g99" --expect "on the clock of leaf gate" -- \
 	  $(OPENROAD_PY) $(OWN_DIR)/check_floorplan.py $(call floorplan_args,$(OWNCHECK_BUILD)/bad/floorplan/placed.def,$(OWNCHECK_BUILD)/bad/floorplan/scan_chains.tsv,$(OWNCHECK_BUILD)/bad/floorplan/settings.tcl)
 
 check-utilization-bad:
@@ -129,15 +125,22 @@ check-slvt-bad:
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/slvt.log --expect "SLVT share" -- \
 	  python3 $(OWN_DIR)/slvt_share.py $(OWNCHECK_BUILD)/bad/slvt.v
 
+# The check simulates a copy of the netlist with every gate held open (bad/idle_power/netlist.v), and each gate's
+# group must be found active while idle
+IDLE_POWER_GATES = u_clocks.u_corr_gate.u_icg u_clocks.u_solver_gate.u_icg u_clocks.u_coefmem_gate.u_icg \
+                   u_clocks.u_stream_gate.u_icg u_clocks.u_capture_gate.u_icg u_cfg.u_aw_gate.u_icg \
+                   u_cfg.u_w_gate.u_icg u_cfg.u_read_gate.u_icg u_cfg.u_ctrl_gate.u_icg \
+                   u_cfg.u_settings_gate.u_icg u_sched.u_round_gate.u_icg u_corr.u_state_gate.u_icg
+
 check-idle-power-bad:
 	$(need_layout)
 	@echo "$@: reads $(FINAL_NETLIST), $(FINAL_DEF), $(FINAL_SPEF)"
 	@mkdir -p $(OWNCHECK_BUILD)/bad
-	python3 $(OWN_DIR)/damage.py gates-open $(FINAL_NETLIST) $(OWNCHECK_BUILD)/bad/gates_open.v
-	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "idle standard-cell power" -- \
-	  env $(call idle_power_run,$(OWNCHECK_BUILD)/bad/gates_open.v,$(OWNCHECK_BUILD)/bad/idle_power)
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "over 0.50 mW" \
+	  $(foreach gate,$(IDLE_POWER_GATES),--expect "($(gate)) is active while idle") -- \
+	  env $(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/bad/idle_power,--gates-open)
 
-# Hand-off views read back at a chip top, against the port budgets. The ECO's views are read from VIEWS_DIR=handoff/1.1.
+# Hand-off views read back at a chip top, against the port budgets
 .PHONY: check-views check-views-bad
 VIEWS_DIR    ?= handoff
 VIEWS_BUILD  ?= $(OWNCHECK_BUILD)/views
@@ -166,62 +169,18 @@ HOLD_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_L
            FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" HOLD_SESSION="$(call PNR_SESSION,$(OWN_THREADS))"
 scan_hold_run = $(HOLD_ENV) python3 $(OWN_DIR)/scan_hold.py --def $(1)/6_final.def --signoff $(2) --work $(1)/owncheck/hold
 
-.PHONY: check-scan-hold check-scan-hold-bad check-eco-timing check-eco-timing-bad
+.PHONY: check-scan-hold check-scan-hold-bad
 
 check-scan-hold:
 	$(need_layout)
 	@$(call scan_hold_run,$(LAYOUT_DIR),$(SIGNOFF_DIR))
 
-# Release 1.0 has scan connections under the margin, so the check must fail there
-SCAN_HOLD_BAD_LAYOUT  ?= build/copepodin_cal
+# A layout with scan connections under the margin, which must fail the check, such as release 1.0's (commit 2134f7e)
+# with its sign-off run
 SCAN_HOLD_BAD_SIGNOFF ?= $(SCAN_HOLD_BAD_LAYOUT)/signoff
 
 check-scan-hold-bad:
+	@if [ -z "$(SCAN_HOLD_BAD_LAYOUT)" ]; then echo "$@: FAIL, no layout given (SCAN_HOLD_BAD_LAYOUT=...)"; exit 2; fi
 	@echo "$@: runs the check on the layout $(SCAN_HOLD_BAD_LAYOUT), which must fail it"
 	@$(EXPECT_MISS) --log $(SCAN_HOLD_BAD_LAYOUT)/owncheck/scan_hold_bad.log --expect "under +20 ps" -- \
 	  env $(call scan_hold_run,$(SCAN_HOLD_BAD_LAYOUT),$(SCAN_HOLD_BAD_SIGNOFF))
-
-# An ECO against the release it was made from: LAYOUT_DIR and SIGNOFF_DIR are the ECO's, BASE_LAYOUT_DIR and
-# BASE_SIGNOFF_DIR the release's
-BASE_SIGNOFF_DIR ?= $(BASE_LAYOUT_DIR)/signoff
-eco_timing_run = $(HOLD_ENV) python3 $(OWN_DIR)/eco_timing.py \
-                 --base-def $(BASE_LAYOUT_DIR)/6_final.def --base-signoff $(BASE_SIGNOFF_DIR) \
-                 --base-work $(BASE_LAYOUT_DIR)/owncheck/hold $(1)
-need_base = @if [ -z "$(BASE_LAYOUT_DIR)" ]; then \
-              echo "$@: FAIL, no release layout given (for example BASE_LAYOUT_DIR=build/copepodin_cal)"; exit 2; fi
-
-check-eco-timing:
-	$(need_layout)
-	$(need_base)
-	@$(call eco_timing_run,--def $(LAYOUT_DIR)/6_final.def --signoff $(SIGNOFF_DIR) --work $(OWNCHECK_BUILD)/hold)
-
-# The release against itself, with one non-scan endpoint 1 ps worse at FF and one mode's setup 3 ps worse at SS
-check-eco-timing-bad:
-	$(need_base)
-	@mkdir -p $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad
-	@$(HOLD_ENV) python3 $(OWN_DIR)/hold_table.py --def $(BASE_LAYOUT_DIR)/6_final.def --signoff $(BASE_SIGNOFF_DIR) \
-	  --work $(BASE_LAYOUT_DIR)/owncheck/hold
-	@python3 $(OWN_DIR)/damage.py hold-table $(BASE_LAYOUT_DIR)/owncheck/hold/hold_slacks.tsv \
-	  $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/hold_slacks.tsv
-	@python3 $(OWN_DIR)/damage.py setup-report $(BASE_SIGNOFF_DIR)/report.json \
-	  $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/report.json
-	@$(EXPECT_MISS) --log $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/eco_timing.log \
-	  --expect "below its release slack" --expect "worst of class" --expect "setup at SS" -- \
-	  env $(call eco_timing_run,--def $(BASE_LAYOUT_DIR)/6_final.def --signoff $(BASE_SIGNOFF_DIR) \
-	  --work $(BASE_LAYOUT_DIR)/owncheck/hold --eco-table $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/hold_slacks.tsv \
-	  --eco-report $(BASE_LAYOUT_DIR)/owncheck/eco_timing_bad/report.json)
-
-# Output ports' hold timing of an ECO against its release, split into data arrival, reference register and
-# reconvergence credit (a report, not a check)
-eco-port-reference:
-	$(need_layout)
-	$(need_base)
-	@$(HOLD_ENV) python3 $(OWN_DIR)/port_reference.py --base-def $(BASE_LAYOUT_DIR)/6_final.def \
-	  --base-signoff $(BASE_SIGNOFF_DIR) --def $(LAYOUT_DIR)/6_final.def --signoff $(SIGNOFF_DIR) \
-	  --work $(OWNCHECK_BUILD)/port_reference
-
-# Release wire that an ECO layout no longer has, net by net (a report, not a check)
-eco-wire-change:
-	$(need_layout)
-	$(need_base)
-	@python3 $(OWN_DIR)/wire_change.py $(BASE_LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.def

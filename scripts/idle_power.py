@@ -15,6 +15,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 HERE = Path(__file__).resolve().parent
 LIMIT_PCT = 15.0
+IDLE_LIMIT_MW = 0.50
+LOAD_LIMIT_MW = 31.61
 SIMULATION_LIMIT_S = 3600
 ANNOTATED_PCT = 95.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
@@ -83,17 +85,30 @@ def read_bench(path):
     return bench["top"], files, runs, periods
 
 
+# Hold every root and leaf clock gate open, as if its enable were stuck at 1
+def hold_gates_open(text):
+    for gate in GATES:
+        instance = re.compile(r"(\bICG\w+\s+\\?" + re.escape(gate) + r"\s*\()(.*?)(\);)", re.S)
+        found = len(instance.findall(text))
+        if found != 1:
+            raise CheckError(f"clock gate {gate} is found {found} times in the netlist, not once")
+        text = instance.sub(lambda match: match.group(1) + re.sub(r"\.ENA\s*\([^)]*\)", ".ENA(1'b1)", match.group(2))
+                            + match.group(3), text)
+    say(f"{len(GATES)} clock gates held open: {', '.join(GATES)}")
+    return text
+
+
 # Simulate every threshold flavour with the kit's one set of models; names stay as the layout has them
-def map_netlist(source, target):
-    text = source.read_text()
-    target.write_text(re.sub(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b", r"\1_R", text))
+def map_netlist(source, target, gates_open=False):
+    text = re.sub(r"\b(\w+_ASAP7_75t)_(?:L|SL)\b", r"\1_R", source.read_text())
+    target.write_text(hold_gates_open(text) if gates_open else text)
 
 
 def write_file_list(args, work, bench_top, bench_files):
     models = Path(args.kit_models)
     cells = sorted(models.glob("asap7sc7p5t_*.v")) + [models / "empty.v"]
     macros = sorted((ROOT / "rtl" / "models").glob("*.v"))
-    map_netlist(Path(args.netlist), work / "netlist.v")
+    map_netlist(Path(args.netlist), work / "netlist.v", args.gates_open)
     sources = [HERE / "idle_power_harness.sv"] + bench_files + [work / "netlist.v"] + macros + cells
     for path in sources:
         if not path.is_file():
@@ -121,6 +136,7 @@ def power(args, work, window, connections=None):
                POWER_INSTANCES=str(window["cells"]))
     if connections:
         env["POWER_CONNECTIONS"] = str(connections)
+        env["POWER_SPARE_CLOCKS"] = str(work / "spare_clocks.tsv")
     code, lines = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", HERE / "idle_power.tcl"],
                       work / f"{name}_power.log", env=env)
     if code != 0:
@@ -143,7 +159,7 @@ def power(args, work, window, connections=None):
     cells = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
     say(f"{name}: total {groups['Total'] * 1e3:.4f} mW, macros {groups.get('Macro', 0.0) * 1e3:.4f} mW, "
         f"standard cells {cells * 1e3:.4f} mW")
-    for path in [window["cells"]] + ([connections] if connections else []):
+    for path in [window["cells"]] + ([connections, work / "spare_clocks.tsv"] if connections else []):
         if not Path(path).is_file():
             raise CheckError(f"the {name} power run wrote no {path}")
     return {"cells": cells, "macros": groups.get("Macro", 0.0)}
@@ -220,20 +236,38 @@ def mode_b_windows(lines, period):
 
 # Breakdown by clock branch
 
-# Every clock branch starts at one cell output and is traced through buffers and inverters to the clock pins.
-BRANCH_ROOTS = {
-    "u_clocks.u_core_mux.u_test_mux": "always-on core branch",
-    "u_clocks.u_smp_mux.u_test_mux": "sample root (scheduler)",
-    "u_clocks.u_divider.u_test_mux": "configuration registers",
-    "u_clocks.u_corr_gate.u_icg": "clk_corr branch",
-    "u_clocks.u_solver_gate.u_icg": "clk_solver branch",
-    "u_clocks.u_coefmem_gate.u_icg": "clk_coefmem branch",
-    "u_clocks.u_capture_gate.u_icg": "clk_capture branch",
-}
-GROUPS = ["clk_corr branch", "clk_solver branch", "clk_coefmem branch", "clk_capture branch", "root clock gates",
-          "always-on core branch", "divider", "configuration registers", "sample root (scheduler)",
-          "clock muxes and resets", "spare cells", "unassigned"]
+# Every clock branch starts at one cell output and is traced through buffers and inverters to the clock pins. The
+# gated ones, root gates first and then the leaf gates, must stop between rounds.
+BRANCHES = [
+    ("u_clocks.u_corr_gate.u_icg", "clk_corr branch", True),
+    ("u_clocks.u_solver_gate.u_icg", "clk_solver branch", True),
+    ("u_clocks.u_coefmem_gate.u_icg", "clk_coefmem branch", True),
+    ("u_clocks.u_stream_gate.u_icg", "clk_stream branch", True),
+    ("u_clocks.u_capture_gate.u_icg", "clk_capture branch", True),
+    ("u_cfg.u_aw_gate.u_icg", "cfg write address bank", True),
+    ("u_cfg.u_w_gate.u_icg", "cfg write data bank", True),
+    ("u_cfg.u_read_gate.u_icg", "cfg read data bank", True),
+    ("u_cfg.u_ctrl_gate.u_icg", "cfg control bank", True),
+    ("u_cfg.u_settings_gate.u_icg", "cfg settings bank", True),
+    ("u_sched.u_round_gate.u_icg", "scheduler round registers", True),
+    ("u_corr.u_state_gate.u_icg", "correlator round state", True),
+    ("u_clocks.u_core_mux.u_test_mux", "always-on core branch", False),
+    ("u_clocks.u_divider.u_test_mux", "cfg registers on clk_cfg", False),
+    ("u_clocks.u_smp_mux.u_test_mux", "scheduler on the sample root", False),
+]
+GATES = [root for root, _, gated in BRANCHES if gated]
+GATED = {root: name for root, name, gated in BRANCHES if gated}
+ROOT_GATE_UNITS = tuple(gate.rsplit(".", 1)[0] + "." for gate in GATES if gate.startswith("u_clocks."))
+GROUPS = list(GATED.values()) + ["root clock gates", "leaf clock gates", "always-on core branch", "divider",
+                                 "cfg registers on clk_cfg", "scheduler on the sample root",
+                                 "clock muxes and resets", "spare cells", "unassigned"]
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
+WIDTH = 30
+
+# A closed gate leaves its group at exactly zero, because the dump has no delays and no pin behind the gate
+# toggles. One clock edge at one flop over the idle window draws about 0.0004 uW, so the bar of 0.001 uW still
+# fails a gate that passed a single edge to three flops.
+ZERO_ACTIVITY_UW = 0.001
 
 
 def unescape(name):
@@ -260,12 +294,14 @@ def classify(connections):
     pins, masters, drivers, loads = connections
     outputs = {inst: [net for pin, direction, net in items if direction == "OUTPUT"] for inst, items in pins.items()}
     inputs = {inst: [net for pin, direction, net in items if direction != "OUTPUT"] for inst, items in pins.items()}
-    registers = {inst for inst, items in pins.items() if any(pin == "CLK" for pin, _, _ in items)}
+    clock_gates = {inst for inst, master in masters.items() if master.startswith("ICG")}
+    registers = {inst for inst, items in pins.items()
+                 if inst not in clock_gates and any(pin == "CLK" for pin, _, _ in items)}
     macros = {inst for inst, master in masters.items() if master.startswith(MACRO_PREFIXES)}
 
-    # Trace each branch from its root to the clock pins
+    # Trace each branch from its root to the clock pins, stopping at the next clock gate
     branch_of = {}
-    for root, branch in BRANCH_ROOTS.items():
+    for root, branch, _ in BRANCHES:
         if root not in outputs:
             raise CheckError(f"clock root {root} not found in the layout")
         front = list(outputs[root])
@@ -274,24 +310,26 @@ def classify(connections):
             for inst, pin in loads.get(net, []):
                 if inst in branch_of or inst in macros:
                     continue
-                if inst in registers:
+                if inst in registers or inst in clock_gates:
                     if pin == "CLK":
                         branch_of[inst] = branch
                 elif len(inputs[inst]) == 1 and len(outputs[inst]) == 1:
                     branch_of[inst] = branch
                     front.extend(outputs[inst])
 
-    # Name the clock controller's own cells, whose clock pins sit on the roots or on the raw clocks, and the spare
-    # cells of an ECO, whose tied pins leave them leakage only
+    # Name the clock controller's own cells, whose clock pins sit on the roots or on the raw clocks, the leaf gates,
+    # which see their branch's clock in every cycle, and the spare cells
     def by_name(inst):
         if inst.startswith("spare_"):
             return "spare cells"
         if inst.startswith("u_clocks.u_divider."):
             return "divider"
-        if re.match(r"u_clocks\.u_(corr|solver|coefmem|capture)_gate\.", inst):
+        if inst.startswith(ROOT_GATE_UNITS):
             return "root clock gates"
         if inst.startswith("u_clocks."):
             return "clock muxes and resets"
+        if inst in GATED:
+            return "leaf clock gates"
         return None
 
     group = {}
@@ -343,7 +381,8 @@ def classify(connections):
     on_macro = {inst for inst, items in pins.items()
                 if inst not in macros and any(net in macro_nets for _, _, net in items)}
     part = {inst: "registers" if inst in registers else "tree" if inst in branch_of else "logic" for inst in group}
-    return group, registers, on_macro, part
+    spare_clocks = {inst: branch_of.get(inst, "no clock branch") for inst in registers if group[inst] == "spare cells"}
+    return {"group": group, "registers": registers, "on_macro": on_macro, "part": part, "spare_clocks": spare_clocks}
 
 
 def read_cell_powers(path):
@@ -352,25 +391,50 @@ def read_cell_powers(path):
     for line in Path(path).read_text().splitlines():
         inst, master, internal, switching, leakage = line.split("\t")
         inst = unescape(inst)
-        powers[inst] = (float(internal), float(switching), float(leakage))
+        powers[inst] = [float(internal), float(switching), float(leakage)]
         masters[inst] = master
     return powers, masters
+
+
+# Each spare flop's share of the pin capacitance on its clock net, with the cell that drives that net
+def read_spare_loads(path):
+    found = []
+    for line in Path(path).read_text().splitlines():
+        inst, driver, share = line.split("\t")
+        found.append((unescape(inst), unescape(driver), float(share)))
+    return found
+
+
+# A cell with no signal pin, such as a spare tie cell whose output is left open, is known by its name alone
+def group_of(group, inst):
+    return group.get(inst) or ("spare cells" if inst.startswith("spare_") else "unassigned")
 
 
 def unit_of(inst):
     return re.sub(r"\[\d+\]$", "[*]", inst.split(".")[0]) if "." in inst else "top level"
 
 
-def breakdown(window, total_cells, classes):
-    group, _, on_macro, part = classes
+def breakdown(window, total_cells, classes, spare_loads):
+    group, on_macro, part = classes["group"], classes["on_macro"], classes["part"]
     powers, masters = read_cell_powers(window["cells"])
+
+    # Move each spare flop's share of its clock net's switching power from the net's driver to the spare cells
+    moved = {}
+    for inst, driver, share in spare_loads:
+        if driver in powers and group.get(driver) != "spare cells":
+            moved[driver] = moved.get(driver, 0.0) + share * powers[driver][1]
+            moved[inst] = moved.get(inst, 0.0) - share * powers[driver][1]
+    for inst, value in moved.items():
+        powers.setdefault(inst, [0.0, 0.0, 0.0])[1] -= value
+        masters.setdefault(inst, "spare")
+
     sums = {name: [0.0, 0.0, 0.0, 0.0] for name in GROUPS}
     parts = {name: {"tree": 0.0, "registers": 0.0, "logic": 0.0} for name in GROUPS}
     units = {name: {} for name in GROUPS}
     for inst, (internal, switching, leakage) in powers.items():
         if masters[inst].startswith(MACRO_PREFIXES):
             continue
-        name = group.get(inst, "unassigned")
+        name = group_of(group, inst)
         row = sums[name]
         row[0] += internal
         row[1] += switching
@@ -388,44 +452,99 @@ def breakdown(window, total_cells, classes):
 
     say(f"breakdown of {window['label']}, {window['start']:.1f} to {window['end']:.1f} ns of the "
         f"{window['run']} run (uW)")
-    say(f"  {'group':<26} {'internal':>10} {'switching':>10} {'leakage':>10} {'total':>10} {'share':>7} "
+    say(f"  {'group':<{WIDTH}} {'internal':>10} {'switching':>10} {'leakage':>10} {'total':>10} {'share':>7} "
         f"{'on macros':>10}")
     for name in GROUPS:
         internal, switching, leakage, macro_side = sums[name]
         total = internal + switching + leakage
         if name in ("spare cells", "unassigned") and total == 0.0:
             continue
-        say(f"  {name:<26} {internal * 1e6:>10.1f} {switching * 1e6:>10.1f} {leakage * 1e6:>10.1f} "
+        say(f"  {name:<{WIDTH}} {internal * 1e6:>10.1f} {switching * 1e6:>10.1f} {leakage * 1e6:>10.1f} "
             f"{total * 1e6:>10.1f} {100.0 * total / counted:>6.1f}% {macro_side * 1e6:>10.1f}")
-    say(f"  {'standard cells':<26} {sum(row[0] for row in sums.values()) * 1e6:>10.1f} "
+    say(f"  {'standard cells':<{WIDTH}} {sum(row[0] for row in sums.values()) * 1e6:>10.1f} "
         f"{sum(row[1] for row in sums.values()) * 1e6:>10.1f} {sum(row[2] for row in sums.values()) * 1e6:>10.1f} "
         f"{counted * 1e6:>10.1f} {100.0:>6.1f}% {sum(row[3] for row in sums.values()) * 1e6:>10.1f}")
-    say(f"  {'group':<26} {'tree':>10} {'registers':>10} {'logic':>10}   registers by unit")
+    say(f"  {'group':<{WIDTH}} {'tree':>10} {'registers':>10} {'logic':>10}   registers by unit")
     for name in GROUPS:
         if sum(parts[name].values()) == 0.0:
             continue
         listed = ", ".join(f"{unit} {value * 1e6:.1f}"
                            for unit, value in sorted(units[name].items(), key=lambda item: -item[1]))
-        say(f"  {name:<26} {parts[name]['tree'] * 1e6:>10.1f} {parts[name]['registers'] * 1e6:>10.1f} "
+        say(f"  {name:<{WIDTH}} {parts[name]['tree'] * 1e6:>10.1f} {parts[name]['registers'] * 1e6:>10.1f} "
             f"{parts[name]['logic'] * 1e6:>10.1f}   {listed}")
+    return {"sums": sums, "powers": powers, "masters": masters}
 
 
-def describe_groups(classes):
-    group, registers, on_macro, _ = classes
+# The cells of one group, or of every group, that draw the most
+def top_cells(found, classes, name=None, count=10, active=False):
+    group, part = classes["group"], classes["part"]
+    ranked = []
+    for inst, (internal, switching, leakage) in found["powers"].items():
+        if found["masters"][inst].startswith(MACRO_PREFIXES) or (name and group_of(group, inst) != name):
+            continue
+        value = internal + switching + (0.0 if active else leakage)
+        if value > 0.0:
+            ranked.append((value, inst))
+    ranked.sort(reverse=True)
+    return [(inst, found["masters"][inst], group_of(group, inst), part.get(inst, "logic"), value)
+            for value, inst in ranked[:count]], len(ranked)
+
+
+def count_registers(classes):
+    group, registers = classes["group"], classes["registers"]
+    counts = {name: {} for name in GROUPS}
+    for inst in registers:
+        units = counts[group.get(inst, "unassigned")]
+        units[unit_of(inst)] = units.get(unit_of(inst), 0) + 1
+    return counts
+
+
+def describe_groups(classes, counts):
     say("registers of each group, by unit")
     for name in GROUPS:
-        units = {}
-        for inst in registers:
-            if group.get(inst) == name:
-                units[unit_of(inst)] = units.get(unit_of(inst), 0) + 1
+        units = counts[name]
         if units:
             listed = ", ".join(f"{unit} {count}" for unit, count in sorted(units.items(), key=lambda item: -item[1]))
             say(f"  {name}: {sum(units.values())} ({listed})")
     cells = {}
-    for inst in on_macro:
-        cells[group.get(inst, "unassigned")] = cells.get(group.get(inst, "unassigned"), 0) + 1
-    say(f"cells on macro pins: {len(on_macro)} ("
+    for inst in classes["on_macro"]:
+        name = classes["group"].get(inst, "unassigned")
+        cells[name] = cells.get(name, 0) + 1
+    say(f"cells on macro pins: {len(classes['on_macro'])} ("
         + ", ".join(f"{name} {cells[name]}" for name in GROUPS if name in cells) + ")")
+    clocks = {}
+    for branch in classes["spare_clocks"].values():
+        clocks[branch] = clocks.get(branch, 0) + 1
+    if clocks:
+        say("spare flops by clock branch: " + ", ".join(f"{branch} {count}" for branch, count in sorted(clocks.items())))
+    else:
+        say("spare flops: none")
+
+
+# One table of every window for the run record
+def summary_table(plan, found, counts):
+    names = [window["name"] for window in plan]
+    labels = {"idle": "idle A", "load": "load A", "idle_b": "idle B", "load_b": "load B"}
+    say("standard-cell power by group (uW), with the internal and switching power of mode A idle as active A")
+    header = f"  {'group':<{WIDTH}} {'registers':>9} {'idle A':>9} {'active A':>9} {'share':>7}"
+    header += "".join(f" {labels[name]:>9}" for name in names if name != "idle")
+    say(header)
+    totals = {name: sum(sum(row[:3]) for row in found[name]["sums"].values()) for name in names}
+    for group in GROUPS:
+        rows = {name: found[name]["sums"][group] for name in names}
+        flops = sum(counts[group].values())
+        if group in ("spare cells", "unassigned") and flops == 0 and not any(sum(row[:3]) for row in rows.values()):
+            continue
+        idle = sum(rows["idle"][:3])
+        line = (f"  {group:<{WIDTH}} {flops:>9} {idle * 1e6:>9.1f} {(rows['idle'][0] + rows['idle'][1]) * 1e6:>9.4f} "
+                f"{100.0 * idle / totals['idle']:>6.1f}%")
+        line += "".join(f" {sum(rows[name][:3]) * 1e6:>9.1f}" for name in names if name != "idle")
+        say(line)
+    idle_active = sum(row[0] + row[1] for row in found["idle"]["sums"].values())
+    line = (f"  {'standard cells':<{WIDTH}} {sum(sum(units.values()) for units in counts.values()):>9} "
+            f"{totals['idle'] * 1e6:>9.1f} {idle_active * 1e6:>9.4f} {100.0:>6.1f}%")
+    line += "".join(f" {totals[name] * 1e6:>9.1f}" for name in names if name != "idle")
+    say(line)
 
 
 def main():
@@ -435,6 +554,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode-b-sdc", help="constraints of mode B, which add its windows for information")
+    parser.add_argument("--gates-open", action="store_true",
+                        help="simulate a copy of the netlist with every root and leaf clock gate held open")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--work", required=True)
@@ -513,30 +634,81 @@ def main():
     for window in plan:
         window["vcd"].unlink()
 
-    if results["load"]["cells"] <= 0:
-        raise CheckError("no standard-cell power under load")
-    share = 100.0 * results["idle"]["cells"] / results["load"]["cells"]
-
     say("step: breakdown by clock branch")
-    classes = classify(read_connections(connections))
-    describe_groups(classes)
+    return report(plan, results, classify(read_connections(connections)), read_spare_loads(work / "spare_clocks.tsv"))
+
+
+# Breakdown, table and bars from the windows' power runs
+def report(plan, results, classes, spare_loads):
+    unassigned = sorted(inst for inst in classes["registers"] if classes["group"][inst] == "unassigned")
+    if unassigned:
+        raise CheckError(f"{len(unassigned)} registers sit on no known clock branch, for example "
+                         + ", ".join(unassigned[:5]))
+    counts = count_registers(classes)
+    describe_groups(classes, counts)
+    found = {}
     for window in plan:
-        breakdown(window, results[window["name"]]["cells"], classes)
+        found[window["name"]] = breakdown(window, results[window["name"]]["cells"], classes, spare_loads)
         say(f"{window['label']}: standard cells {results[window['name']]['cells'] * 1e6:.1f} uW, "
             f"macros {results[window['name']]['macros'] * 1e6:.1f} uW")
+    summary_table(plan, found, counts)
+
+    say("cells that draw the most in mode A idle (uW)")
+    for inst, master, name, part, value in top_cells(found["idle"], classes)[0]:
+        say(f"  {inst} ({master}, {part} of {name}) {value * 1e6:.2f}")
+
+    idle = results["idle"]["cells"]
+    load = results["load"]["cells"]
+    if load <= 0:
+        raise CheckError("no standard-cell power under load")
+    share = 100.0 * idle / load
     if "load_b" in results:
         if results["load_b"]["cells"] <= 0:
             raise CheckError("no standard-cell power under load in mode B")
         share_b = 100.0 * results["idle_b"]["cells"] / results["load_b"]["cells"]
-        say(f"mode B, for information: idle standard-cell power is {share_b:.2f}% of its full load")
+        say(f"mode B, for information: idle standard-cell power is {results['idle_b']['cells'] * 1e3:.4f} mW, "
+            f"{share_b:.2f}% of its full load ({results['load_b']['cells'] * 1e3:.4f} mW)")
+        print(f"FIGURE idle_power_b_mw {results['idle_b']['cells'] * 1e3:.4f}", flush=True)
         print(f"FIGURE idle_power_b_pct {share_b:.2f}", flush=True)
-    say(f"mode A: idle standard-cell power is {share:.2f}% of full load, limit {LIMIT_PCT:.0f}%")
 
+    # Bars of mode A
     status = 0
-    if share > LIMIT_PCT:
-        print(f"MISS: idle standard-cell power is {share:.2f}% of full load, over {LIMIT_PCT:.0f}%")
+    say(f"mode A: idle standard-cell power is {idle * 1e3:.4f} mW, limit {IDLE_LIMIT_MW:.2f} mW")
+    if idle * 1e3 > IDLE_LIMIT_MW:
+        print(f"MISS: idle standard-cell power is {idle * 1e3:.4f} mW, over {IDLE_LIMIT_MW:.2f} mW", flush=True)
         status = 1
+    say(f"mode A: idle standard-cell power is {share:.2f}% of full load, limit {LIMIT_PCT:.0f}%")
+    if share > LIMIT_PCT:
+        print(f"MISS: idle standard-cell power is {share:.2f}% of full load, over {LIMIT_PCT:.0f}%", flush=True)
+        status = 1
+    say(f"mode A: standard-cell power of the loaded turn is {load * 1e3:.4f} mW, limit {LOAD_LIMIT_MW:.2f} mW")
+    if load * 1e3 > LOAD_LIMIT_MW:
+        print(f"MISS: standard-cell power of the loaded turn is {load * 1e3:.4f} mW, over {LOAD_LIMIT_MW:.2f} mW",
+              flush=True)
+        status = 1
+
+    # Gated groups at rest
+    worst = 0.0
+    for gate, name in GATED.items():
+        internal, switching = found["idle"]["sums"][name][:2]
+        active = (internal + switching) * 1e6
+        worst = max(worst, active)
+        say(f"mode A idle: {name} ({gate}) draws {active:.4f} uW of internal and switching power, "
+            f"limit {ZERO_ACTIVITY_UW} uW")
+        if active > ZERO_ACTIVITY_UW:
+            print(f"MISS: {name} ({gate}) is active while idle, {active:.4f} uW of internal and switching power, "
+                  f"over {ZERO_ACTIVITY_UW} uW", flush=True)
+            cells, total = top_cells(found["idle"], classes, name, active=True)
+            say(f"  {total} cells of {name} toggle, the most active:")
+            for inst, master, _, part, value in cells:
+                say(f"    {inst} ({master}, {part}) {value * 1e6:.4f} uW")
+            status = 1
+
+    print(f"FIGURE idle_power_mw {idle * 1e3:.4f}", flush=True)
     print(f"FIGURE idle_power_pct {share:.2f}", flush=True)
+    print(f"FIGURE load_power_mw {load * 1e3:.4f}", flush=True)
+    print(f"FIGURE gated_idle_active_uw {worst:.4f}", flush=True)
+    say("PASS" if status == 0 else "FAIL, see the MISS lines")
     return status
 
 

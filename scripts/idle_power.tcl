@@ -37,8 +37,8 @@ report_activity_annotation
 report_power -digits 6
 
 # Write the power of every cell that draws any, for the breakdown by clock branch
+set scene [sta::cmd_scene]
 if {[info exists ::env(POWER_INSTANCES)]} {
-  set scene [sta::cmd_scene]
   set out [open $::env(POWER_INSTANCES) w]
   foreach inst [get_cells *] {
     lassign [sta::instance_power $inst $scene] internal switching leakage total
@@ -63,4 +63,25 @@ if {[info exists ::env(POWER_CONNECTIONS)]} {
   }
   close $out
   puts "power: connections in $::env(POWER_CONNECTIONS)"
+}
+
+# Write each spare flop's share of the pin capacitance on its clock net, with the net's driver, so that the
+# breakdown can count that share of the net's switching power as the spare's
+if {[info exists ::env(POWER_SPARE_CLOCKS)]} {
+  set out [open $::env(POWER_SPARE_CLOCKS) w]
+  foreach pin [get_pins -quiet spare_*/CLK] {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set load [$net pin_capacitance $scene max]
+    if {[llength $drivers] != 1 || $load <= 0.0} {
+      continue
+    }
+    set share [expr {[[$pin liberty_port] capacitance $scene max] / $load}]
+    puts $out "[get_full_name [$pin instance]]\t[get_full_name [[lindex $drivers 0] instance]]\t$share"
+  }
+  close $out
+  puts "power: spare clock loads in $::env(POWER_SPARE_CLOCKS)"
 }

@@ -58,7 +58,8 @@ def spare_group(name):
     return match.group(1) if match else None
 
 
-# Faults of every cell named spare_*: an input not on the net of a tie cell of its own group, or an output on a net
+# Faults of every cell named spare_*: an input not on the net of a tie cell of its own group, a spare flop's clock on a
+# tie cell or open, or an output on a net. Where a spare flop's clock comes from is judged on the layout.
 def spare_faults(instances, ports):
     tie_nets = {}
     for master, name, pins in instances:
@@ -81,6 +82,10 @@ def spare_faults(instances, ports):
                 found.append(f"output {pin} drives {unescape(pins[pin])}")
         for pin in sorted(cell["input"]):
             net = unescape(pins.get(pin, ""))
+            if pin == "CLK":
+                if not net or net in tie_nets:
+                    found.append(f"clock pin CLK is on {net or 'no net'}, not on a clock")
+                continue
             if net not in tie_nets:
                 found.append(f"input {pin} is on {net or 'no net'}, not on a tie cell")
             elif group and spare_group(tie_nets[net]) != group:
