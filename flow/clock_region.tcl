@@ -25,3 +25,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: clock control region holds $members cells"
+
+# The registers and gates clocked straight from the always-on core branch and the sample root stand in the region
+# too, so that those trees, which run between rounds, stay short.
+foreach root $clock_region_roots {
+  set output ""
+  foreach iterm [[$block findInst $root] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set added 0
+  foreach load [$output getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr added
+    }
+  }
+  puts "flow: $added sinks of [$output getName] from $root join the clock control region"
+}
+

@@ -25,6 +25,7 @@ set clock_region_width 24.0
 set clock_region_height 12.0
 set clock_region_cells u_clocks.*
 set clock_region_outside {u_clocks.u_divider.u_port_buffer}
+set clock_region_roots {u_clocks.u_core_mux.u_test_mux u_clocks.u_smp_mux.u_test_mux}
 
 # Routing layers
 set signal_layers M2-M7
