@@ -382,7 +382,7 @@ def source_of(net):
             terms = list(net.getBTerms())
             return ("port", terms[0].getName()) if terms else None
         cell = driver.getInst()
-        if re.match(r"^(BUF|HB|INV)", cell.getMaster().getName()):
+        if re.match(r"^(BUF|HB|INV|CKINV)", cell.getMaster().getName()):
             net = input_net(cell, "A")
             continue
         return ("pin", unescape(cell.getName()), driver.getMTerm().getName())
@@ -402,7 +402,7 @@ def reaches_port(net, port):
                 return True
             for iterm in current.getITerms():
                 cell = iterm.getInst()
-                if iterm.isInputSignal() and re.match(r"^(BUF|HB|INV)", cell.getMaster().getName()):
+                if iterm.isInputSignal() and re.match(r"^(BUF|HB|INV|CKINV)", cell.getMaster().getName()):
                     following.append(input_net(cell, "Y"))
         if not following:
             return False
