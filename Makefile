@@ -112,11 +112,13 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	done; done
 	@touch $@
 
-# Committed hand-off views: abstract, timing models and constraints, which sign-off compares with a fresh build
+# Committed hand-off views (abstract, timing models and constraints, which sign-off compares with a fresh build) and
+# the spare group table of the integration notes
 HANDOFF_DIR ?= handoff
 handoff: views
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib $(B)/views/$(DESIGN)_*.sdc $(HANDOFF_DIR)/
+	python3 $(FLOW)/scripts/spare_table.py $(B)/reports/spares.tsv doc/spare_groups.rst
 
 # Flow check for every landing: through global placement, then the placed design's checks
 ci-flow: $(STAMPS)/gpl.done
