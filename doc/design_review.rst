@@ -202,3 +202,62 @@ fixed before the ECO was built.
        exception ``spare_*`` for every spare, flops included, and its reason. Nets routed again are reported as a
        figure. The spare flops' clock pins are tied low.
      - Frozen check of the ECO configuration.
+
+Review of the plan of release 1.2
+---------------------------------
+
+The plan of release 1.2 (idle power recovery) was reviewed before it was filed, against the requirements, the
+released RTL, testbench, constraints and power record. The plan took each fix below before design work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - PWR-1
+     - high
+     - ``clk_cfg`` is a divider register's output, so in a simulation without delays it rises together with the
+       core registers. A leaf gate on ``irq_status``, ``done_seen`` and ``abort_seen``, enabled by the core's abort
+       event in the same cycle, misses that edge: the ``crossings`` run expects ``cfg_irq`` 3 core edges after the
+       abort toggle and gets 5.
+     - The flops that a core signal sets stay on ``clk_cfg``; only banks whose changes come from ``clk_cfg``
+       registers or ports have leaf gates. The control bank, whose accepted start depends on core status, opens on
+       every ``CTRL`` write.
+     - The locked ``crossings`` and ``events`` runs on the RTL and in gate simulation of the layout;
+       ``check-gate-transparency``.
+   * - PWR-2
+     - medium
+     - Enable logic behind the gate that it controls freezes: the capture gate's hold countdown in ``u_sched``
+       stops when the scheduler gate closes after the last window, and ``hold_count`` and ``coefmem_clk_en`` in
+       ``u_coef`` stop behind ``clk_stream``, so those gates never close again.
+     - Every gate's enable logic, hold counters included, stays on an ungated branch, and the scheduler's round
+       gate stays open until the state is back in ``IDLE``.
+     - ``check-idle-power`` requires every gated group at zero internal and switching power while idle;
+       ``check-gate-transparency``.
+   * - PWR-3
+     - medium
+     - A scan connection's hold is mostly clock skew between neighbouring flops, so a margin set at stitching,
+       before the tree, does not survive: 1.0 ended at +8.4 ps at FF with 2,197 connections under +20 ps. In
+       ``scan_shift`` the timer passes no edge through the kit's clock gate with test enable at 1.
+     - Delay cells on every connection under target after clock tree synthesis and again in a scripted stage after
+       routing, on extracted parasitics, timed in the functional modes with ``scan_en`` at 0.
+     - ``check-scan-hold`` on the layout of release 1.2 (at least +20 ps at FF in every mode).
+   * - PWR-4
+     - medium
+     - Restating release 1.1's per-endpoint rule at the output ports after it was missed would turn a missed target
+       into a met one, and ``make signoff`` at 1.1's commit would still fail its check.
+     - Release 1.1 keeps its rule and its listed miss at commit ``345837a``. A later ECO judges an output port by
+       its earliest data arrival from the clock's source port, within 0.5 ps of the release.
+     - Release notes, release 1.1.
+   * - PWR-5
+     - medium
+     - A spare flop on a leaf-gated clock is clocked only when that bank is written, so a fix that adds a status bit
+       with it never sets the bit.
+     - Spare flops take the clock of their unit's root gate or ungated root, never a leaf gate, and their clock
+       power counts in the idle budget.
+     - ``check-floorplan`` (each spare flop's clock traced to its root, and its bad input with a spare flop on a
+       leaf gate); the spare table in the integration notes.

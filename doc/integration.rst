@@ -311,31 +311,18 @@ an inverted output, and the pattern tool must follow the inversion of each chain
 ``clk_cfg`` divider and the reset synchronizers. In run 04 the scan-shift simulation passed 96 bits through every
 chain on the routed netlist. Capture was not simulated.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 is the same block after its first ECO (plan, section Engineering change of release 1.1). Ports, pin
-shapes, pin order, outline, macros, clock tree and every 1.0 cell are unchanged, so a top built on the 1.0 abstract
-takes the 1.1 abstract without change. The figures of 1.1 come from run 06. Its views are made as for 1.0 by ``make eco-views`` in
-``build/copepodin_cal_eco/views/``, and ``make eco-handoff`` commits the abstract, the timing models and the
-constraints under their usual names in ``handoff/1.1/``. Use the timing models of the release that you integrate.
-
-The scan chains keep their order and length. The delay cells lie between two flops of a chain, so the shift
-patterns and the chain list are the same as in 1.0.
-
-Spare cells
-~~~~~~~~~~~
-
-The layout holds 45 groups of spare cells for fixes in the metal layers. Each group has two ``INVx1``, one
+The layout holds 42 groups of spare cells for fixes in the metal layers. Each group has two ``INVx1``, one
 ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one scan flop
-``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input is tied to the group's ``TIELOx1``
-through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input from the tie net and
-wire it to the fix in metal. A spare flop needs its clock pin moved from the tie net to a leaf net of its domain,
-since no tree reaches it. Every register of the pilot scheduler, the configuration registers, the correlator control
-and the coefficient stream lies within 15 um (Manhattan) of a group. No 1.0 wire on M1 or M2 crosses a signal pin
-of a spare, except at the spare flops of groups 15, 19, 20, 22 and 24, which found no clear site near their group;
-a fix that uses one of those five must move the crossing wire. The table gives the centre that each group was
-placed around; every spare cell's origin lies within 7.3 um (Manhattan) of its group's centre.
+``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to the
+group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input from
+the tie net and wire it to the fix in metal. Each spare flop is already on a clock tree: the clock of the unit that it
+stands over, from that unit's root gate or ungated root, never from a leaf gate, so a status bit made with it is
+clocked whenever its unit runs. The spare flops are on no scan chain. Every register of the pilot scheduler, the
+configuration registers, the correlator control and the coefficient stream lies within 15 um (Manhattan) of a group.
+The table gives each group's centre and each spare flop's clock.
 
 .. include:: spare_groups.rst
 

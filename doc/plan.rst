@@ -291,14 +291,15 @@ two flops, and each side enables its clock only after the other side has stopped
 asynchronously from ``rst_n`` to source A selected, so the A clocks run during reset and every synchronous reset sees
 edges. A test mux after each root selects ``clk_scan`` when ``test_mode`` is 1.
 
-The core root feeds the ``clk_cfg`` divider, an always-on branch and three gated branches: the correlator with the
+The core root feeds the ``clk_cfg`` divider, an always-on branch and four gated branches: the correlator with the
 lanes, capture read ports and twiddle memory (``clk_corr``), the solver with the response memories (``clk_solver``),
-and the coefficient memory with its read and write logic (``clk_coefmem``). The sample root feeds the scheduler
-directly and the capture writers through one gate (``clk_capture``). Each gate's enable comes from one register of
-the controlling unit, is ORed with the domain's synchronized reset and retimed by a flop on the ungated root, placed
-beside the gate. Every gate's test enable is ``scan_en``.
+the coefficient memory (``clk_coefmem``) and the coefficient stream (``clk_stream``). The sample root feeds the
+scheduler and the capture writers through one gate (``clk_capture``). Each of these root gates is a
+``cal_clock_gate``: its enable comes from one register of the controlling unit, is ORed with the domain's
+synchronized reset and retimed by a flop on the ungated root, placed beside the gate. Every gate's test enable is
+``scan_en``.
 
-.. list-table:: Gate enables
+.. list-table:: Root gates
    :header-rows: 1
 
    * - Gate
@@ -311,11 +312,63 @@ beside the gate. Every gate's test enable is ``scan_en``.
      - ``u_corr`` (always-on part)
      - the table is generated, or a round runs until the solver is idle, and 8 cycles after
    * - ``clk_coefmem``
-     - ``u_coef`` (always-on part)
+     - ``u_coef.coefmem_clk_en``
      - the solver writes coefficients or a frame is sent, and 8 cycles after
+   * - ``clk_stream``
+     - ``u_coef.stream_clk_en``
+     - the solver writes coefficients, a done event is pending or a frame is sent, and 8 cycles after
    * - ``clk_capture``
-     - ``u_sched``
+     - ``u_sched.capture_clk_en``
      - a round runs in the sample domain, and 8 cycles after
+
+Register banks that hold still for long stretches sit behind leaf gates (``cal_leaf_gate``, the kit's ICG without a
+retiming flop). A leaf gate's enable is the bank's change condition, computed in the cycle before the edge that it
+passes, so the bank behaves exactly as registers with that clock enable would. Every change of a leaf-gated bank
+must come from a register of the gate's own clock or from a port. A core signal never enables a gate on
+``clk_cfg``: ``clk_cfg`` comes from a divider register, so in a simulation without delays it rises together with
+the core registers, and such a gate would pass that edge or not by event order.
+
+.. list-table:: Leaf gates
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_cfg.u_aw_gate``
+     - ``clk_cfg``
+     - ``aw_word``, ``aw_aligned``
+     - write address taken
+   * - ``u_cfg.u_w_gate``
+     - ``clk_cfg``
+     - ``w_data``, ``w_strb``
+     - write data taken
+   * - ``u_cfg.u_read_gate``
+     - ``clk_cfg``
+     - ``rdata``, ``rresp``
+     - read address taken
+   * - ``u_cfg.u_ctrl_gate``
+     - ``clk_cfg``
+     - ``rate_b``, ``start_toggle``, ``start_settle`` and the settings' copy (``guard``, ``timeout``,
+       ``pilot_base``, ``pilot_step``, ``turnaround``)
+     - a write to ``CTRL``, or the start still settling
+   * - ``u_cfg.u_settings_gate``
+     - ``clk_cfg``
+     - ``IRQ_ENABLE``, ``GUARD``, ``TIMEOUT``, ``PILOT`` and the eight ``TURNAROUND`` registers
+     - a write to a mapped register
+   * - ``u_sched.u_round_gate``
+     - sample root
+     - the round state, turn, settings' copies, timers, windows, transmit enables, arm pulses and the abort report
+     - a start or release event, or the state out of ``IDLE``
+
+The accepted start and the rate change also depend on core status, so the control gate opens on every ``CTRL``
+write and the bank's own logic decides. The channel handshake flops (``aw_held``, ``w_held``, ``bvalid``, ``bresp``,
+``rvalid``) and the flops that core events set (``done_seen``, ``abort_seen``, ``irq_status``) stay on ``clk_cfg``
+itself. In the scheduler the event synchronizer, its edge history and the capture gate's enable and hold countdown
+stay on the sample root, since the capture gate has to close after the last window fills, when no event follows.
+Every gate's enable logic, hold counters included, runs on an ungated branch, because a counter behind the gate
+that it controls would freeze when the gate closes. Every gate is open while its domain is in reset and while
+``scan_en`` is 1.
 
 ``rst_n`` resets the mux flops, the divider and the reset synchronizers asynchronously. The synchronizers assert
 their output at once and release it three edges of their own clock after ``rst_n`` rises. The core and sample
@@ -465,91 +518,77 @@ Budgets
      - 80 ps
      - Register and macro clock pins, without the excluded flops
 
-Engineering change of release 1.1
----------------------------------
+Idle power
+----------
 
-Release 1.1 is an ECO on the routed 1.0 database. The RTL, the constraints and the layout flow of 1.0 stay as they
-are, and ``make eco`` runs the scripts in ``eco/`` on the 1.0 database. Only new cells move, and only the nets that
-they touch are routed again. The change has two parts.
+A round takes about 31 us in mode A and repeats every few hundred milliseconds, so the block is idle more than 99.9%
+of the time and its average power is its idle power. Between rounds every gated branch and bank stops, and only the
+ungated trees and their registers switch: the core root's always-on branch with the enable logic, hold counters and
+event handshakes, the ``clk_cfg`` divider with the channel handshake and event flops, the sample root with the
+scheduler's synchronizers and capture gate enable, and the clock muxes with the reset synchronizers. Release 1.0 drew
+1.638 mW of standard-cell power idle in mode A at TT, 90.7% of it in the always-on branch (902.9 uW, of which
+485.9 uW in the 360 registers of ``u_coef``), the configuration registers with the ``clk_cfg`` tree (341.3 uW) and
+the scheduler (241.5 uW).
 
-Scan-input hold
-~~~~~~~~~~~~~~~
+.. list-table:: Idle budget, mode A at TT
+   :header-rows: 1
 
-Every scan connection (a flop's output or a lockup latch into the next flop's ``SI``) must have at least 20 ps of
-hold slack at the fast corner in every mode, on the sign-off extraction. In 1.0 the worst had 8.4 ps and 2,198
-had less than 20 ps, since the flow repaired hold with a 10 ps margin on estimated wires. The ECO times the 1.0
-layout on the parasitics of its sign-off extraction and puts a delay cell in front of each ``SI`` pin that a flop or
-latch feeds with less than 21 ps. The extra picosecond covers the small changes that new wires nearby make to
-coupling. That is 2,749 connections. Pins fed by a scan input port are left alone, since the port budget sets
-their timing.
+   * - Part
+     - Budget
+     - Basis
+   * - Ungated clock trees (core, ``clk_cfg``, sample)
+     - 270 uW
+     - Each tree runs from the clock region at the south edge to its registers in the north band, about 155 um
+   * - Ungated registers (about 110 flops)
+     - 130 uW
+     - About 1.2 uW per flop at the core rate and 0.6 uW at ``clk_cfg`` and sample rates
+   * - Gates and their retiming flops
+     - 15 uW
+     - Five root gates at the core and sample rates, seven leaf gates
+   * - Leakage
+     - 85 uW
+     - Most of it in the SLVT cells of the timing-critical paths and the clock trees
+   * - Total
+     - 500 uW
+     - The release 1.2 target
 
-The delay cell is ``HB4xp67`` (RVT). Its input load of 0.80 fF is larger than any ``SI`` pin in the design (0.62 to
-0.71 fF), so the launching flop never sees less load than before and its functional paths keep their timing. One
-cell adds at least 12 ps at the fast corner, so a connection gets ceil((21 - slack) / 12) cells. One connection
-needed two. Each cell goes on the free site nearest the scan input at which the launching net's half-perimeter is
-no shorter than before, and is wired in by hand, so that only the new cells move and only the nets that they touch
-are routed again.
+A root gate's enable is registered in its unit and retimed beside the gate, so a condition that rises in cycle N
+lets edge N+3 through. Its wake-up lead is therefore at least three cycles before the first register behind it
+changes. ``clk_stream`` opens when the solver starts writing the coefficients (``coef_writing``), at least 128
+cycles before its done event starts a frame, and stays open until 8 cycles after the last word is taken. The
+domain's reset opens each root gate at once as well, so the registers behind it reset at the first edge of the
+reset, as on the ungated root. A leaf gate needs no lead: its enable is the bank's change condition in the same
+cycle. Its enable path has one period less the gate's clock lead over the launching register. On the first layout of
+1.2 the leaf gates' enables had 374 ps or more of setup slack at SS in mode A (the read data gate, from
+``s_axi_arvalid`` with its 55% input budget) and 69 ps or more of hold slack at FF.
 
-The launching flop's load is then held at its 1.0 value or above at both corners, measured on the layout's own
-extraction before and after the change. Two things make it fall otherwise. The delay cell's input load is larger than
-the scan input's for the falling edge but smaller at the low end of its rising range (0.40 against 0.45 fF at SS),
-and the new piece of wire from the launching net to the delay cell can be shorter than the one that reached the scan
-input (a launching net routed anew came out up to 0.22 fF lighter, mostly coupling). So after routing, every delay
-cell whose launching net is more than 0.005 fF lighter than in 1.0 moves further out, by the missing capacitance over
-0.15 fF/um of wire, and the moved cells' nets are routed again. Six such rounds leave one net of 2,749 lighter. The
-launching flops' own paths then keep their 1.0 load, and since the launching nets keep their 1.0 wire (next
-section), their neighbours keep its coupling.
+Layout of release 1.2
+---------------------
 
-Routing of the changed nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 is a new layout from the RTL, built by the flow of 1.0 with three additions: the outline from the 1.2
+netlist, the spare groups before the clock tree, and the hold margin of the scan connections made in the flow.
 
-Release 1.1 routes the changed nets in rounds in which every other wire is held (``ECO_ROUTING=local``, the default
-from commit ``6e3d09c``):
+Scan connections
+~~~~~~~~~~~~~~~~
 
-- Every round runs in a scratch session read from the round's DEF. Each net that the round does not change is
-  copied into special wiring, which the router cannot move, and its own wire is set aside.
-- Each launching net keeps its 1.0 wire. ``eco/cut_landings.py`` cuts it off the scan input that it fed, and
-  ``eco/fix_kept.py`` marks it fixed except for its pieces on M1 to M3 at that input and on M1 and M2 over a cell
-  that the ECO added, so that the router only adds the piece to the delay cell. New nets route at twice the
-  spacing.
-- A spare whose signal pins lie under another net's 1.0 wire on M1 or M2 moves, after legalization, to the free
-  site within 8 rows and 80 sites of it where none does, the one nearest its place in the group (294 spares, 5.7 um
-  at most), since the router could otherwise reach its pins only by moving the held net, and a later metal fix
-  would find them covered too. Six spare flops and one AO22 find no such site and stay (section Spare cells).
-- Where held metal shuts a new pin in, or the router names a held net in a violation, that net is released: it
-  gets its own wire back and the router repairs it in place (30 nets in the first round, 33 in all).
-- The routed nets are spliced into the round's DEF (``eco/splice.py``), and the load rounds (section Scan-input hold) move a delay cell whose launching net came out lighter than in 1.0 and route it again. After the last round
-  the fixed wire is written back as ordinary wiring.
-
-Three other modes were built and measured (record "ECO routing trials" in ``runs/``). ``router``, the first build
-of 1.1, lets the router work on the whole database: it removed 2,920 um of 1.0 wire and 73 endpoints inside the block
-lost more than 0.5 ps of hold at SS. ``held`` also routed the launching nets anew and ``keep`` routed released nets
-anew, and both lost more. The local mode removed 460 um of 1.0 wire, the largest piece 2.1 um, and left one
-endpoint inside the block 0.56 ps below its 1.0 hold slack at SS, for 1.0 ps of func_A setup; that endpoint's net
-had been released around a spare flop. With the spares clear of 1.0 wire (from commit ``92218cc``), 448 um are
-removed and the endpoint keeps its 1.0 slack, but another one, ``u_cfg.rdata[3]/D``, ended 0.52 ps below its 1.0
-slack at SS: a spare group's new tie net ran beside the clock divider's output net and delayed ``clk_cfg`` by
-0.31 ps. From commit ``6e44253`` the spares keep 1 um from the clock source cells (section Spare cells); the
-divider's nets keep their 1.0 capacitance, and no non-scan endpoint inside the block loses more than 0.36 ps of hold
-in any mode or corner (run 10).
-
-The per-endpoint rule still fails at the output ports. Their budgets count from the register nearest the mean
-clock arrival, which each layout chooses anew (section Budgets): the ECO's new wires move the registers' clock
-arrivals by hundredths of a picosecond, the choice falls on another register, and an output's hold slack moves with
-the clock path that this register shares with the output's own. On release 1.0 the chosen register and the next
-one lie 0.0001 to 0.0036 ps apart for every clock with more than two registers (``make eco-port-reference``), so
-no ECO that adds wire near the clock tree's leaves keeps the choice. Layouts that differ only in where a few dozen
-spares stand lose 0.55 ps (run 09) or 4.7 ps (run 10) at the coefficient outputs at SS, and 0 or 2.1 ps at FF,
-while the outputs' data arrives at most 0.04 ps earlier at FF and 0.19 ps at SS; ``scan_out[3]`` and
-``scan_out[4]`` lose about 6 ps at SS in scan_shift in both. No routing can hold the choice, so the rule, as
-written, stays open (``signoff/pending``).
+Every scan connection (a flop's output or a lockup latch into the next flop's ``SI``) must have at least 20 ps of hold
+slack at FF in every mode, on the sign-off extraction. A connection's hold is mostly the clock skew between two
+neighbouring flops, which only the tree decides, so the margin is made after it. After clock tree synthesis the flow
+times every connection in mode A at FF and puts delay cells (``HB1xp67`` and up, next to the capturing flop) on each
+one under +25 ps. After routing, a scripted stage extracts the wires, times func_A and then func_B at FF with
+``scan_en`` at 0, pads each connection still under +23 ps and routes the changed nets incrementally. The flow times
+the functional modes, because in ``scan_shift`` the timer passes no edge through the kit's clock gate with its test
+enable at 1; the functional clocks reach every flop through the same trees below the root muxes. The 5 ps margin after
+the tree covers routing, which took up to 8.3 ps from a connection, and the 3 ps margin after routing covers the
+sign-off extraction, which reads up to 2.5 ps less than the flow's. The own check ``check-scan-hold`` judges the
+result on the sign-off parasitics.
 
 Spare cells
 ~~~~~~~~~~~
 
-The spares let a later logic fix be made in the metal layers alone. About 1% of the 57,093 placed cells of 1.0 is
-the usual allowance, so the ECO adds 45 groups of 13 cells (585 cells). A group holds the cells that a control fix
-usually needs:
+The spares let a later logic fix be made in the metal layers alone. About 1% of the placed cells is the usual
+allowance, so the flow places 42 groups of 13 cells (546 cells) after detailed placement and before the tree. A group
+holds the cells that a control fix usually needs:
 
 .. list-table::
    :header-rows: 1
@@ -579,29 +618,29 @@ usually needs:
      - 1 each
      - The low tie holds every input of the group, the high tie is for a fix that needs a 1
 
-All spares are RVT, like 90% of the design's cells. Every input, the spare flop's clock included, is tied to the
-group's ``TIELOx1``, every output is left open, and the cells and their tie nets are held against resizing and
-removal. No tree reaches the spare flops: a fix that uses one connects its clock pin to a nearby leaf net of its
-domain. Names follow ``spare_gNN_KIND_I``, the tie nets ``spare_gNN_tie_lo``, and the delay cells ``eco_hold_N``.
+All spares are RVT, like most of the design's cells. Every input but a spare flop's clock is tied to the group's
+``TIELOx1``, every output is left open, and the combinational cells and tie nets are held against resizing and
+removal. Each spare flop takes the clock of the unit that it stands over, from that unit's root gate, or from its
+ungated root where the unit has none, and never from a leaf gate, whose clock runs only while its bank is written.
+The tree then reaches the spare flops like any other register, and their clock power counts in the idle budget.
+Names follow ``spare_gNN_KIND_I`` and the tie nets ``spare_gNN_tie_lo``.
 
 The groups are placed in two steps:
 
-- A grid of 4 by 7 points at a pitch of 27 um over the core, without the points that fall on a macro or its halo
-  (19 groups). Every standard cell then lies within about 27 um (Manhattan) of a group.
+- A grid at a pitch of 27 um over the core, without the points that fall on a macro or its halo (19 groups). Every
+  standard cell then lies within about 27 um (Manhattan) of a group.
 - More groups over the control units (``u_sched``, ``u_cfg``, ``u_corr`` and ``u_coef``), added at the mean of the
-  registers that are still out of reach, until every register of those units is within 15 um of a group (26
-  groups, 1,924 registers). A fix in these units then needs no wire longer than about 15 um to reach a spare,
-  which at the slow corner costs an x1 driver roughly 10 ps (estimated from the kit's layer resistance and
-  capacitance), well inside the units' setup slack.
+  registers that are still out of reach, until every register of those units is within 15 um of a group (23 groups).
+  A fix there then needs no wire longer than about 15 um, which at the slow corner costs an x1 driver roughly 10 ps.
 
-Each group's centre is moved to the nearest bin of eight rows that has free room for twice the group's area, so that
-the legalizer keeps the group together. In the local routing mode that bin also keeps the group's cells 1 um from
-every clock source cell: the cells on the nets that lead to a clock net's driver without being clock nets
-themselves (the clock divider, the inverter and buffer after it, the test multiplexers and their select) and the
-cells on clock nets that a port drives, 17 in all. Most of those nets carry under a femtofarad (the divider's output
-0.36 fF at SS) behind small drivers, so a tie net beside one moves every arrival of its clock: in run 09 group 42
-stood beside the divider and its tie net delayed ``clk_cfg`` by 0.31 ps. A spare whose signal pins lie under 1.0
-wire then moves clear of it (section Routing of the changed nets), but not to within 1 um of a clock source cell;
-six spare flops (groups 9, 15, 19, 20, 22 and 24) and ``spare_g20_ao22_0``, beside the forwarded clock's buffer,
-find no such site nearby and stay where the legalizer put them. After placement the farthest control register lies
-14.8 um from a group. The groups are listed by place in the integration notes.
+Each group's centre moves to the nearest bin of eight rows with free room for twice the group's area, and no group
+comes within 1 um of a clock source cell (the divider, its inverter and buffer, the test muxes and their select, and
+the cells on clock nets that a port drives), because a tie net beside those small nets moves every arrival of their
+clock. The groups and each spare flop's clock are listed in the integration notes.
+
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 is the first layout of this plan (commit ``2134f7e``). Release 1.1 is an ECO on its routed database that
+added the scan delay cells and unclocked spare groups; its scripts and the plan's section on it are at commit
+``345837a``.
