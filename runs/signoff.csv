@@ -17,21 +17,3 @@ copepodin_cal,setup_slack_ns,0.03717
 copepodin_cal,synth_cells,51348
 copepodin_cal,timed_endpoints,78518
 copepodin_cal,wire_length_um,305525
-copepodin_cal_eco,bench_idle_end_ns,34749.2
-copepodin_cal_eco,bench_idle_start_ns,31749.2
-copepodin_cal_eco,bench_load_end_ns,66126.1
-copepodin_cal_eco,bench_load_start_ns,34845.3
-copepodin_cal_eco,bench_round_cycles,34346
-copepodin_cal_eco,cell_area_um2,9184.54
-copepodin_cal_eco,core_area_um2,24866.4
-copepodin_cal_eco,die_area_um2,26275.8
-copepodin_cal_eco,excepted_endpoints,1352
-copepodin_cal_eco,exceptions,34
-copepodin_cal_eco,hold_slack_ns,0.010271
-copepodin_cal_eco,max_delays_ns,8.36407
-copepodin_cal_eco,period_ns,0.904224
-copepodin_cal_eco,power_mw,89.6784
-copepodin_cal_eco,setup_slack_ns,0.036203
-copepodin_cal_eco,synth_cells,51348
-copepodin_cal_eco,timed_endpoints,78518
-copepodin_cal_eco,wire_length_um,308710
