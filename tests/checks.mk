@@ -169,12 +169,15 @@ check-gate-transparency:
 	@echo "$@: reads no layout, only the RTL"
 	$(call gate_transparency_run,transparency,)
 
-# Without settling in the control gate's enable, the start countdown freezes
+# Without settling in the control gate's enable, the start countdown freezes; with the root gates opened on their reset
+# only through the retiming flop, the coefficient stream keeps its last word into the reset
 check-gate-transparency-bad:
 	@echo "$@: reads no layout, only the RTL"
 	@mkdir -p $(GATES_BUILD)
 	$(EXPECT_MISS) --log $(GATES_BUILD)/transparency_bad.log --expect "u_cfg.start_settle" -- \
 	  env $(call gate_transparency_run,transparency_bad,settling)
+	$(EXPECT_MISS) --log $(GATES_BUILD)/transparency_bad_reset.log --expect "u_coef.coef_data" -- \
+	  env $(call gate_transparency_run,transparency_bad_reset,root_reset)
 
 check-gate-cases:
 	@echo "$@: reads no layout, only the RTL"

@@ -43,6 +43,10 @@ FAULTS = {
          "stream_clk_en <= coef_writing | (frame_active & ~coef_last) |",
          "the stream gate enable drops frame_active once the last word is presented"),
     ],
+    "root_reset": [
+        ("cal_clock_gate.sv", ".ENA  (enable_retimed | !rst_n),", ".ENA  (enable_retimed),",
+         "the root gates open on their domain's reset only through the retiming flop"),
+    ],
     "round_reset": [
         ("cal_pilot_sched.sv", "  cal_leaf_gate u_round_gate (\n    .clk         (clk),\n    .rst_n       (rst_n),",
          "  cal_leaf_gate u_round_gate (\n    .clk         (clk),\n    .rst_n       (1'b1),",
