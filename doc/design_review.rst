@@ -134,7 +134,7 @@ every own check named passes on that layout, including the ``clk_cfg`` insertion
 Review of the ECO plan of release 1.1
 -------------------------------------
 
-The plan of the first ECO (plan, section Engineering change of release 1.1) was reviewed in the same way, from the
+The plan of the first ECO (plan at commit ``345837a``, section Engineering change of release 1.1) was reviewed in the same way, from the
 requirements, the released 1.0 design and the sign-off command's notes on ECOs and on the frozen check. The plan was
 fixed before the ECO was built.
 

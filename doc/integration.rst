@@ -2,10 +2,10 @@ Integration notes
 =================
 
 ``copepodin_cal`` is the over-the-air coupling calibration engine, delivered as one flat hard macro in ASAP7. You
-can place, power, time and test it from the views below without reading the RTL. Every figure on this page comes
-from run 04, the layout of commit 4ca8e5e, which is identical to the signed-off layout of run 03 (commit 692554c),
-or from the committed views. The run records in ``runs/`` hold run 04, and the record Hand-off views read back
-(run 04) holds the read-back of the committed views.
+can place, power, time and test it from the views below without reading the RTL. This page describes release 1.2,
+a new layout whose clock gates stop most of the block between calibration rounds. Every figure on this page comes
+from run 11, the layout of commit 7614e4c built from a fresh clone (record Run 11: release 1.2), and from the
+project's own checks on that layout, or from the committed views. Run 11 ended in SIGNOFF PASS.
 
 Views
 -----
@@ -48,7 +48,7 @@ flat.
 Outline and pins
 ----------------
 
-The die is 132.948 x 197.640 um (core 128.628 x 193.320 um), so place it on a multiple of the kit's site and row
+The die is 132.732 x 197.100 um (core 128.412 x 192.780 um), so place it on a multiple of the kit's site and row
 height. The 496 signal pins sit on the edges that the data flow needs.
 
 .. list-table::
@@ -78,12 +78,18 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS``, twelve vertical M9 straps each, 1.6 um wide at a 10.8 um pitch, running from
-y = 2.151 to 195.489 um. Connect your grid to every strap from M9 or above.
+y = 2.151 to 194.949 um. Connect your grid to every strap from M9 or above.
 
-The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 04 measured 6.04 mV on
-``VDD`` (0.86%) and 5.64 mV on ``VSS`` (0.81%) in mode A with ideal supplies at the M9 straps. Your chip grid's
+The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 11 measured 6.06 mV on
+``VDD`` (0.87%) and 5.77 mV on ``VSS`` (0.82%) in mode A with ideal supplies at the M9 straps. Your chip grid's
 drop to those straps adds to these figures, so the chip level has about 1.1% per rail left for its own grid. The
-block drew 89.5 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
+block drew 88.67 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
+
+Between rounds the clock gates hold most of the block still (section Clock gates). The project's idle-power check
+measured 0.442 mW of standard-cell power idle in mode A at TT, 1.43% of the 30.84 mW that the standard cells draw in
+a loaded turn, and 0.345 mW idle in mode B. These two figures leave out the macros. A round lasts tens of
+microseconds and repeats every few hundred milliseconds, so the idle figure sets the block's average power. Note that
+the supply current steps from the idle to the loaded level when a round starts and back when it ends.
 
 Clocks
 ------
@@ -132,8 +138,8 @@ finish a switch.
 Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. The constraints views hold these values.
 
 ``cfg_clk`` is ``clk_cfg`` forwarded to the north edge, and you time the AXI4-Lite port and ``cfg_irq`` against it.
-The following insertion delays were measured by the project's clock-tree check on run 04 at the slow corner with
-extracted parasitics.
+The following insertion delays were measured by the project's clock-tree check on the layout of run 11 at the slow
+corner with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -141,22 +147,91 @@ extracted parasitics.
    * - Clock
      - func_A (ps)
      - func_B (ps)
-   * - Core root, latest register (skew)
-     - 326.3 (43.8)
-     - 323.8 (43.8)
-   * - Sample root, latest register (skew)
-     - 261.7 (26.4)
-     - 260.3 (26.4)
+   * - Core root, latest clock pin (skew)
+     - 312.2 (37.6)
+     - 314.9 (37.6)
+   * - Sample root, latest clock pin (skew)
+     - 258.2 (21.2)
+     - 257.4 (21.2)
    * - ``clk_cfg`` registers, latest (skew)
-     - 344.5 (8.5)
-     - 342.0 (8.5)
+     - 373.1 (18.4)
+     - 375.8 (18.4)
    * - ``cfg_clk`` at the port
-     - 389.6
-     - 387.1
+     - 395.0
+     - 397.7
 
-``cfg_clk`` therefore leaves the block 45.9 ps after the mean arrival at the ``clk_cfg`` registers in both modes.
-The port budgets of the AXI4-Lite interface already count from the port clock, so you need no extra margin for
-this offset.
+The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 29.9 ps after
+the mean arrival at the ``clk_cfg`` registers in both modes. The port budgets of the AXI4-Lite interface already
+count from the port clock, so you need no extra margin for this offset.
+
+Clock gates
+-----------
+
+Release 1.2 stops the clock of every part of the block that has no work between calibration rounds. Five root gates
+follow the clock muxes, four on the core root and one on the sample root, and seven leaf gates clock register banks
+that hold still except on a bus transfer or while a round runs. The block opens and closes them itself, so no
+port controls them. Every gate is open while its domain is in reset and while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Stopped between rounds
+   * - ``u_clocks.u_corr_gate`` (``clk_corr``)
+     - core root
+     - 4,468
+     - The correlator and its lanes, the read ports of the capture memories and the twiddle memory
+   * - ``u_clocks.u_solver_gate`` (``clk_solver``)
+     - core root
+     - 4,798
+     - The solver and the two response memories
+   * - ``u_clocks.u_coefmem_gate`` (``clk_coefmem``)
+     - core root
+     - 139
+     - The coefficient memory
+   * - ``u_clocks.u_stream_gate`` (``clk_stream``)
+     - core root
+     - 354
+     - The coefficient stream, including the registers that drive ``coef_data``, ``coef_valid`` and ``coef_last``
+   * - ``u_clocks.u_capture_gate`` (``clk_capture``)
+     - sample root
+     - 1,928
+     - The capture writers with the write ports of the capture memories, including the registers that take
+       ``fe_sample`` and ``fe_valid``
+   * - ``u_cfg.u_aw_gate``, ``u_cfg.u_w_gate``, ``u_cfg.u_read_gate``
+     - ``clk_cfg``
+     - 11, 18, 34
+     - The AXI4-Lite write address, write data and read data registers, clocked only when their channel takes a
+       transfer
+   * - ``u_cfg.u_ctrl_gate``
+     - ``clk_cfg``
+     - 107
+     - ``CTRL`` and the copy of the settings that a round runs with
+   * - ``u_cfg.u_settings_gate``
+     - ``clk_cfg``
+     - 107
+     - ``IRQ_ENABLE``, ``GUARD``, ``TIMEOUT``, ``PILOT`` and the eight ``TURNAROUND`` registers
+   * - ``u_sched.u_round_gate``
+     - sample root
+     - 167
+     - The pilot scheduler's round registers (state, turn, timers, windows and transmit enables)
+   * - ``u_corr.u_state_gate``
+     - core root
+     - 25
+     - The correlator's round state
+
+The register counts are those of the project's idle-power check. Between rounds only the ungated parts run: the core
+root's always-on branch with the gates' enable logic and the event handshakes, the ``clk_cfg`` divider with the
+AXI4-Lite handshake flops and the flops that core events set, the scheduler's synchronizers on the sample root, and
+the clock muxes with the reset synchronizers. ``cfg_clk`` therefore runs at all times. The AXI4-Lite port can be used
+at any time, because its leaf gates open in the cycle in which a channel takes a transfer.
+
+The gates change nothing that you see at the ports. The project's gate transparency check compared every output, and
+every register behind a gate that holds state, with a copy whose gates are held open, in every root cycle after the
+first reset of the testbench's workload and reset runs, and found no difference. The spare flops are clocked from the
+root gates or the ungated roots (section Spare cells), so a spare flop behind a root gate stops with it.
 
 Port timing
 -----------
@@ -198,9 +273,10 @@ Every input is characterised with a ``BUFx4_ASAP7_75t_R`` driver and every outpu
 ``rst_smp_n`` have no port budget and are timed by a maximum delay alone. The AXI write data bits 31:16 and the
 write strobes 3:2 reach no register, so the models carry no arc for them.
 
-The read-back of the committed models (record Hand-off views read back, section Results) gives the margin of
-every port group at both corners. At the slow corner of mode A the tightest input is ``coef_ready``, which accepts
-493.9 ps against its 452.1 ps budget, and the tightest hold margin is 10.0 ps at ``fe_sample`` at the fast corner.
+The project's read-back of the committed models (``make check-views``) on the layout of run 11 gives the margin
+of every port group at both corners. At the slow corner of mode A the tightest input is ``coef_ready``, which
+accepts 471.1 ps against its 452.1 ps budget. The tightest hold margin is 11.9 ps at ``fe_sample[239]`` at the fast
+corner of mode B (12.3 ps in mode A).
 
 Resets
 ------
@@ -226,7 +302,7 @@ domain's own root.
 
 While ``rst_n`` is low, ``coef_valid``, ``fe_tx_en``, ``fe_rx_win``, every AXI ready and valid output and
 ``cfg_irq`` are low. After ``rst_n`` rises, an AXI access may start in the first ``cfg_clk`` cycle, and it completes
-once the configuration reset has ended. In the four-state simulation of run 04, with ``rst_n`` held for 16 cycles
+once the configuration reset has ended. In the four-state simulation of release 1.2, with ``rst_n`` held for 16 cycles
 of ``clk_smp_a`` from power-up and then alone, with ``rst_smp_n`` alone and with both together, no control output
 was unknown once the reset had run its minimum length. The interface specification (section Resets) is the
 reference for both.
@@ -244,31 +320,60 @@ A rate change written while a round runs, a start is pending or a frame is being
 ``IRQ_STATUS.REFUSED`` and leaves the rate unchanged. ``cfg_clk`` follows the core clock, so it pauses for a few
 cycles during the switch and then runs at the new period. Switch the chip's timing mode with it.
 
-The rate-switch simulation of run 04 on the routed netlist gave the following figures, against a limit of six
-cycles of the slower source and no pulse shorter than half the faster period.
+The specification limits a switch to six cycles of the slower source and allows no pulse at either root shorter
+than half the faster period (452.1 ps at the core root, 1,017.3 ps at the sample root). The project's rate sweep
+makes 24 requests in each direction, stepped across a full period of the sources, on the RTL, on the routed netlist
+of run 11 without delays, and on that netlist with the layout's delays at the slow and fast corners. It gave the
+following worst figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 04
-   * - Select to new core root, A to B, worst
-     - 4.04 cycles of ``clk_pll_b``
-   * - Select to new core root, B to A, worst
-     - 3.96 cycles of ``clk_pll_b``
-   * - Select to new sample root, worst
-     - 3.40 cycles of ``clk_smp_b``
-   * - Shortest pulse at the core root
-     - 452.1 ps
-   * - Shortest pulse at the sample root
-     - 1,017.3 ps
+     - RTL and netlist
+     - Slow corner
+     - Fast corner
+   * - Select to new core root, A to B (cycles of ``clk_pll_b``)
+     - 4.33
+     - 4.13
+     - 4.22
+   * - Select to new core root, B to A (cycles of ``clk_pll_b``)
+     - 4.00
+     - 3.81
+     - 3.87
+   * - Select to new sample root (cycles of ``clk_smp_b``)
+     - 3.78
+     - 3.94
+     - 3.95
+   * - Shortest pulse at the core root (ps)
+     - 452.1
+     - 445.7
+     - 450.0
+   * - Shortest pulse at the sample root (ps)
+     - 1,017.3
+     - 1,009.7
+     - 1,015.1
+   * - Shortest pulse at ``cfg_clk`` (ps)
+     - 904.2
+     - 887.3
+     - 896.5
+
+Without delays no pulse is shorter than the limit. With the layout's delays the low phase of each root is already
+short of the limit in steady mode A, before any switch, because the cells of the root path rise and fall at
+different speeds while the testbench drives the sources at exactly 50% duty. At the slow corner the core root is
+6.4 ps short and the sample root 7.6 ps. No switch gave a root pulse shorter than the steady one, so the switch
+meets the limit when each pulse is judged against the steady pulse of the same level, and misses it in the literal
+reading by the duty cycle of the root path. Your sources' own duty cycle and jitter add to these figures. The low
+phase of ``cfg_clk`` is 888.2 ps in steady mode A at the slow corner, so allow for its duty cycle if your logic uses
+its falling edge. The record Rate switch on the run 04 layout describes the sweep. Its static timing of the muxes
+was measured on release 1.0 only and was not repeated for release 1.2.
 
 Test
 ----
 
 ``test_mode`` high puts ``clk_scan`` on every clock root, and ``scan_en`` high shifts the 16 chains from
-``scan_in[15:0]`` to ``scan_out[15:0]``. ``scan_en`` is also the test enable of every clock gate, so it opens every
-gate during shift. Every chain stays inside one clock root's registers. Capture with ``test_mode`` high and
+``scan_in[15:0]`` to ``scan_out[15:0]``. ``scan_en`` is also the test enable of every clock gate, so it opens all
+twelve gates during shift. Every chain stays inside one clock root's registers. Capture with ``test_mode`` high and
 ``scan_en`` low is not one of the signed-off modes, so it is neither timed nor simulated here.
 
 .. list-table::
@@ -293,8 +398,8 @@ gate during shift. Every chain stays inside one clock root's registers. Capture 
      - Lockup latches
    * - 0 to 11
      - core
-     - 820 (chain 0), 819 (chain 6), 818 (the others)
-     - 2 in chain 0, 1 in chain 6
+     - 820 (chain 0), 819 (chains 2, 5, 8 and 11), 818 (the others)
+     - 2 in chain 0, 1 each in chains 5 and 11
    * - 12
      - ``clk_cfg``
      - 290
@@ -305,11 +410,11 @@ gate during shift. Every chain stays inside one clock root's registers. Capture 
      - 1 in chain 13
 
 The cell counts include the lockup latches (``scan_lockup_*``), which sit where a chain passes from one gated
-branch of a root to another. The chains hold 12,219 cells. The chains invert, because the kit's scan flop has only
+branch of a root to another. The chains hold 12,222 cells. The chains invert, because the kit's scan flop has only
 an inverted output, and the pattern tool must follow the inversion of each chain position that
 ``build/copepodin_cal/scan_chains.tsv`` lists. Twenty flops are off the chains: the clock-mux flops, the
-``clk_cfg`` divider and the reset synchronizers. In run 04 the scan-shift simulation passed 96 bits through every
-chain on the routed netlist. Capture was not simulated.
+``clk_cfg`` divider and the reset synchronizers. On the layout of run 11 the scan-shift simulation passed 96 bits
+through every chain on the routed netlist. Capture was not simulated.
 
 Spare cells
 -----------
@@ -337,9 +442,10 @@ figures rest on the stated macro powers (1.2 mW for each capture memory, 1.0 mW 
 Clock gates in scan shift
 -------------------------
 
-The kit's ``ICGx1`` model gives the falling arc from ``CLK`` to ``GCLK`` a condition on ``ENA`` and ``SE``. With
-``scan_en`` held at 1 in ``scan_shift``, some timers then pass only the falling edge of ``clk_scan`` through the root
-gates, and every register behind a gate sees no rising scan clock edge. The layout tool that wrote the views and
-the sign-off timing of run 04 pass both edges. Before you trust scan-shift results at the chip level, check that
-your timer gives a rising arrival at a gated register (for example ``u_solver.coef1_y[0]``, at 207.9 to 247.4 ps
-at the slow corner). The record Hand-off views read back (run 04) gives the trace.
+The kit's ``ICGx1`` model gives the falling arc from ``CLK`` to ``GCLK`` a condition on ``ENA`` and ``SE``. Every
+root and leaf gate is an ``ICGx1``. With ``scan_en`` held at 1 in ``scan_shift``, some timers then pass only the
+falling edge of ``clk_scan`` through the gates, and every register behind a gate sees no rising scan clock edge. The
+layout tool that wrote the views and the sign-off timing of run 11 pass both edges. Before you trust scan-shift
+results at the chip level, check that your timer gives a rising arrival at a gated register (for example
+``u_solver.coef1_y[13]``, the reference of the scan_shift constraints view, at 205.4 to 244.0 ps at the slow
+corner). The record Hand-off views read back (run 04) shows how such a timer loses the edge.

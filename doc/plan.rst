@@ -360,6 +360,10 @@ the core registers, and such a gate would pass that edge or not by event order.
      - sample root
      - the round state, turn, settings' copies, timers, windows, transmit enables, arm pulses and the abort report
      - a start or release event, or the state out of ``IDLE``
+   * - ``u_corr.u_state_gate``
+     - core root
+     - the correlator's round state, pending start, wake count, round pulses, event toggles and abort report
+     - a start event or pending start, the state out of ``IDLE``, or a round pulse still high
 
 The accepted start and the rate change also depend on core status, so the control gate opens on every ``CTRL``
 write and the bank's own logic decides. The channel handshake flops (``aw_held``, ``w_held``, ``bvalid``, ``bresp``,

@@ -1,12 +1,11 @@
 Runs
 ====
 
-Each row is one run that decided something. ``signoff.csv`` holds the main figures of run 03 and, under the name
-``copepodin_cal_eco``, those of the first ECO layout (run 05), and is written by the sign-off command's ``--record``
-option. Run 04 repeated them from a fresh clone within the record check's 2%, and
-the release run repeated them again. The rate switch, idle power and hand-off views have records of their own
-(``rate_switch.rst``, ``idle_power.rst``, ``handoff_views.rst``), all on the layout of run 04. Slack is at the slow
-corner, hold at the worst corner, both in ns.
+Each row is one run that decided something. ``signoff.csv`` holds the main figures of release 1.2 (run 11), written
+by the sign-off command's ``--record`` option; the figures of earlier releases are in the file at their commits. The
+rate switch, idle power and hand-off views of release 1.0 have records of their own (``rate_switch.rst``,
+``idle_power.rst``, ``handoff_views.rst``), all on the layout of run 04; run 11's record gives the idle power of 1.2.
+Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +136,14 @@ corner, hold at the worst corner, both in ns.
      - 0
      - 9,185
      - run10_release_1_1_clock_sources.rst
+   * - 11
+     - release 1.2, new layout from the RTL with the clock gates: a fresh clone of ``7614e4c`` built the layout; a
+       ``--record`` sign-off run on it passed and wrote the record (``00c0569``), then ``make signoff`` on the same
+       layout passed with ``--release`` and every own check
+     - +0.027
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 9,234
+     - run11_release_1_2.rst
