@@ -20,7 +20,7 @@ unless the row names another source. Release 1.0's figures are from run 04.
 |---|---|---|---|---|
 | Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | 0.442 mW (1.43%) | 1.638 mW (5.18%) | met |
 | Standard-cell power of one loaded turn, mode A | not above 1.0 | 30.84 mW | 31.61 mW | met |
-| Round length, both modes | under 36,000 core cycles | 34,346 (A) | 34,346 (A) | met |
+| Round length, every testbench run | under 36,000 core cycles | 34,346 (workload, A), 35,864 longest | 34,346, 35,864 | met |
 | Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +27.1 / +238.1 / +493.5 ps | +37.2 / +253.7 / +516.3 ps | met |
 | Hold at SS and FF, every mode | slack at least 0 | +11.5 ps worst, at FF | +8.4 ps | met |
 | Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | +21.8 ps worst, none of 12,201 under +20 ps | +8.4 ps | met |
@@ -54,8 +54,8 @@ unless the row names another source. Release 1.0's figures are from run 04.
 - Spares: 42 groups placed by the flow before the tree, each spare flop clocked from its unit's root gate or ungated
   root, listed with its clock in the integration notes.
 - Own checks, all run by `make signoff` and all passing in run 11, each with a bad input on which it fails
-  (`tests/README.rst`). The three mutants that no run can kill are proved equivalent, and the three other survivors
-  of the sign-off draw are killed by own checks (258 rounds, drain reset, settings copy).
+  (`tests/README.rst`). Of the seven survivors of the sign-off draw, three are proved equivalent and four are killed by
+  own checks (258 rounds, drain reset, settings copy, and the gate-transparency check's second bad input).
 - CI: `.ci/run` passed on `7614e4c` in a fresh clone with an empty HOME (5 steps, 911 s).
 
 ## Open or weak
@@ -66,7 +66,7 @@ unless the row names another source. Release 1.0's figures are from run 04.
 - The `clk_cfg` tree still runs from the south edge to the north band between rounds (70.5 uW idle), since
   `cfg_clk` leaves at the north edge. The always-on core branch draws 160.7 uW idle, 36% of the figure.
 - The 7,113 delay cells on the scan connections cost about 0.6 mW of the loaded turn and 4% more cell area.
-- The transparency check judges the 424 pipeline registers behind the gates, which load new data at every edge,
+- The transparency check judges the 436 pipeline registers behind the gates, which load new data at every edge,
   through the state and outputs that they feed, not in every cycle; two arrays of them are named in the check.
 - With the layout's delays and ideal 50% sources, the steady low phase at the slow corner is 445.7 ps at the core
   root and 1,009.7 ps at the sample root, 6.4 and 7.6 ps under half the faster period, from the rise and fall
