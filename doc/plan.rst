@@ -543,7 +543,7 @@ the scheduler (241.5 uW).
    * - Ungated clock trees (core, ``clk_cfg``, sample)
      - 270 uW
      - Each tree runs from the clock region at the south edge to its registers in the north band, about 155 um
-   * - Ungated registers (about 110 flops)
+   * - Ungated registers (about 90 flops)
      - 130 uW
      - About 1.2 uW per flop at the core rate and 0.6 uW at ``clk_cfg`` and sample rates
    * - Gates and their retiming flops
