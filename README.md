@@ -56,7 +56,8 @@ unless the row names another source. Release 1.0's figures are from run 04.
 - Own checks, all run by `make signoff` and all passing in run 11, each with a bad input on which it fails
   (`tests/README.rst`). Of the seven survivors of the sign-off draw, three are proved equivalent and four are killed by
   own checks (258 rounds, drain reset, settings copy, and the gate-transparency check's second bad input).
-- CI: `.ci/run` passed on `7614e4c` in a fresh clone with an empty HOME (5 steps, 911 s).
+- CI: `.ci/run` passed in a fresh clone with an empty HOME on `7614e4c` (5 steps, 911 s) and on `2c81bf6` (581 s);
+  the commits after it change only documents.
 
 ## Open or weak
 
