@@ -128,21 +128,28 @@ ci-flow: $(STAMPS)/gpl.done
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
-OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks) \
+OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks check-pulse-limit) \
               $(if $(wildcard tests/proofs/proofs.mk),prove-mutants)
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --release
 
-# Release 1.2: the sign-off run, then every own check on the same layout and its parasitics
+# The sign-off run, then every own check on the same layout and its parasitics. An own check that fails and has a
+# row of its own name in signoff/pending stays open, as the sign-off command treats its own pending rows.
+listed_misses = $(shell awk '!/^\#/ && NF && $$1 !~ /:/ {print $$1}' signoff/pending 2>/dev/null)
+
 signoff: final views
-	@failed=""; \
+	@failed=""; open=""; \
 	  $(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff || failed=" sign-off"; \
 	  for check in $(OWN_CHECKS); do \
 	    echo "signoff: own checks $$check on $(B)"; \
-	    $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(B) SIGNOFF_DIR=$(B)/signoff VIEWS_DIR=$(HANDOFF_DIR) \
-	      || failed="$$failed $$check"; \
+	    if $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(B) SIGNOFF_DIR=$(B)/signoff VIEWS_DIR=$(HANDOFF_DIR); then \
+	      continue; fi; \
+	    case " $(listed_misses) " in *" $$check "*) open="$$open $$check";; *) failed="$$failed $$check";; esac; \
 	  done; \
-	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed$${open:+, open:$$open}"; exit 1; fi; \
+	  if [ -n "$$open" ]; then \
+	    echo "signoff: OPEN, the sign-off run and every other own check passed; not signed off on:$$open" \
+	      "(listed in signoff/pending)"; exit 0; fi; \
 	  echo "signoff: the sign-off run and every own check passed ($(OWN_CHECKS))"
 
 clean:

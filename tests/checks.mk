@@ -16,8 +16,9 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: checks check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift
 .PHONY: check-rate-sweep-bad rate-switch-timing check-rounds check-rounds-bad check-scan-shift-bad
+.PHONY: check-pulse-limit check-pulse-limit-bad check-rate-sweep-polarity-bad
 .PHONY: check-gate-transparency check-gate-transparency-bad check-gate-cases check-gate-cases-bad
-.PHONY: check-settings-copy check-settings-copy-bad
+.PHONY: check-settings-copy check-settings-copy-bad duty-static
 
 checks: check-fourstate check-rate-switch check-rate-sweep check-latency check-held-data check-scan-shift check-rounds \
         check-drain-reset check-gate-transparency check-gate-cases check-settings-copy
@@ -35,40 +36,98 @@ check-rate-switch:
 	python3 tests/rate_switch/run.py
 
 # Rate switch over a sweep of the request's phase, on the RTL and on the routed netlist without delays and with the
-# layout's delays at the slow and fast corner
-RATE_SWEEP_BUILD  ?= $(CHECKS_BUILD)/rate_sweep
-RATE_SWEEP_LAYOUT ?= $(abspath $(LAYOUT_DIR))
-RATE_SWEEP_VIEWS  ?= rtl netlist slow fast
-RATE_SWEEP_STEPS  ?= 24
+# layout's delays at the slow, typical and fast corner. Each timed view runs every scan clock setting of
+# RATE_SWEEP_SCAN from one SDF, the views without delays those of RATE_SWEEP_SCAN_UNTIMED.
+RATE_SWEEP_BUILD        ?= $(CHECKS_BUILD)/rate_sweep
+RATE_SWEEP_LAYOUT       ?= $(abspath $(LAYOUT_DIR))
+RATE_SWEEP_VIEWS        ?= rtl netlist slow typ fast
+RATE_SWEEP_SCAN         ?= run low high
+RATE_SWEEP_SCAN_UNTIMED ?= run
+RATE_SWEEP_STEPS        ?= 24
+RATE_SWEEP_PLUSARGS     ?=
 
-rate_sweep_args  = $(CHECK_PLUSARGS) +steps=$(RATE_SWEEP_STEPS)
-rate_sweep_timed = $(call SIM_GATE_TIMED,tb_rate_sweep,$(RATE_SWEEP_BUILD)/$(1)/files.f,$(2):tb_rate_sweep.dut=$(RATE_SWEEP_BUILD)/$(1)/layout.sdf,$(RATE_SWEEP_BUILD)/$(1)/timing_checks.txt,$(rate_sweep_args))
+# The sweep script puts the scan setting in place of {scan}
+rate_sweep_args  = $(CHECK_PLUSARGS) $(RATE_SWEEP_PLUSARGS) +steps=$(RATE_SWEEP_STEPS) +scan={scan}
+rate_sweep_timed = $(call SIM_GATE_TIMED,tb_rate_sweep,$(RATE_SWEEP_BUILD)/$(1)/files.f,$(2):tb_rate_sweep.dut=$(RATE_SWEEP_BUILD)/$(1)/layout.sdf,$(RATE_SWEEP_BUILD)/$(1)/{scan}/timing_checks.txt,$(rate_sweep_args))
+rate_sweep_list  = SWEEP_BUILD=$(RATE_SWEEP_BUILD) SWEEP_VIEWS='$(RATE_SWEEP_VIEWS)' SWEEP_SCAN='$(RATE_SWEEP_SCAN)' \
+                   SWEEP_SCAN_UNTIMED='$(RATE_SWEEP_SCAN_UNTIMED)'
 
 check-rate-sweep:
 	$(need_layout)
 	@echo "$@: reads $(RATE_SWEEP_LAYOUT) (6_final.v, 6_final.def, 6_final.spef)"
-	@SWEEP_BUILD=$(RATE_SWEEP_BUILD) SWEEP_LAYOUT=$(RATE_SWEEP_LAYOUT) SWEEP_VIEWS='$(RATE_SWEEP_VIEWS)' \
+	@$(rate_sweep_list) SWEEP_LAYOUT=$(RATE_SWEEP_LAYOUT) SWEEP_STEPS=$(RATE_SWEEP_STEPS) \
 	KIT_MODELS=$(KIT_MODELS) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' SDF_COMMAND='$(VIEW_CMD)' \
-	SDF_CHECK='$(SIM_SDF_CHECK)' \
+	SLOW_LIBS='$(SLOW_LIBS)' TYP_LIBS='$(TYP_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	SDF_COMMAND='$(VIEW_CMD)' SDF_CHECK='$(SIM_SDF_CHECK)' \
 	SIM_RTL='$(call SIM_4STATE,tb_rate_sweep,$(RATE_SWEEP_BUILD)/rtl/files.f,$(rate_sweep_args))' \
 	SIM_NETLIST='$(call SIM_GATE,tb_rate_sweep,$(RATE_SWEEP_BUILD)/netlist/files.f,$(rate_sweep_args))' \
 	SIM_SLOW='$(call rate_sweep_timed,slow,max)' \
+	SIM_TYP='$(call rate_sweep_timed,typ,max)' \
 	SIM_FAST='$(call rate_sweep_timed,fast,min)' \
 	python3 tests/rate_switch/sweep.py
 
+# The literal pulse limit, read from the table that check-rate-sweep left in RATE_SWEEP_BUILD
+check-pulse-limit:
+	@echo "$@: reads $(RATE_SWEEP_BUILD)/pulses.tsv"
+	@$(rate_sweep_list) python3 tests/rate_switch/pulse_limit.py
+
 # Replace the core mux by a plain mux in each view, which must fail on the short pulse at the request
 check-rate-sweep-bad:
-	@for view in rtl netlist slow fast; do \
+	@mkdir -p $(CHECKS_BUILD)/rate_sweep_bad
+	@for view in rtl netlist slow typ fast; do \
 	  echo "rate-sweep-bad: $$view with a plain core mux"; \
-	  log=$(CHECKS_BUILD)/rate_sweep_bad/$$view.log; mkdir -p $(CHECKS_BUILD)/rate_sweep_bad; \
-	  if $(MAKE) --no-print-directory check-rate-sweep BAD=1 RATE_SWEEP_VIEWS=$$view \
-	       RATE_SWEEP_BUILD=$(CHECKS_BUILD)/rate_sweep_bad > $$log 2>&1; then \
+	  log=$(CHECKS_BUILD)/rate_sweep_bad/$$view.log; \
+	  if $(MAKE) --no-print-directory check-rate-sweep BAD=1 RATE_SWEEP_VIEWS=$$view RATE_SWEEP_SCAN=run \
+	       RATE_SWEEP_SCAN_UNTIMED=run RATE_SWEEP_BUILD=$(CHECKS_BUILD)/rate_sweep_bad/$$view > $$log 2>&1; then \
 	    echo "rate-sweep-bad: FAIL, $$view passed with the plain mux (log $$log)"; exit 1; fi; \
-	  grep -q "core root high pulse of" $(CHECKS_BUILD)/rate_sweep_bad/$$view/rate_sweep.log \
+	  grep -Eq "FAULT $$view/run: a_to_b core root (high|low) pulse of" $$log \
 	    || { echo "rate-sweep-bad: FAIL, $$view failed without the short pulse (log $$log)"; exit 1; }; \
 	  echo "rate-sweep-bad: $$view failed on the short pulse as it must"; \
 	done
+
+# Both roots and cfg_clk take the inverted scan clock in test mode, which the polarity check must see in each view
+RATE_SWEEP_POLARITY_BAD_VIEWS ?= rtl netlist
+
+check-rate-sweep-polarity-bad:
+	@mkdir -p $(CHECKS_BUILD)/rate_sweep_polarity_bad
+	@for view in $(RATE_SWEEP_POLARITY_BAD_VIEWS); do \
+	  echo "rate-sweep-polarity-bad: $$view with the inverted scan clock at the roots"; \
+	  log=$(CHECKS_BUILD)/rate_sweep_polarity_bad/$$view.log; \
+	  if $(MAKE) --no-print-directory check-rate-sweep RATE_SWEEP_PLUSARGS=+bad_polarity RATE_SWEEP_VIEWS=$$view \
+	       RATE_SWEEP_SCAN_UNTIMED='$(RATE_SWEEP_SCAN)' \
+	       RATE_SWEEP_BUILD=$(CHECKS_BUILD)/rate_sweep_polarity_bad/$$view > $$log 2>&1; then \
+	    echo "rate-sweep-polarity-bad: FAIL, $$view passed with the inverted scan clock (log $$log)"; exit 1; fi; \
+	  for point in "core root" "sample root" "cfg_clk port"; do \
+	    grep -q "FAULT $$view/.*: polarity: .* at the $$point do not follow" $$log \
+	      || { echo "rate-sweep-polarity-bad: FAIL, $$view missed the polarity at the $$point (log $$log)"; exit 1; }; \
+	  done; \
+	  echo "rate-sweep-polarity-bad: $$view failed on the polarity at both roots and cfg_clk as it must"; \
+	done
+
+# A layout of release 1.2's root path must miss the literal limit at a root. Give its folder as
+# RATE_SWEEP_BAD_LAYOUT (for example a build of commit 13ca06b); its timed views run into a folder of their own.
+RATE_SWEEP_BAD_LAYOUT ?=
+pulse_limit_bad_build = $(CHECKS_BUILD)/pulse_limit_bad
+
+check-pulse-limit-bad:
+	@if [ -z "$(RATE_SWEEP_BAD_LAYOUT)" ]; then \
+	  echo "$@: FAIL, no bad layout given (RATE_SWEEP_BAD_LAYOUT, a layout folder of release 1.2's root path)"; \
+	  exit 2; fi
+	@if [ ! -f "$(RATE_SWEEP_BAD_LAYOUT)/6_final.v" ]; then \
+	  echo "$@: FAIL, no routed netlist in $(RATE_SWEEP_BAD_LAYOUT)"; exit 2; fi
+	@mkdir -p $(pulse_limit_bad_build)
+	@echo "$@: timed views of $(RATE_SWEEP_BAD_LAYOUT) (log $(pulse_limit_bad_build)/sweep.log)"
+	@$(MAKE) --no-print-directory check-rate-sweep LAYOUT_DIR=$(abspath $(RATE_SWEEP_BAD_LAYOUT)) \
+	  RATE_SWEEP_LAYOUT=$(abspath $(RATE_SWEEP_BAD_LAYOUT)) RATE_SWEEP_VIEWS='slow typ fast' \
+	  RATE_SWEEP_BUILD=$(pulse_limit_bad_build) > $(pulse_limit_bad_build)/sweep.log 2>&1 \
+	  || echo "$@: the sweep of the bad layout failed, which does not matter here:" \
+	       "$$(grep -E '^rate_sweep: FAIL' $(pulse_limit_bad_build)/sweep.log | tail -1)"
+	@if $(MAKE) --no-print-directory check-pulse-limit RATE_SWEEP_VIEWS='slow typ fast' \
+	     RATE_SWEEP_BUILD=$(pulse_limit_bad_build) > $(pulse_limit_bad_build)/pulse_limit.log 2>&1; then \
+	  echo "$@: FAIL, the pulse limit passed on the bad layout (log $(pulse_limit_bad_build)/pulse_limit.log)"; exit 1; fi
+	@grep -E "^pulse_limit: MISS: (core|sample) root" $(pulse_limit_bad_build)/pulse_limit.log \
+	  || { echo "$@: FAIL, no core or sample root shortfall (log $(pulse_limit_bad_build)/pulse_limit.log)"; exit 1; }
+	@echo "$@: the bad layout missed the pulse limit at a root as it must"
 
 # Root mux and gate timing as a sign-off run reports it, in every mode and corner
 RATE_TIMING_FROM ?= $(abspath $(SIGNOFF_DIR))
@@ -210,5 +269,26 @@ check-settings-copy-bad:
 	@mkdir -p $(SETTINGS_COPY_BUILD)
 	$(EXPECT_MISS) --log $(SETTINGS_COPY_BUILD)/bad.log --expect "u_cfg.guard" --expect "u_sched.guard_set" \
 	  --expect "fe_tx_en[0] rose" -- env $(call settings_copy_run,bad,1)
+
+# Static duty error at each root and at cfg_clk, at SS, TT and FF with clk_scan held low and high, by stage
+DUTY_BUILD  ?= $(CHECKS_BUILD)/duty
+DUTY_LAYOUT ?= $(abspath $(LAYOUT_DIR))
+
+duty-static:
+	$(need_layout)
+	@echo "$@: reads $(DUTY_LAYOUT) (6_final.def, 6_final.spef)"
+	@mkdir -p $(DUTY_BUILD)
+	@pids=""; \
+	  for corner in slow typ fast; do for level in 0 1; do \
+	    case $$corner in slow) libs='$(SLOW_LIBS)';; typ) libs='$(TYP_LIBS)';; fast) libs='$(FAST_LIBS)';; esac; \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	    DUTY_LIBS="$$libs" DUTY_SCAN_LEVEL=$$level LAYOUT_DEF=$(DUTY_LAYOUT)/6_final.def \
+	    LAYOUT_SPEF=$(DUTY_LAYOUT)/6_final.spef DUTY_OUT=$(DUTY_BUILD)/$${corner}_scan$$level.tsv \
+	    $(VIEW_CMD) tests/duty/duty_static.tcl > $(DUTY_BUILD)/$${corner}_scan$$level.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  if [ $$failed -ne 0 ]; then echo "$@: FAIL, a timing run failed (logs in $(DUTY_BUILD))"; exit 1; fi
+	@python3 tests/duty/duty_report.py $(foreach c,slow typ fast,$(foreach l,0 1,$(DUTY_BUILD)/$(c)_scan$(l).tsv)) \
+	  | tee $(DUTY_BUILD)/report.txt
 
 .DEFAULT_GOAL := $(checks_default_goal)

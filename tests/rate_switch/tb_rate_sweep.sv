@@ -4,25 +4,28 @@
 
 module tb_rate_sweep;
 
-  localparam real PERIOD_PLL_A = 0.904224;
-  localparam real PERIOD_PLL_B = 1.356336;
-  localparam real PERIOD_SMP_A = 2.034505;
-  localparam real PERIOD_SMP_B = 4.069010;
+  // Sources by half period on the 1 fs grid
+  // Half of clk_smp_a's 2,034.505 ps falls between two grid points. It is rounded up, so that neither phase of the
+  // source is shorter than the sample root's limit, and the period is 1 fs long.
+  localparam real HALF_PLL_A   = 0.452112;
+  localparam real HALF_PLL_B   = 0.678168;
+  localparam real HALF_SMP_A   = 1.017253;
+  localparam real HALF_SMP_B   = 2.034505;
+  localparam real PERIOD_PLL_A = 2 * HALF_PLL_A;
+  localparam real PERIOD_PLL_B = 2 * HALF_PLL_B;
+  localparam real PERIOD_SMP_A = 2 * HALF_SMP_A;
+  localparam real PERIOD_SMP_B = 2 * HALF_SMP_B;
   localparam real PERIOD_SCAN  = 10.0;
   localparam real RESET_MIN    = 16 * PERIOD_SMP_A;
 
-  // Limits
   localparam real SWITCH_CYCLES_MAX = 6.0;
-  localparam real CORE_PULSE_MIN    = PERIOD_PLL_A / 2;
-  localparam real SMP_PULSE_MIN     = PERIOD_SMP_A / 2;
-  localparam real CFG_PULSE_MIN     = PERIOD_PLL_A;
-  localparam real TOLERANCE         = 0.001;
 
-  // With the layout's delays the cells shift a root's duty cycle a little even in steady operation. Each level is
-  // therefore held to the shorter of its limit and its steady pulse before the first switch, and a steady pulse
-  // more than 2% short of its limit fails on its own.
-  localparam real DUTY_ERROR_MAX = 0.02;
-  localparam real STEADY_TIME    = 8 * PERIOD_SMP_B;
+  // Steady window in each mode
+  localparam real STEADY_TIME = 16 * PERIOD_SMP_B;
+
+  // Test mode settles for two scan periods, then ten are watched
+  localparam real TEST_SETTLE = 2 * PERIOD_SCAN;
+  localparam real TEST_TIME   = 10 * PERIOD_SCAN;
 
   // A root edge belongs to the side whose gated clock rose at most this long before it (ns)
   localparam real ATTRIBUTION_WINDOW = 0.5;
@@ -41,9 +44,14 @@ module tb_rate_sweep;
   localparam int SMP  = 1;
   localparam int CFG  = 2;
 
-  localparam int A_TO_B = 0;
-  localparam int B_TO_A = 1;
-  localparam int STEADY = 2;
+  localparam int A_TO_B   = 0;
+  localparam int B_TO_A   = 1;
+  localparam int STEADY_A = 2;
+  localparam int STEADY_B = 3;
+  localparam int TEST     = 4;
+  localparam int PHASES   = 5;
+
+  localparam realtime NONE = 1.0e9;
 
   logic         clk_pll_a = 1'b0;
   logic         clk_pll_b = 1'b0;
@@ -137,11 +145,13 @@ module tb_rate_sweep;
 
   // Sources
   // A source that is given a target stretches its next low phase so that it rises at the target plus a whole
-  // number of its periods. The stretch only lengthens a pulse, so it cannot hide a short one at a root.
-  realtime align_pll_a = -1.0;
-  realtime align_pll_b = -1.0;
-  realtime align_smp_a = -1.0;
-  realtime align_smp_b = -1.0;
+  // number of its periods. The stretch only lengthens a pulse, so it cannot hide a short one at a root. A held
+  // source stops low at its next rising edge.
+  realtime align_pll_a  = -1.0;
+  realtime align_pll_b  = -1.0;
+  realtime align_smp_a  = -1.0;
+  realtime align_smp_b  = -1.0;
+  bit      sources_held = 1'b0;
 
   function automatic realtime low_time(input real period, input realtime target);
     realtime earliest;
@@ -158,8 +168,9 @@ module tb_rate_sweep;
     realtime low;
     #0.117;
     forever begin
+      wait (!sources_held);
       clk_pll_a = 1'b1;
-      #(PERIOD_PLL_A / 2);
+      #(HALF_PLL_A);
       clk_pll_a = 1'b0;
       low = low_time(PERIOD_PLL_A, align_pll_a);
       align_pll_a = -1.0;
@@ -171,8 +182,9 @@ module tb_rate_sweep;
     realtime low;
     #0.391;
     forever begin
+      wait (!sources_held);
       clk_pll_b = 1'b1;
-      #(PERIOD_PLL_B / 2);
+      #(HALF_PLL_B);
       clk_pll_b = 1'b0;
       low = low_time(PERIOD_PLL_B, align_pll_b);
       align_pll_b = -1.0;
@@ -184,8 +196,9 @@ module tb_rate_sweep;
     realtime low;
     #0.263;
     forever begin
+      wait (!sources_held);
       clk_smp_a = 1'b1;
-      #(PERIOD_SMP_A / 2);
+      #(HALF_SMP_A);
       clk_smp_a = 1'b0;
       low = low_time(PERIOD_SMP_A, align_smp_a);
       align_smp_a = -1.0;
@@ -197,8 +210,9 @@ module tb_rate_sweep;
     realtime low;
     #1.529;
     forever begin
+      wait (!sources_held);
       clk_smp_b = 1'b1;
-      #(PERIOD_SMP_B / 2);
+      #(HALF_SMP_B);
       clk_smp_b = 1'b0;
       low = low_time(PERIOD_SMP_B, align_smp_b);
       align_smp_b = -1.0;
@@ -206,9 +220,16 @@ module tb_rate_sweep;
     end
   end
 
+  // Scan clock, running or held at its level until the test mode phase
+  bit scan_running = 1'b0;
+
   initial begin
     #2.000;
-    forever #(PERIOD_SCAN / 2) clk_scan = !clk_scan;
+    forever begin
+      wait (scan_running);
+      #(PERIOD_SCAN / 2);
+      clk_scan = !clk_scan;
+    end
   end
 
   realtime rise_pll_a = -1.0;
@@ -296,8 +317,11 @@ module tb_rate_sweep;
   // Switch bookkeeping
   bit      checking;
   bit      bad;
+  bit      bad_polarity;
   bit      on_b;
   int      direction = -1;
+  int      phase     = -1;
+  int      step_number;
   realtime request_time;
   bit      core_waiting;
   bit      smp_waiting;
@@ -311,6 +335,7 @@ module tb_rate_sweep;
       request_time = $realtime;
       on_b         = request;
       direction    = request ? A_TO_B : B_TO_A;
+      phase        = direction;
       core_waiting = 1'b1;
       smp_waiting  = 1'b1;
       active_arrival = -1.0;
@@ -421,36 +446,46 @@ module tb_rate_sweep;
     end
   end
 
-  // Shortest high and low pulse per point and direction
+  // Shortest pulse per point, phase and level, with where it ended
   string   point_name [3] = '{"core root", "sample root", "cfg_clk"};
   string   point_key [3] = '{"core", "smp", "cfg"};
-  real     point_limit [3] = '{CORE_PULSE_MIN, SMP_PULSE_MIN, CFG_PULSE_MIN};
-  realtime shortest_high [3][3];
-  realtime shortest_low [3][3];
-  realtime floor_high [3];
-  realtime floor_low [3];
+  string   phase_key [PHASES] = '{"a_to_b", "b_to_a", "steady_A", "steady_B", "test_mode"};
+  realtime shortest [3][PHASES][2];
+  realtime shortest_end [3][PHASES][2];
+  int      shortest_step [3][PHASES][2];
+
+  function automatic longint femto(input realtime value);
+    return longint'(value * 1.0e6);
+  endfunction
 
   function automatic void note_pulse(input int point, input logic level, input realtime width);
+    int index;
     if ($isunknown(level)) begin
       failures++;
       $error("rate_sweep: %s unknown at %0.3f ns", point_name[point], $realtime);
       return;
     end
-    if (width < (level ? floor_high[point] : floor_low[point])) begin
-      failures++;
-      $error("rate_sweep: %s %s pulse of %0.3f ns ending at %0.3f ns", point_name[point], level ? "high" : "low",
-             width, $realtime);
-    end
-    if (direction < 0) begin
-      return;
-    end
-    if (level && width < shortest_high[point][direction]) begin
-      shortest_high[point][direction] = width;
-    end
-    if (!level && width < shortest_low[point][direction]) begin
-      shortest_low[point][direction] = width;
+    index = level ? 1 : 0;
+    if (width < shortest[point][phase][index]) begin
+      shortest[point][phase][index]      = width;
+      shortest_end[point][phase][index]  = $realtime;
+      shortest_step[point][phase][index] = step_number;
     end
   endfunction
+
+  // Edges of each point and of clk_scan in the test mode phase
+  bit      test_edges;
+  realtime scan_edge_time [$];
+  logic    scan_edge_level [$];
+  realtime point_edge_time [3][$];
+  logic    point_edge_level [3][$];
+
+  always @(clk_scan) begin
+    if (test_edges) begin
+      scan_edge_time.push_back($realtime);
+      scan_edge_level.push_back(clk_scan);
+    end
+  end
 
   realtime core_change = -1.0;
   realtime smp_change  = -1.0;
@@ -460,24 +495,36 @@ module tb_rate_sweep;
   logic    cfg_level   = 1'bx;
 
   always @(root_core) begin
-    if (checking && core_change >= 0.0) begin
+    if (phase >= 0 && core_change >= 0.0) begin
       note_pulse(CORE, $isunknown(root_core) ? 1'bx : core_level, $realtime - core_change);
+    end
+    if (phase == TEST) begin
+      point_edge_time[CORE].push_back($realtime);
+      point_edge_level[CORE].push_back(root_core);
     end
     core_change = $realtime;
     core_level  = root_core;
   end
 
   always @(root_smp) begin
-    if (checking && smp_change >= 0.0) begin
+    if (phase >= 0 && smp_change >= 0.0) begin
       note_pulse(SMP, $isunknown(root_smp) ? 1'bx : smp_level, $realtime - smp_change);
+    end
+    if (phase == TEST) begin
+      point_edge_time[SMP].push_back($realtime);
+      point_edge_level[SMP].push_back(root_smp);
     end
     smp_change = $realtime;
     smp_level  = root_smp;
   end
 
   always @(cfg_clk) begin
-    if (checking && cfg_change >= 0.0) begin
+    if (phase >= 0 && cfg_change >= 0.0) begin
       note_pulse(CFG, $isunknown(cfg_clk) ? 1'bx : cfg_level, $realtime - cfg_change);
+    end
+    if (phase == TEST) begin
+      point_edge_time[CFG].push_back($realtime);
+      point_edge_level[CFG].push_back(cfg_clk);
     end
     cfg_change = $realtime;
     cfg_level  = cfg_clk;
@@ -496,6 +543,9 @@ module tb_rate_sweep;
     end
   end
 
+  // Inverted scan clock for +bad_polarity
+  wire scan_inverted = !clk_scan;
+
   // Results per direction and step
   real core_cycles [2][$];
   real smp_cycles [2][$];
@@ -504,6 +554,27 @@ module tb_rate_sweep;
   function automatic real fraction(input int step, input int steps, input int stride);
     return real'((step * stride) % steps) / steps;
   endfunction
+
+  // Show the shortest pulses of one phase so far
+  task automatic show_pulses(input int which);
+    foreach (point_key[point]) begin
+      $display("rate_sweep: %s %s, shortest high %0.3f ps, low %0.3f ps", phase_key[which], point_name[point],
+               shortest[point][which][1] * 1000.0, shortest[point][which][0] * 1000.0);
+    end
+  endtask
+
+  // Print the shortest pulses of one phase, with the time and step of each
+  task automatic report_pulses(input int which);
+    foreach (point_key[point]) begin
+      for (int index = 1; index >= 0; index--) begin
+        if (shortest[point][which][index] < NONE) begin
+          $display("PULSE %s %s %s %0d %0d %0d", phase_key[which], point_key[point], index ? "high" : "low",
+                   femto(shortest[point][which][index]), femto(shortest_end[point][which][index]),
+                   shortest_step[point][which][index]);
+        end
+      end
+    end
+  endtask
 
   // Move the other sources to this step's phase, write the select and time both roots
   task automatic switch_step(input int step, input int steps, input bit to_b);
@@ -535,6 +606,7 @@ module tb_rate_sweep;
     repeat (edges - 1) @(posedge cfg_clk);
 
     // Write the select
+    step_number = step + 1;
     axi_write(ADDR_CTRL, {30'd0, to_b, 1'b0});
     if (on_b !== to_b) begin
       failures++;
@@ -581,9 +653,100 @@ module tb_rate_sweep;
 
     // Run a few cycles in the new mode
     #(2 * PERIOD_SMP_B);
+
+    // Take the steady window of mode B once, after the first switch to B has settled
+    if (to_b && step == 0) begin
+      phase = STEADY_B;
+      #(STEADY_TIME);
+      phase = A_TO_B;
+      show_pulses(STEADY_B);
+    end
   endtask
 
-  string label [3] = '{"a_to_b", "b_to_a", "steady"};
+  // Each root and cfg_clk must follow clk_scan edge for edge in test mode
+  task automatic check_polarity(input int point);
+    int      count [2];
+    int      wrong [2];
+    realtime delay_min [2];
+    realtime delay_max [2];
+    int      scan_index;
+    int      index;
+    realtime edge_time;
+    realtime delay;
+    logic    level;
+
+    count     = '{0, 0};
+    wrong     = '{0, 0};
+    delay_min = '{NONE, NONE};
+    delay_max = '{-1.0, -1.0};
+    scan_index = -1;
+    for (int edge_index = 0; edge_index < point_edge_time[point].size(); edge_index++) begin
+      edge_time = point_edge_time[point][edge_index];
+      level     = point_edge_level[point][edge_index];
+      while (scan_index + 1 < scan_edge_time.size() && scan_edge_time[scan_index + 1] <= edge_time) begin
+        scan_index++;
+      end
+      if ($isunknown(level)) begin
+        failures++;
+        $error("rate_sweep: test_mode, %s unknown at %0.3f ns", point_name[point], edge_time);
+        continue;
+      end
+      index = level ? 1 : 0;
+      count[index]++;
+      delay = scan_index < 0 ? NONE : edge_time - scan_edge_time[scan_index];
+      if (scan_index < 0 || scan_edge_level[scan_index] !== level || delay > PERIOD_SCAN / 2) begin
+        wrong[index]++;
+        if (wrong[index] <= 2) begin
+          $display("rate_sweep: test_mode, %s %s edge at %0.3f ns does not follow a %s edge of clk_scan",
+                   point_name[point], level ? "rising" : "falling", edge_time, level ? "rising" : "falling");
+        end
+      end else begin
+        if (delay < delay_min[index]) begin
+          delay_min[index] = delay;
+        end
+        if (delay > delay_max[index]) begin
+          delay_max[index] = delay;
+        end
+      end
+    end
+    for (index = 1; index >= 0; index--) begin
+      $display("POLARITY %s %s %0d %0d %0d %0d", point_key[point], index ? "rise" : "fall", count[index],
+               wrong[index], delay_min[index] < NONE ? femto(delay_min[index]) : -1,
+               delay_max[index] >= 0.0 ? femto(delay_max[index]) : -1);
+    end
+  endtask
+
+  // Enter test mode with the functional sources stopped and clk_scan running
+  task automatic test_phase();
+    // Stop the functional sources first, so that test_mode moves the roots to clk_scan without a glitch
+    sources_held = 1'b1;
+    #(3 * PERIOD_SMP_B);
+    if (bad_on_b) begin
+      release `PROBE_ROOT_CORE;
+    end
+    if (bad_polarity) begin
+      force `PROBE_ROOT_CORE = scan_inverted;
+      force `PROBE_ROOT_SMP = scan_inverted;
+      force `PROBE_ROOT_CFG = scan_inverted;
+      $display("rate_sweep: +bad_polarity given, both roots and the clk_cfg root take the inverted clk_scan");
+    end
+    test_edges   = 1'b1;
+    test_mode    = 1'b1;
+    scan_en      = 1'b0;
+    scan_running = 1'b1;
+    $display("rate_sweep: functional sources stopped, test_mode set at %0.3f ns with clk_scan running", $realtime);
+    #(TEST_SETTLE);
+    phase = TEST;
+    #(TEST_TIME);
+    phase      = -1;
+    test_edges = 1'b0;
+    show_pulses(TEST);
+    foreach (point_key[point]) begin
+      check_polarity(point);
+    end
+  endtask
+
+  string label [2] = '{"a_to_b", "b_to_a"};
 
   function automatic real worst(input real values [$]);
     real result;
@@ -610,8 +773,11 @@ module tb_rate_sweep;
     logic [31:0] status;
     int          polls;
     int          steps;
+    string       scan_setting;
 
-    bad = $test$plusargs("bad");
+    // The plusarg names share a prefix, so +bad_polarity alone must not also plant the plain mux
+    bad_polarity = $test$plusargs("bad_polarity");
+    bad          = $test$plusargs("bad") && !bad_polarity;
     if (!$value$plusargs("steps=%d", steps)) begin
       steps = 24;
     end
@@ -619,13 +785,19 @@ module tb_rate_sweep;
       $fatal(1, "rate_sweep: FAIL, %0d steps cannot cover every offset with a stride of %0d", steps,
              OLD_SAMPLE_STRIDE);
     end
-    foreach (shortest_high[point, way]) begin
-      shortest_high[point][way] = 1.0e9;
-      shortest_low[point][way]  = 1.0e9;
+    if (!$value$plusargs("scan=%s", scan_setting)) begin
+      scan_setting = "run";
     end
-    foreach (floor_high[point]) begin
-      floor_high[point] = point_limit[point] * (1.0 - DUTY_ERROR_MAX) - TOLERANCE;
-      floor_low[point]  = floor_high[point];
+    case (scan_setting)
+      "run":   scan_running = 1'b1;
+      "low":   clk_scan = 1'b0;
+      "high":  clk_scan = 1'b1;
+      default: $fatal(1, "rate_sweep: FAIL, scan setting '%s' is not run, low or high", scan_setting);
+    endcase
+    $display("rate_sweep: clk_scan %s in the functional phases", scan_setting == "run" ? "running at 100 MHz" :
+             scan_setting == "low" ? "held low" : "held high");
+    foreach (shortest[point, which, index]) begin
+      shortest[point][which][index] = NONE;
     end
     test_mode     = 1'b0;
     scan_en       = 1'b0;
@@ -661,21 +833,13 @@ module tb_rate_sweep;
       $fatal(1, "rate_sweep: FAIL, STATUS.TABLE_READY not set after reset (status 0x%08h)", status);
     end
     $display("rate_sweep: block idle at %0.3f ns, status 0x%08h, %0d steps per direction", $realtime, status, steps);
-    on_b      = 1'b0;
-    direction = STEADY;
-    checking  = 1'b1;
+    on_b     = 1'b0;
+    phase    = STEADY_A;
+    checking = 1'b1;
 
-    // Take the steady pulses of mode A as the floor of each level
+    // Take the steady window of mode A
     #(STEADY_TIME);
-    foreach (floor_high[point]) begin
-      floor_high[point] = (shortest_high[point][STEADY] < point_limit[point] ? shortest_high[point][STEADY]
-                                                                              : point_limit[point]) - TOLERANCE;
-      floor_low[point]  = (shortest_low[point][STEADY] < point_limit[point] ? shortest_low[point][STEADY]
-                                                                            : point_limit[point]) - TOLERANCE;
-      $display("rate_sweep: %s steady in mode A, shortest high %0.1f ps, low %0.1f ps (limit %0.1f ps)",
-               point_name[point], shortest_high[point][STEADY] * 1000.0, shortest_low[point][STEADY] * 1000.0,
-               point_limit[point] * 1000.0);
-    end
+    show_pulses(STEADY_A);
 
     // Sweep both directions
     for (int step = 0; step < steps; step++) begin
@@ -687,30 +851,31 @@ module tb_rate_sweep;
     end
     #(4 * PERIOD_SMP_B);
     checking = 1'b0;
+    phase    = -1;
 
-    // Summarize
-    foreach (point_name[point]) begin
-      $display("FIGURE steady_%s_high_ps %0.1f", point_key[point], shortest_high[point][STEADY] * 1000.0);
-      $display("FIGURE steady_%s_low_ps %0.1f", point_key[point], shortest_low[point][STEADY] * 1000.0);
-    end
+    // Summarize the sweep
     for (int way = A_TO_B; way <= B_TO_A; way++) begin
+      $display("FIGURE %s_steps %0d", label[way], core_cycles[way].size());
       if (core_cycles[way].size() == 0) begin
         continue;
       end
       $display("rate_sweep: %s over %0d steps, core root worst %0.2f typical %0.2f, sample root worst %0.2f typical %0.2f cycles",
-               way == 0 ? "A to B" : "B to A", core_cycles[way].size(), worst(core_cycles[way]),
+               way == A_TO_B ? "A to B" : "B to A", core_cycles[way].size(), worst(core_cycles[way]),
                median(core_cycles[way]), worst(smp_cycles[way]), median(smp_cycles[way]));
-      $display("FIGURE %s_steps %0d", label[way], core_cycles[way].size());
       $display("FIGURE %s_core_cycles_worst %0.3f", label[way], worst(core_cycles[way]));
       $display("FIGURE %s_core_cycles_typical %0.3f", label[way], median(core_cycles[way]));
       $display("FIGURE %s_smp_cycles_worst %0.3f", label[way], worst(smp_cycles[way]));
       $display("FIGURE %s_smp_cycles_typical %0.3f", label[way], median(smp_cycles[way]));
       $display("FIGURE %s_active_cycles_worst %0.3f", label[way], worst(active_cycles[way]));
-      foreach (point_name[point]) begin
-        $display("FIGURE %s_%s_high_ps %0.1f", label[way], point_key[point], shortest_high[point][way] * 1000.0);
-        $display("FIGURE %s_%s_low_ps %0.1f", label[way], point_key[point], shortest_low[point][way] * 1000.0);
-      end
+      show_pulses(way);
     end
+
+    // Test mode with the scan clock at the roots
+    test_phase();
+    for (int which = 0; which < PHASES; which++) begin
+      report_pulses(which);
+    end
+
     $display("CHECKED_TO_FS %0.0f", $realtime * 1.0e6);
     if (failures != 0) begin
       $fatal(1, "rate_sweep: FAIL, %0d faults", failures);

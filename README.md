@@ -33,6 +33,7 @@ unless the row names another source. Release 1.0's figures are from run 04.
 | SLVT share | at most 28% of cells | 4.4% | 3.2% | met |
 | Spare cells | about 1%, control registers within reach, flops clocked | 546 cells in 42 groups, every control register within 14.9 um, 42 flops clocked from root gates or ungated roots | none | met |
 | Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays | 4.33 | met |
+| Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 6.413, 7.556 and 16.875 ps short at SS (TT 3.483, 3.964, 11.281; FF 2.064, 2.124, 7.769), `make check-pulse-limit` on the run 11 layout | 6.7, 7.0 and 12.0 ps short at SS | **unmet**, the block is not signed off on this item |
 | Strobe to first sample written | at most 5 sample cycles | 5 | 5 | met |
 | Signal routing | up to M7 | M7 | M7 | met |
 | DRC, LVS, routing, crossings, equivalence, gate simulation | clean | clean | clean | met |
@@ -42,7 +43,8 @@ unless the row names another source. Release 1.0's figures are from run 04.
 
 - Sign-off: `SIGNOFF PASS` with `--release` in run 11, on the layout of commit `7614e4c` from a fresh clone, with the
   record of `runs/signoff.csv` written by a `--record` run on the same layout (commit `00c0569`) and the committed
-  views in `handoff/` rebuilt equal. No item is pending.
+  views in `handoff/` rebuilt equal. The sign-off command has no pending item; the pulse limit below is the
+  project's own open item (`signoff/pending`).
 - Clock gates: a fifth root gate for the coefficient stream and seven leaf gates (five configuration banks, the
   scheduler's round registers, the correlator's round state); every gate's enable logic on an ungated branch, every
   gate open in reset and in `scan_shift`. The locked testbench passes unchanged, and the gate-transparency check finds
@@ -53,8 +55,9 @@ unless the row names another source. Release 1.0's figures are from run 04.
   more at FF in every mode on the sign-off parasitics (`make check-scan-hold`).
 - Spares: 42 groups placed by the flow before the tree, each spare flop clocked from its unit's root gate or ungated
   root, listed with its clock in the integration notes.
-- Own checks, all run by `make signoff` and all passing in run 11, each with a bad input on which it fails
-  (`tests/README.rst`). Of the seven survivors of the sign-off draw, three are proved equivalent and four are killed by
+- Own checks, all run by `make signoff` and all passing in run 11 as they then stood, each with a bad input on which
+  it fails (`tests/README.rst`). The rate-switch checks were made stricter after run 11, and on its layout
+  `check-rate-sweep` and `check-pulse-limit` now fail (open items below). Of the seven survivors of the sign-off draw, three are proved equivalent and four are killed by
   own checks (258 rounds, drain reset, settings copy, and the gate-transparency check's second bad input).
 - CI: `.ci/run` passed in a fresh clone with an empty HOME on `7614e4c` (5 steps, 911 s) and on `2c81bf6` (581 s);
   the commits after it change only documents.
@@ -69,10 +72,15 @@ unless the row names another source. Release 1.0's figures are from run 04.
 - The 7,113 delay cells on the scan connections cost about 0.6 mW of the loaded turn and 4% more cell area.
 - The transparency check judges the 436 pipeline registers behind the gates, which load new data at every edge,
   through the state and outputs that they feed, not in every cycle; two arrays of them are named in the check.
-- With the layout's delays and ideal 50% sources, the steady low phase at the slow corner is 445.7 ps at the core
-  root and 1,009.7 ps at the sample root, 6.4 and 7.6 ps under half the faster period, from the rise and fall
-  asymmetry of the root path (`make check-rate-sweep` on the run 11 layout). No switch pulse is shorter than the
-  steady one, but read literally the pulse limit is unmet by the clock path's duty cycle.
+- The pulse limit is unmet. With the layout's delays and ideal 50% sources, the low phase at each root is shorter
+  than half the faster period already in steady mode A, and `make check-pulse-limit` fails on the run 11 layout.
+  Two causes add up. The test mux's functional arc has a delay that depends on its scan input, which is `clk_scan`,
+  running in the functional modes, so a pulse depends on where the scan clock stands. And the cells of each root
+  path, of the `clk_cfg` tree and of the port buffers are non-inverting, and each passes one edge faster than the
+  other. The figures per root and corner stand in `signoff/pending`; `runs/rate_switch.rst` has the full table.
+  The first cause also makes one `cfg_clk` low pulse in a B-to-A switch at SS 0.812 ps shorter than the steady one,
+  so `check-rate-sweep` fails on the run 11 layout too.
+  Release 1.3 removes the causes by design.
 - The own scan-hold check times in the layout tool, which is pessimistic at some solver registers.
 - In a simulation without delays, configuration registers see core registers one core cycle early, because
   `clk_cfg` comes from a divider on the core clock (integration notes).
