@@ -6,15 +6,15 @@
 set_case_analysis 0 [get_pins "u_clocks.u_core_mux.u_gate_$idle_side/ENA u_clocks.u_smp_mux.u_gate_$idle_side/ENA"]
 
 # Configuration clock
-# Define clk_cfg on the buffer after the divider register, because a clock on the register's own output stops the
-# tree builder.
+# Define clk_cfg on the test mux after the divider register, because a clock on the register's own output stops
+# the tree builder.
 create_generated_clock -name clk_cfg -divide_by 2 \
   -source [get_pins u_clocks.u_divider.divider*/CLK] -master_clock $core_clock \
-  [get_pins u_clocks.u_divider.u_buffer/Y]
+  [get_pins u_clocks.u_divider.u_test_mux/Y]
 
 # Forward clk_cfg on its port, which the bus on the north edge is timed against
 create_generated_clock -name cfg_clk -divide_by 1 \
-  -source [get_pins u_clocks.u_divider.u_buffer/Y] -master_clock clk_cfg \
+  -source [get_pins u_clocks.u_divider.u_test_mux/Y] -master_clock clk_cfg \
   [get_ports cfg_clk]
 
 set_clock_uncertainty -setup $cfg_uncertainty [get_clocks {clk_cfg cfg_clk}]

@@ -261,3 +261,58 @@ released RTL, testbench, constraints and power record. The plan took each fix be
        power counts in the idle budget.
      - ``check-floorplan`` (each spare flop's clock traced to its root, and its bad input with a spare flop on a
        leaf gate); the spare table in the integration notes.
+
+Review of the plan of release 1.3
+---------------------------------
+
+The plan of release 1.3 (clock root duty cycle) was reviewed before it was filed, against the requirements, the
+clock RTL (root muxes, divider, root gates), the constraints, the rate-switch record and the Liberty timing of the
+root cells. The plan took each fix below before design work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DC-1
+     - high
+     - The shortest high and low pulse at a root add up to less than the period, so pulses vary from cycle to
+       cycle. The test mux's functional arc depends on its scan input, which is ``clk_scan``, running in the
+       functional runs, and an inverting test mux has the same dependence.
+     - The scan clock is gated by ``test_mode`` before the test mux in both root muxes and in the divider, so that
+       the scan input stands still in the functional modes. The sweep runs with ``clk_scan`` running, held low and
+       held high, and the static figure sets its level by case analysis.
+     - ``check-rate-sweep`` at SS, TT and FF with the three scan settings; ``duty-static`` with ``clk_scan`` at 0
+       and at 1.
+   * - DC-2
+     - high
+     - A cancelling structure with two inversions on the functional path and one on the scan path makes every
+       register shift on the falling edge of ``clk_scan`` in ``scan_shift``, against constraints on its rising
+       edge, and a pulse-width sweep in ``test_mode`` does not see it.
+     - The scan clock's gate inverts as well, so both paths through each root carry two inversions. Each candidate
+       netlist is timed in ``scan_shift``.
+     - The polarity check of ``check-rate-sweep`` (every root edge after the same edge of ``clk_scan``) and its bad
+       input ``check-rate-sweep-polarity-bad``; sign-off timing of ``scan_shift``.
+   * - DC-3
+     - high
+     - With no tolerance the limit holds only where the rising and falling arrivals at a root are equal at SS, TT
+       and FF at once, since the two steady phases of a mode A root add up to exactly twice the limit. A design goal
+       of 1.0 ps would have acted as a tolerance, and the switch-against-steady rule compared two minima of a
+       quantity that varied with the scan clock.
+     - The literal limit is the only pass. A residue stands in ``signoff/pending`` and the README as unmet, with
+       its figure per root and corner. The switch-against-steady rule has no margin.
+     - ``check-pulse-limit`` and ``check-pulse-limit-bad``; ``check-rate-sweep``; the pending row and the README's
+       targets table.
+   * - DC-4
+     - medium
+     - The plan's baseline came from run 04, while run 11 moved tree sinks beside the roots, which changes the root
+       cells' loads and so their rise and fall error, and the insertion margins are 312 ps at the core root and
+       395 ps at the ``cfg_clk`` port.
+     - Every figure names its run. The error is measured on the run 11 layout before any structure is chosen, and
+       the insertion delay of the new root paths is a target of the release.
+     - ``duty-static`` and ``check-rate-sweep`` on the run 11 layout (run 12); the clocks check of the sign-off run
+       on the release 1.3 layout.

@@ -282,9 +282,16 @@ Clocks and resets
      - scan_shift
 
 Every kit cell on a clock path stands in a wrapper: ``cal_clock_mux`` (the glitch-free mux and its test mux),
-``cal_clock_divider`` (the divider register, the buffer that defines ``clk_cfg``, its test mux and the ``cfg_clk``
-port buffer) and ``cal_clock_gate`` (the enable retiming flop and the ICG cell). Synchronizers are ``cal_sync`` and
-``cal_reset_sync``. ASAP7 has no two-input mux cell, so each test mux is an inverter and an AO22 cell.
+``cal_clock_divider`` (the divider register, its test mux and the ``cfg_clk`` port inverters) and ``cal_clock_gate``
+(the enable retiming flop and the ICG cell). Synchronizers are ``cal_sync`` and ``cal_reset_sync``.
+
+From release 1.3 each root passes two inverting stages after its ICG cells, so that their rise and fall errors
+cancel. In a root mux an ``OAI21x1`` combines the two gated sources and blocks them in test mode, and a ``NAND2x1p5``
+(the test mux) adds the scan clock. In the divider the register holds the inverted phase and two ``NAND2x1p5`` do
+the same. The scan clock reaches each test mux through a ``NAND2xp5`` with ``test_mode``, so it has two inversions
+too, keeps its rising edge at every register, and leaves the test mux's scan input high in the functional modes.
+The flow takes these cells in SLVT and holds them against resizing. The ``cfg_clk`` port is driven through two
+inverters, a small one at the port.
 
 Each glitch-free mux (``cal_clock_mux``) selects one of two sources. Its select is synchronized into each source with
 two flops, and each side enables its clock only after the other side has stopped. The mux flops reset

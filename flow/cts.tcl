@@ -84,7 +84,7 @@ foreach term [$block getBTerms] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       break
     }
     lappend chain $driver
@@ -240,12 +240,26 @@ foreach {input register x y chain} $port_links {
     set source [[$driver findITerm A] getNet]
   }
   $input connect $source
+
+  # An inverter that takes the tree's clock drives the long way to the port from beside the tree buffer, and its
+  # partner drives the port.
+  set first [lindex $chain end]
+  if {[string match INV* [[$first getMaster] getName]]} {
+    set chain [lrange $chain 0 end-1]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] tap_x tap_y
+        $first setLocation $tap_x [expr {$tap_y + [[[$iterm getInst] getMaster] getHeight]}]
+      }
+    }
+  }
   foreach buffer $chain {
     set x [expr {max([$core_box xMin], min($x, [$core_box xMax] - [[$buffer getMaster] getWidth]))}]
     set y [expr {max([$core_box yMin], min($y, [$core_box yMax] - [[$buffer getMaster] getHeight]))}]
     $buffer setLocation $x $y
   }
 }
+set_dont_touch [get_cells $forward_cells]
 
 # The tree builder drives each clock pin's few loads (mux gates and flops beside the pin) through a large root
 # buffer, which costs insertion delay. A small buffer at the pin takes its place.

@@ -69,6 +69,16 @@ source [file join $::env(FLOW_DIR) pdn.tcl]
 flow_hook post_floorplan
 save_stage 2_1_floorplan
 
+# Take the root cells in the fast threshold flavour and hold them as drawn, because their sizes set the duty cycle
+# of each root
+foreach inst [get_cells [concat $root_cells $forward_fast_cells]] {
+  set master [get_property $inst ref_name]
+  if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_$root_cell_flavour fast]} {
+    [[ord::get_db_block] findInst [get_full_name $inst]] swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
+set_dont_touch [get_cells $root_cells]
+
 # Swap flops for their scan twins
 source [file join $::env(FLOW_DIR) scan_swap.tcl]
 

@@ -24,8 +24,13 @@ set clock_pin_span 20.0
 set clock_region_width 24.0
 set clock_region_height 12.0
 set clock_region_cells u_clocks.*
-set clock_region_outside {u_clocks.u_divider.u_port_buffer}
+set clock_region_outside {u_clocks.u_divider.u_port_buffer u_clocks.u_divider.u_port_driver}
 set clock_region_roots {u_clocks.u_core_mux.u_test_mux u_clocks.u_smp_mux.u_test_mux}
+set root_cells {u_clocks.u_*_mux.u_gate_? u_clocks.u_*_mux.u_combine u_clocks.u_*_mux.u_test_mux
+  u_clocks.u_*.u_scan_gate u_clocks.u_divider.u_func_gate u_clocks.u_divider.u_test_mux}
+set root_cell_flavour SL
+set forward_cells u_clocks.u_divider.u_port_*
+set forward_fast_cells u_clocks.u_divider.u_port_buffer
 
 # Routing layers
 set signal_layers M2-M7
@@ -104,8 +109,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set forward_levels 1
-set clock_cell_swaps {u_clocks.u_divider.divider* DFFASRHQNx1_ASAP7_75t_SL
-  u_clocks.u_divider.u_buffer BUFx6f_ASAP7_75t_SL}
+set clock_cell_swaps {u_clocks.u_divider.divider* DFFASRHQNx1_ASAP7_75t_SL}
 set divider_cells u_clocks.u_divider.divider*
 set divider_inverter INVx3_ASAP7_75t_SL
 set lone_buffer_load u_clocks.u_divider.u_test_mux

@@ -10,42 +10,58 @@ module cal_clock_divider (
 );
 
   logic divider;
-  logic divider_buffered;
+  logic divided_n;
+  logic scan_n;
   logic test_mode_n;
+  logic port_n;
 
   // Divide the ungated core root by two
-  // The asynchronous reset keeps the divided clock low during rst_n, and it runs from the first core edge after.
+  // The register holds the inverted phase and is set by the asynchronous reset, so that the divided clock stays
+  // low during rst_n and runs from the first core edge after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divider <= 1'b0;
+      divider <= 1'b1;
     end else begin
       divider <= !divider;
     end
   end
 
-  // Define the generated clock on this buffer
-  BUFx4_ASAP7_75t_R u_buffer (
-    .A (divider),
-    .Y (divider_buffered)
+  // Gate the scan clock by test_mode, so that the test mux's scan input stays high in the functional modes
+  NAND2xp5_ASAP7_75t_R u_scan_gate (
+    .A (clk_scan),
+    .B (test_mode),
+    .Y (scan_n)
   );
 
-  // Select the scan clock in test mode
   INVx1_ASAP7_75t_R u_test_invert (
     .A (test_mode),
     .Y (test_mode_n)
   );
 
-  AO22x2_ASAP7_75t_R u_test_mux (
-    .A1 (divider_buffered),
-    .A2 (test_mode_n),
-    .B1 (clk_scan),
-    .B2 (test_mode),
-    .Y  (clk_div)
+  // Block the divided clock in test mode
+  NAND2x1p5_ASAP7_75t_R u_func_gate (
+    .A (!divider),
+    .B (test_mode_n),
+    .Y (divided_n)
   );
 
-  // Forward to the cfg_clk port
-  BUFx4_ASAP7_75t_R u_port_buffer (
+  // Select the scan clock in test mode
+  NAND2x1p5_ASAP7_75t_R u_test_mux (
+    .A (divided_n),
+    .B (scan_n),
+    .Y (clk_div)
+  );
+
+  // Forward to the cfg_clk port through a pair of inverters
+  // The driver at the port is a small cell, whose slower rising edge takes back part of the duty error that the
+  // clk_cfg tree's buffers add.
+  INVx2_ASAP7_75t_R u_port_buffer (
     .A (clk_div),
+    .Y (port_n)
+  );
+
+  INVxp33_ASAP7_75t_R u_port_driver (
+    .A (port_n),
     .Y (clk_port)
   );
 

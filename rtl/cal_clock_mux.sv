@@ -16,7 +16,8 @@ module cal_clock_mux (
   logic [1:0] sync_b;
   logic       gated_a;
   logic       gated_b;
-  logic       clk_muxed;
+  logic       functional_n;
+  logic       scan_n;
   logic       test_mode_n;
 
   // Synchronize the request into source A
@@ -56,24 +57,33 @@ module cal_clock_mux (
     .GCLK (gated_b)
   );
 
-  OR2x2_ASAP7_75t_R u_combine (
-    .A (gated_a),
-    .B (gated_b),
-    .Y (clk_muxed)
+  // Gate the scan clock by test_mode, so that the test mux's scan input stays high in the functional modes. Its
+  // functional arc then has one delay, where a running scan clock changed it from cycle to cycle.
+  NAND2xp5_ASAP7_75t_R u_scan_gate (
+    .A (clk_scan),
+    .B (test_mode),
+    .Y (scan_n)
   );
 
-  // Select the scan clock in test mode
   INVx1_ASAP7_75t_R u_test_invert (
     .A (test_mode),
     .Y (test_mode_n)
   );
 
-  AO22x2_ASAP7_75t_R u_test_mux (
-    .A1 (clk_muxed),
-    .A2 (test_mode_n),
-    .B1 (clk_scan),
-    .B2 (test_mode),
-    .Y  (clk_out)
+  // Combine the gated sources and block them in test mode
+  // The two inverting stages to the root cancel most of each other's rise and fall error.
+  OAI21x1_ASAP7_75t_R u_combine (
+    .A1 (gated_a),
+    .A2 (gated_b),
+    .B  (test_mode_n),
+    .Y  (functional_n)
+  );
+
+  // Select the scan clock in test mode
+  NAND2x1p5_ASAP7_75t_R u_test_mux (
+    .A (functional_n),
+    .B (scan_n),
+    .Y (clk_out)
   );
 
 endmodule
