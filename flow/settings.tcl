@@ -30,7 +30,7 @@ set root_cells {u_clocks.u_*_mux.u_gate_? u_clocks.u_*_mux.u_combine u_clocks.u_
   u_clocks.u_*.u_scan_gate u_clocks.u_divider.u_func_gate u_clocks.u_divider.u_test_mux}
 set root_cell_flavour SL
 set forward_cells u_clocks.u_divider.u_port_*
-set forward_fast_cells u_clocks.u_divider.u_port_buffer
+set forward_fast_cells u_clocks.u_divider.u_port_*
 
 # Routing layers
 set signal_layers M2-M7

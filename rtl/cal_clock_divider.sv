@@ -53,14 +53,12 @@ module cal_clock_divider (
   );
 
   // Forward to the cfg_clk port through a pair of inverters
-  // The driver at the port is a small cell, whose slower rising edge takes back part of the duty error that the
-  // clk_cfg tree's buffers add.
   INVx2_ASAP7_75t_R u_port_buffer (
     .A (clk_div),
     .Y (port_n)
   );
 
-  INVxp33_ASAP7_75t_R u_port_driver (
+  INVx3_ASAP7_75t_R u_port_driver (
     .A (port_n),
     .Y (clk_port)
   );
