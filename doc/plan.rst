@@ -287,8 +287,8 @@ Every kit cell on a clock path stands in a wrapper: ``cal_clock_mux`` (the glitc
 
 From release 1.3 each root passes two inverting stages after its ICG cells, so that their rise and fall errors
 cancel. In a root mux an ``OAI21x1`` combines the two gated sources and blocks them in test mode, and a ``NAND2x1p5``
-(the test mux) adds the scan clock. In the divider the register holds the inverted phase and two ``NAND2x1p5`` do
-the same. The scan clock reaches each test mux through a ``NAND2xp5`` with ``test_mode``, so it has two inversions
+(the test mux) adds the scan clock. In the divider an inverter after the register and two ``NAND2x1p5`` do the
+same. The scan clock reaches each test mux through a ``NAND2xp5`` with ``test_mode``, so it has two inversions
 too, keeps its rising edge at every register, and leaves the test mux's scan input high in the functional modes.
 The flow takes these cells in SLVT and holds them against resizing. The ``cfg_clk`` port is driven through two
 inverters, a small one at the port.
@@ -598,7 +598,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The spares let a later logic fix be made in the metal layers alone. About 1% of the placed cells is the usual
-allowance, so the flow places 42 groups of 13 cells (546 cells) after detailed placement and before the tree. A group
+allowance, so the flow places groups of 13 cells after detailed placement and before the tree (42 groups, 546 cells,
+on the layout of run 11, and 45 groups, 585 cells, on that of run 13). A group
 holds the cells that a control fix usually needs:
 
 .. list-table::
@@ -641,8 +642,9 @@ The groups are placed in two steps:
 - A grid at a pitch of 27 um over the core, without the points that fall on a macro or its halo (19 groups). Every
   standard cell then lies within about 27 um (Manhattan) of a group.
 - More groups over the control units (``u_sched``, ``u_cfg``, ``u_corr`` and ``u_coef``), added at the mean of the
-  registers that are still out of reach, until every register of those units is within 15 um of a group (23 groups).
-  A fix there then needs no wire longer than about 15 um, which at the slow corner costs an x1 driver roughly 10 ps.
+  registers that are still out of reach, until every register of those units is within 15 um of a group (23 groups
+  on the layout of run 11, 26 on that of run 13). A fix there then needs no wire longer than about 15 um, which at
+  the slow corner costs an x1 driver roughly 10 ps.
 
 Each group's centre moves to the nearest bin of eight rows with free room for twice the group's area, and no group
 comes within 1 um of a clock source cell (the divider, its inverter and buffer, the test muxes and their select, and

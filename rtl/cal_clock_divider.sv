@@ -16,11 +16,10 @@ module cal_clock_divider (
   logic port_n;
 
   // Divide the ungated core root by two
-  // The register holds the inverted phase and is set by the asynchronous reset, so that the divided clock stays
-  // low during rst_n and runs from the first core edge after.
+  // The asynchronous reset keeps the divided clock low during rst_n, and it runs from the first core edge after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divider <= 1'b1;
+      divider <= 1'b0;
     end else begin
       divider <= !divider;
     end
@@ -40,7 +39,7 @@ module cal_clock_divider (
 
   // Block the divided clock in test mode
   NAND2x1p5_ASAP7_75t_R u_func_gate (
-    .A (!divider),
+    .A (divider),
     .B (test_mode_n),
     .Y (divided_n)
   );
