@@ -2,10 +2,12 @@ Integration notes
 =================
 
 ``copepodin_cal`` is the over-the-air coupling calibration engine, delivered as one flat hard macro in ASAP7. You
-can place, power, time and test it from the views below without reading the RTL. This page describes release 1.2,
-a new layout whose clock gates stop most of the block between calibration rounds. Every figure on this page comes
-from run 11, the layout of commit 7614e4c built from a fresh clone (record Run 11: release 1.2), and from the
-project's own checks on that layout, or from the committed views. Run 11 ended in SIGNOFF PASS.
+can place, power, time and test it from the views below without reading the RTL. This page describes release 1.3,
+a new layout whose clock roots pass two inverting stages each and whose test muxes see the scan clock only in test
+mode. The clock insertion delays and the rate-switch figures below come from run 13, the layout of commit fb705b4
+built from a fresh clone (record Run 13: release 1.3), and the committed views are those of run 13. The other
+figures on this page come from run 11 (release 1.2, record Run 11: release 1.2) and were not measured again on the
+1.3 layout, unless a row names run 13.
 
 Views
 -----
@@ -138,8 +140,8 @@ finish a switch.
 Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. The constraints views hold these values.
 
 ``cfg_clk`` is ``clk_cfg`` forwarded to the north edge, and you time the AXI4-Lite port and ``cfg_irq`` against it.
-The following insertion delays were measured by the project's clock-tree check on the layout of run 11 at the slow
-corner with extracted parasitics.
+The following insertion delays were measured by the project's clock-tree check on the layout of run 13 at the slow
+corner with the layout's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -148,19 +150,19 @@ corner with extracted parasitics.
      - func_A (ps)
      - func_B (ps)
    * - Core root, latest clock pin (skew)
-     - 312.2 (37.6)
-     - 314.9 (37.6)
+     - 331.4 (29.0)
+     - 329.9 (29.0)
    * - Sample root, latest clock pin (skew)
-     - 258.2 (21.2)
-     - 257.4 (21.2)
+     - 284.3 (23.0)
+     - 283.2 (23.0)
    * - ``clk_cfg`` registers, latest (skew)
-     - 373.1 (18.4)
-     - 375.8 (18.4)
+     - 392.2 (2.5)
+     - 390.7 (2.5)
    * - ``cfg_clk`` at the port
-     - 395.0
-     - 397.7
+     - 414.9
+     - 413.4
 
-The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 29.9 ps after
+The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 24.1 ps after
 the mean arrival at the ``clk_cfg`` registers in both modes. The port budgets of the AXI4-Lite interface already
 count from the port clock, so you need no extra margin for this offset.
 
@@ -321,52 +323,58 @@ A rate change written while a round runs, a start is pending or a frame is being
 cycles during the switch and then runs at the new period. Switch the chip's timing mode with it.
 
 The specification limits a switch to six cycles of the slower source and allows no pulse at either root shorter
-than half the faster period (452.1 ps at the core root, 1,017.3 ps at the sample root). The project's rate sweep
-makes 24 requests in each direction, stepped across a full period of the sources, on the RTL, on the routed netlist
-of run 11 without delays, and on that netlist with the layout's delays at the slow and fast corners. It gave the
-following worst figures.
+than half the faster period (452.112 ps at the core root, 1,017.253 ps at the sample root, and 904.224 ps at
+``cfg_clk``). The project's rate sweep makes 24 requests in each direction, stepped across a full period of the
+sources, on the RTL, on the routed netlist of run 13 without delays, and on that netlist with the layout's delays at
+SS, TT and FF. It gave the following worst figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - RTL and netlist
-     - Slow corner
-     - Fast corner
+     - SS
+     - TT
+     - FF
    * - Select to new core root, A to B (cycles of ``clk_pll_b``)
      - 4.33
      - 4.13
+     - 4.18
      - 4.22
    * - Select to new core root, B to A (cycles of ``clk_pll_b``)
      - 4.00
-     - 3.81
+     - 3.79
+     - 3.85
      - 3.87
    * - Select to new sample root (cycles of ``clk_smp_b``)
      - 3.78
-     - 3.94
+     - 3.95
+     - 3.95
      - 3.95
    * - Shortest pulse at the core root (ps)
-     - 452.1
-     - 445.7
-     - 450.0
+     - 452.112
+     - 451.115
+     - 450.970
+     - 451.030
    * - Shortest pulse at the sample root (ps)
-     - 1,017.3
-     - 1,009.7
-     - 1,015.1
+     - 1,017.253
+     - 1,017.135
+     - 1,016.860
+     - 1,016.728
    * - Shortest pulse at ``cfg_clk`` (ps)
-     - 904.2
-     - 887.3
-     - 896.5
+     - 904.224
+     - 897.833
+     - 898.624
+     - 899.654
 
-Without delays no pulse is shorter than the limit. With the layout's delays the low phase of each root is already
-short of the limit in steady mode A, before any switch, because the cells of the root path rise and fall at
-different speeds while the testbench drives the sources at exactly 50% duty. At the slow corner the core root is
-6.4 ps short and the sample root 7.6 ps. No switch gave a root pulse shorter than the steady one, so the switch
-meets the limit when each pulse is judged against the steady pulse of the same level, and misses it in the literal
-reading by the duty cycle of the root path. Your sources' own duty cycle and jitter add to these figures. The low
-phase of ``cfg_clk`` is 888.2 ps in steady mode A at the slow corner, so allow for its duty cycle if your logic uses
-its falling edge. The record Rate switch on the run 04 layout describes the sweep. Its static timing of the muxes
-was measured on release 1.0 only and was not repeated for release 1.2.
+Without delays no pulse is shorter than the limit. With the layout's delays each point is short of the limit in
+steady mode A, before any switch, because its path passes one edge a little faster than the other while the
+testbench drives the sources at exactly 50% duty. The core root's high phase is up to 1.1 ps short, the sample
+root's up to 0.5 ps, and the low phase of ``cfg_clk`` 6.4 ps at SS. This target is unmet, and the block is not
+signed off on it. No switch gives a pulse shorter than the steady one, and in the functional modes the pulses do not
+depend on ``clk_scan``. Your sources' own duty cycle and jitter add to these figures, so allow for the duty cycle of
+``cfg_clk`` if your logic uses its falling edge. The record Rate switch describes the sweep. Its static timing of
+the muxes was measured on release 1.0 only.
 
 Test
 ----
@@ -419,9 +427,9 @@ through every chain on the routed netlist. Capture was not simulated.
 Spare cells
 -----------
 
-The layout holds 42 groups of spare cells for fixes in the metal layers. Each group has two ``INVx1``, one
-``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one scan flop
-``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to the
+The layout of run 13 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
+``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one
+scan flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to the
 group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input from
 the tie net and wire it to the fix in metal. Each spare flop is already on a clock tree: the clock of the unit that it
 stands over, from that unit's root gate or ungated root, never from a leaf gate, so a status bit made with it is

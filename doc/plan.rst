@@ -599,7 +599,7 @@ Spare cells
 
 The spares let a later logic fix be made in the metal layers alone. About 1% of the placed cells is the usual
 allowance, so the flow places groups of 13 cells after detailed placement and before the tree (42 groups, 546 cells,
-on the layout of run 11, and 45 groups, 585 cells, on that of run 13). A group
+on the layout of run 11, and 40 groups, 520 cells, on that of run 13). A group
 holds the cells that a control fix usually needs:
 
 .. list-table::
@@ -643,7 +643,7 @@ The groups are placed in two steps:
   standard cell then lies within about 27 um (Manhattan) of a group.
 - More groups over the control units (``u_sched``, ``u_cfg``, ``u_corr`` and ``u_coef``), added at the mean of the
   registers that are still out of reach, until every register of those units is within 15 um of a group (23 groups
-  on the layout of run 11, 26 on that of run 13). A fix there then needs no wire longer than about 15 um, which at
+  on the layout of run 11, 21 on that of run 13). A fix there then needs no wire longer than about 15 um, which at
   the slow corner costs an x1 driver roughly 10 ps.
 
 Each group's centre moves to the nearest bin of eight rows with free room for twice the group's area, and no group

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run that decided something. ``signoff.csv`` holds the main figures of release 1.2 (run 11), written
-by the sign-off command's ``--record`` option; the figures of earlier releases are in the file at their commits. The
-rate switch, idle power and hand-off views of release 1.0 have records of their own (``rate_switch.rst``,
-``idle_power.rst``, ``handoff_views.rst``), all on the layout of run 04; run 11's record gives the idle power of 1.2.
+Each row is one run that decided something. ``signoff.csv`` holds the main figures of the current release, written
+by the sign-off command's ``--record`` option: release 1.3 (run 13) from commit RECORDCOMMIT on, and the figures of
+earlier releases in the file at their commits. The rate-switch record (``rate_switch.rst``) covers the layouts of run
+13 and run 11. The idle power and hand-off views of release 1.0 have records of their own (``idle_power.rst``,
+``handoff_views.rst``) on the layout of run 04, and the records of runs 11 and 13 give the idle power of 1.2 and 1.3.
 Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
@@ -147,3 +148,23 @@ Slack is at the slow corner, hold at the worst corner, both in ns.
      - 0
      - 9,234
      - run11_release_1_2.rst
+   * - 12
+     - measurement only, on the layout of run 11: the rate sweep at SS, TT and FF with ``clk_scan`` running, held low
+       and held high, and the static duty error by stage
+     - +0.027
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 9,234
+     - run12_duty_measurement.rst
+   * - 13
+     - release 1.3, new root paths from the RTL: a fresh clone of ``RUN13COMMIT`` built the layout; a ``--record``
+       sign-off run on it wrote the record (``RECORDCOMMIT``), then ``make signoff`` on the same layout RUN13RESULT
+     - RUN13WNS
+     - 0
+     - RUN13HOLD
+     - 0
+     - 0
+     - RUN13AREA
+     - run13_release_1_3.rst

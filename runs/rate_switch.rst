@@ -1,117 +1,99 @@
-Rate switch on the run 04 layout
-================================
+Rate switch
+===========
 
 The rate switch moves the core root between ``clk_pll_a`` and ``clk_pll_b`` and the sample root between
 ``clk_smp_a`` and ``clk_smp_b`` through the two glitch-free muxes in ``u_clocks``. The specification requires the
 switch to complete within six cycles of the slower source and to leave no pulse at either root shorter than half the
-faster period. This record gives the simulated switch in both directions and the static timing of the muxes. All
-layout figures are from run 04, the clean ``make signoff`` of commit 4ca8e5e, whose layout is identical to the run
-03 layout of 692554c. Run 04 ended in SIGNOFF PASS.
+faster period: 452.112 ps at the core root, 1,017.253 ps at the sample root and 904.224 ps at ``cfg_clk``, the core
+root divided by two. This record gives the simulated switch in both directions on the layout of release 1.3 (run 13)
+and of release 1.2 (run 11), and the static timing of the muxes from run 04. Each table names its run.
 
-How it was run
---------------
+How it is run
+-------------
 
-``make check-rate-sweep`` resets the block, waits for the twiddle table, and then writes ``CTRL.RATE_B`` to switch from A to
-B and back 24 times. Before each write the testbench moves the sources that the request does not come from, so that
-their next edge falls a further 1/24 of their own period after the ``cfg_clk`` edge that launches the write. The
-request is launched from the old core source, so the new core source is stepped across its full period against it.
-This visits every offset between the two core sources, in steps of 56.5 ps (``clk_pll_b``) and 37.7 ps
-(``clk_pll_a``). The new sample source is stepped in the same way and the old one with a stride of 7/24, which
-also visits every offset in 24 steps. A switch is timed from the change of ``u_cfg.rate_b`` to the first root edge
-that comes from the new side of the mux, in cycles of the slower source (``clk_pll_b`` for the core root and
-``clk_smp_b`` for the sample root). The shortest high and low pulse is recorded at the core root, the sample root and
-``cfg_clk`` over each direction, and every root edge is checked to come from the selected side alone.
+``make check-rate-sweep`` resets the block, waits for the twiddle table, takes a steady window in mode A, and then
+writes ``CTRL.RATE_B`` to switch from A to B and back 24 times, with a steady window in mode B after the first switch.
+Before each write the testbench moves the sources that the request does not come from, so that every offset between
+the old and the new source is visited across the 24 steps. A switch is timed from the change of ``u_cfg.rate_b`` to
+the first root edge that comes from the new side of the mux, in cycles of the slower source. The shortest high and
+low pulse is taken at the core root, the sample root and the ``cfg_clk`` port in each window, at 1 fs resolution.
+Each run ends in test mode with ``clk_scan`` running, where every edge at a root and at ``cfg_clk`` must follow the
+same edge of ``clk_scan``.
 
-The same testbench ran on four views:
-
-======= ============================================================= ===============================================
-View    Design                                                        Delays
-======= ============================================================= ===============================================
-rtl     RTL with the kit's cell models in the clock wrappers           Zero delay
-netlist Routed netlist ``6_final.v`` with the kit's cell models        Zero delay (cell timing off)
-slow    Routed netlist ``6_final.v`` with the kit's cell models        SDF of the layout, slow Liberty, max values
-fast    Routed netlist ``6_final.v`` with the kit's cell models        SDF of the layout, fast Liberty, min values
-======= ============================================================= ===============================================
-
-The SDF is written from ``6_final.def`` and ``6_final.spef`` with the corner's Liberty, so both corners use the
-layout's one parasitics file. At both corners all 57,076 cells matched and every cell delay and timing check was
-annotated, with 162,565 of the 162,706 wire delays and none unresolved (the annotation summaries stand with the tool
-notes). The four views take 57 s together on one
-simulation thread. ``make check-rate-sweep-bad`` replaces the core mux by a plain mux at the first request in each
-view, and each view then fails on a core root high pulse of 0 to 365 ps at the request.
+The testbench runs on the RTL, on the routed netlist without delays, and on the routed netlist with the layout's
+delays at SS, TT and FF, each timed view with ``clk_scan`` running at 100 MHz, held low and held high in the
+functional phases. ``check-rate-sweep`` judges the switch time, the rule that no pulse during a switch is shorter
+than the steady pulse of the same level, the polarity in test mode and the timing checks, and ``check-pulse-limit``
+judges the limit itself.
 
 Completion
 ----------
 
-Cycles of the slower source from the request to the first edge of the new source, over 24 steps per direction. The
+Worst switch time in cycles of the slower source over 24 steps per direction, the same for every scan setting. The
 limit is 6 cycles.
 
-============ ========= ================ ================ ================ ================
-Direction    View      Core worst       Core typical     Sample worst     Sample typical
-============ ========= ================ ================ ================ ================
-A to B       rtl       4.33             3.88             3.78             3.24
-A to B       netlist   4.33             3.88             3.78             3.24
-A to B       slow      4.13             3.67             3.95             3.36
-A to B       fast      4.22             3.76             3.78             3.28
-B to A       rtl       4.00             3.69             3.25             2.79
-B to A       netlist   4.00             3.69             3.25             2.79
-B to A       slow      3.81             3.50             3.48             2.88
-B to A       fast      3.87             3.57             3.34             2.82
-============ ========= ================ ================ ================ ================
-
-Typical is the median of the 24 steps. ``STATUS.RATE_ACTIVE`` followed within 3.79 cycles of ``clk_smp_b`` in every
-step. The worst case, 4.33 cycles on the RTL from A to B, is 1.67 cycles inside the limit.
+============ ====== ========= ======= ======= ======= ======= =======
+Direction    Root   Run       RTL     netlist SS      TT      FF
+============ ====== ========= ======= ======= ======= ======= =======
+A to B       core   13        4.333   4.333   4.134   4.179   4.221
+A to B       sample 13        3.778   3.778   3.946   3.948   3.948
+B to A       core   13        4.000   4.000   3.789   3.846   3.874
+B to A       sample 13        3.250   3.250   3.482   3.399   3.337
+A to B       core   11        4.333   4.333   4.127   4.173   4.217
+A to B       sample 11        3.778   3.778   3.943   3.945   3.946
+B to A       core   11        4.000   4.000   3.809   3.837   3.869
+B to A       sample 11        3.250   3.250   3.478   3.480   3.335
+============ ====== ========= ======= ======= ======= ======= =======
 
 Shortest pulses
 ---------------
 
-Shortest high and low pulse in ps over each direction, with the same figure in steady mode A before the first switch.
-The limits are half the faster period: 452.1 ps at the core root (``clk_pll_a``), 1,017.3 ps at the sample root
-(``clk_smp_a``) and 904.2 ps at ``cfg_clk``, which is the core root divided by two.
+Shortest high / low pulse in ps over steady mode A and both switch directions. Without delays every pulse meets its
+limit exactly. Mode B pulses are 220 ps or more above the limits and are left out.
 
-========= ============ ================ ================ ================
-View      Direction    Core high / low  Sample high/low  cfg_clk high/low
-========= ============ ================ ================ ================
-rtl       steady A     452.1 / 452.1    1017.3 / 1017.3  904.2 / 904.2
-rtl       A to B       452.1 / 452.1    1017.3 / 1017.3  904.2 / 904.2
-rtl       B to A       452.1 / 452.1    1017.3 / 1017.3  904.2 / 904.2
-netlist   all three    452.1 / 452.1    1017.3 / 1017.3  904.2 / 904.2
-slow      steady A     454.8 / 445.4    1020.1 / 1010.3  912.2 / 892.2
-slow      A to B       454.8 / 445.4    1020.1 / 1010.3  912.2 / 892.2
-slow      B to A       454.8 / 445.4    1020.1 / 1010.3  912.2 / 891.4
-fast      steady A     451.9 / 450.0    1017.0 / 1015.2  907.4 / 898.7
-fast      A to B       451.9 / 450.0    1017.0 / 1015.2  907.4 / 898.7
-fast      B to A       451.9 / 450.0    1017.0 / 1015.2  907.4 / 898.7
-========= ============ ================ ================ ================
+========== ======== ====================== ====================== ======================
+Run        View     Core root              Sample root            ``cfg_clk`` port
+========== ======== ====================== ====================== ======================
+13         SS       451.115 / 453.109      1017.371 / 1017.135    910.615 / 897.833
+13         TT       450.970 / 453.254      1016.860 / 1017.646    909.824 / 898.624
+13         FF       451.030 / 453.194      1016.728 / 1017.778    908.794 / 899.654
+11         SS       454.376 / 445.699      1020.915 / 1009.697    916.351 / 887.349
+11         TT       452.651 / 448.629      1018.411 / 1013.289    911.970 / 892.943
+11         FF       451.853 / 450.048      1017.136 / 1015.129    909.000 / 896.455
+========== ======== ====================== ====================== ======================
 
-Without delays the switch leaves no pulse shorter than the limits. With the layout's delays the low phase at every
-point is already shorter than the limit in steady mode A, before any switch, because the cells of the root path
-rise and fall at different speeds while the testbench drives the sources at exactly 50% duty. At the slow corner the
-core root low phase is 445.4 ps, 6.7 ps (1.5%) under the limit, the sample root 7.0 ps under and ``cfg_clk`` 12.0 ps
-under. At the fast corner the high phases of both roots are also 0.2 and 0.3 ps under. The check therefore holds each switch pulse to the shorter of its limit and the steady pulse of the same level,
-less 1 ps, and it fails if a steady pulse is more than 2% under its limit. In that reading the switch passes at
-every step. In the literal reading the pulse limit is unmet on the layout at both corners by the root path's duty
-cycle, and the check prints each such figure as ``UNDER LIMIT``. Note also that at the slow corner the B to A switch
-gave one ``cfg_clk`` low phase of 891.4 ps, 0.8 ps shorter than the steady one, which the 1 ps margin lets through.
+Run 13's figures are the same with ``clk_scan`` running, held low and held high, and every switch pulse equals the
+steady pulse of its level, so ``check-rate-sweep`` passes there. Run 11's are with the scan clock running, the worst
+of the three settings (run 12 has the others), and there a ``cfg_clk`` low pulse in a B to A switch at SS was 0.812
+ps shorter than the steady one. The literal limit is unmet on both layouts, and ``check-pulse-limit`` fails:
 
-::
+============ ================================ ================================
+Point        Run 13 shortfall SS / TT / FF    Run 11 shortfall SS / TT / FF
+============ ================================ ================================
+Core root    0.997 / 1.142 / 1.082 ps         6.413 / 3.483 / 2.064 ps
+Sample root  0.118 / 0.393 / 0.525 ps         7.556 / 3.964 / 2.124 ps
+``cfg_clk``  6.391 / 5.600 / 4.570 ps         16.875 / 11.281 / 7.769 ps
+============ ================================ ================================
 
-  rate_sweep: A to B step  1/24, request after edges of clk_pll_a 0.000, clk_pll_b 0.667, clk_smp_a 0.778, clk_smp_b 0.889 cycles; core root 4.33, sample root 3.11, RATE_ACTIVE 3.11 cycles
-  rate_sweep: A to B over 24 steps, core root worst 4.13 typical 3.67, sample root worst 3.94 typical 3.36 cycles
-  rate_sweep: slow: UNDER LIMIT, core low pulse of 445.4 ps in steady mode A, 6.7 ps short of 452.1 ps (duty cycle of the root path, judged against the steady pulse)
+The causes, stage by stage, are in the records of run 12 and run 13.
+
+Test mode
+---------
+
+In test mode each root follows ``clk_scan`` with both edges, in every view and setting of run 13. At SS the core root
+rises 59.8 ps after ``clk_scan`` and falls 58.5 ps after it, the sample root 56.1 and 55.7 ps, and ``cfg_clk`` 254.6
+and 265.0 ps. ``make check-rate-sweep-polarity-bad`` forces the inverted scan clock onto the three points, and the
+check then finds all ten edges of each out of order.
 
 Timing checks in the timed runs
 -------------------------------
 
 With the layout's delays the simulator reports every setup and hold check that fails instead of making a register
-unknown. The check allows them only before ``rst_n`` rises (1,118 at the slow corner and 1,916 at the fast, from the
-unknown start state) and at the first stage of a synchronizer on an asynchronous crossing. At the slow corner there
-were two hits each at ``u_core_mux.sync_a[0]``, ``u_core_mux.sync_b[0]``, ``u_mux_state_sync.stage[0][3]`` and
-``u_corr.u_smp_reset_sync.stage[0]``, and at the fast corner two at ``u_core_mux.sync_a[0]``. No other register saw
-a failing check.
+unknown. The check allows them only before ``rst_n`` rises, from the unknown start state, and at the first stage of a
+synchronizer on an asynchronous crossing. No other register saw a failing check in run 11 or run 13.
 
-Static timing of the muxes
---------------------------
+Static timing of the muxes (run 04)
+-----------------------------------
 
 ``make rate-switch-timing RATE_TIMING_FROM=<run 04 sign-off folder>`` reads the timing facts of the run 04 sign-off
 for every mode at the SS, TT and FF corners. Each synchronizer bound is the ``set_max_delay -ignore_clock_latency``
@@ -161,29 +143,17 @@ func_A SS report:
                              -0.0281    0.8762   library setup time
                                         0.5174   slack (MET)
 
-Before and after
-----------------
-
-================================ ================================ ==============================================
-Figure                           ``check-rate-switch``            ``check-rate-sweep``
-================================ ================================ ==============================================
-Views                            RTL                              RTL, netlist, slow and fast corner with SDF
-Requests per direction           6, phases from random idle gaps  24, stepped across a full source period
-Worst completion, A to B         4.04 cycles                      4.33 (RTL), 4.13 (slow), 4.22 (fast)
-Worst completion, B to A         3.96 cycles                      4.00 (RTL), 3.81 (slow), 3.87 (fast)
-Shortest core root pulse         452.1 ps                         452.1 (RTL), 445.4 (slow), 450.0 (fast)
-================================ ================================ ==============================================
-
 What was not run
 ----------------
 
 - The sources are ideal, with exactly 50% duty and no jitter. The duty-cycle figures above hold only for such sources.
 - The requests were made with the block idle. A request during a round, which the block refuses, is not part of the
   sweep.
-- ``test_mode`` and the scan clock path of the test muxes were held off in the sweep.
-- The timed runs use the layout's one parasitics file at both corners, not a separate extraction per corner.
-- The simulator could not keep the negative setup and hold limits of the 12,215 scan flops exactly and applied looser
-  checks there. The judged figures are root and ``cfg_clk`` edges, which do not depend on those checks, but a timing
-  fault at a scan flop could pass unseen in these runs.
-- The static timing above is read from the sign-off reports. ``rate-switch-timing`` is not part of ``make checks``,
-  because it only tabulates the sign-off run.
+- Test mode is entered with the functional sources stopped, so a change of ``test_mode`` under running sources is not
+  simulated, and the polarity check watches the roots and the ``cfg_clk`` port, not the register clock pins.
+- The timed runs use the layout's one parasitics file at every corner, not a separate extraction per corner, and the
+  typical view takes the late values of an SDF written with the TT Liberty.
+- The simulator could not keep the negative setup and hold limits of the scan flops exactly and applied looser checks
+  there. The judged figures are root and ``cfg_clk`` edges, which do not depend on those checks.
+- The static timing of the muxes is from run 04 and was not repeated; ``rate-switch-timing`` only tabulates a sign-off
+  run.

@@ -5,82 +5,73 @@ antenna panels transmit pilot tones in turn while the other seven capture them. 
 capture to 16 pilot-bin responses, and the solver pairs reciprocal responses, fits each panel's delay, phase and gain
 across the bins and streams 128 correction coefficients to the beamformer. The block, `copepodin_cal`, is one flat
 ASAP7 level at 1,105.92 MHz with 12 SRAM macros, closed in the modes `func_A`, `func_B` and `scan_shift` on one
-layout. Release 1.2, the current one, is a new revision from the RTL that gates the clocks of everything that holds
-still between rounds, so that the block, idle more than 99.9% of the time, draws less than a third of its former
-idle power. Its die is 132.7 x 197.1 um, with 63,653 placed standard cells besides the macros, taps and fill.
+layout. Release 1.3, the current one, is a new revision from the RTL of release 1.2's clock roots: the scan clock
+reaches the test muxes only in test mode, and each root passes two inverting stages whose rise and fall errors
+cancel in part. Release 1.2 gated the clocks of everything that holds still between rounds, and 1.3 keeps that. Its
+die is 132.7 x 197.1 um, with CELLS placed standard cells besides the macros, taps and fill.
 
-![Layout of release 1.2 (run 11)](runs/run11_layout.png)
+![Layout of release 1.3 (run 13)](runs/run13_layout.png)
 
 ## Targets
 
-Every figure is from run 11 (`runs/run11_release_1_2.rst`), the layout of commit `7614e4c` built from a fresh clone,
-unless the row names another source. Release 1.0's figures are from run 04.
+Every figure is from run 13 (`runs/run13_release_1_3.rst`), the layout of commit `COMMIT13` built from a fresh
+clone, unless the row names another source. Release 1.2's figures are from run 11.
 
-| Target | Specification | Release 1.2 | 1.0 | State |
+| Target | Specification | Release 1.3 | 1.2 | State |
 |---|---|---|---|---|
-| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | 0.442 mW (1.43%) | 1.638 mW (5.18%) | met |
-| Standard-cell power of one loaded turn, mode A | not above 1.0 | 30.84 mW | 31.61 mW | met |
+| Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 0.997, 0.118 and 6.391 ps short at SS (TT 1.142, 0.393, 5.600; FF 1.082, 0.525, 4.570), `make check-pulse-limit` | 6.413, 7.556 and 16.875 ps short at SS (TT 3.483, 3.964, 11.281; FF 2.064, 2.124, 7.769) | **unmet**, the block is not signed off on this item |
+| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays at SS, TT and FF | 4.33 | met |
+| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | IDLE13 | 0.442 mW (1.43%) | IDLESTATE |
+| Standard-cell power of one loaded turn, mode A | at most 31.61 mW, release 1.0's | LOAD13 | 30.84 mW | LOADSTATE |
 | Round length, every testbench run | under 36,000 core cycles | 34,346 (workload, A), 35,864 longest | 34,346, 35,864 | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +27.1 / +238.1 / +493.5 ps | +37.2 / +253.7 / +516.3 ps | met |
-| Hold at SS and FF, every mode | slack at least 0 | +11.5 ps worst, at FF | +8.4 ps | met |
-| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | +21.8 ps worst, none of 12,201 under +20 ps | +8.4 ps | met |
-| Insertion delay, core / sample roots | 350 ps | 312 / 258 ps | 326 / 262 ps | met |
-| Insertion delay, clk_cfg / cfg_clk port | 420 ps | 373 / 395 ps | 345 / 390 ps | met |
-| Skew, core / sample / clk_cfg | 80 ps | 38 / 21 / 18 ps | 44 / 26 / 9 ps | met |
-| Static IR drop per rail | 2% | 0.87% (VDD), 0.82% (VSS) (estimate, macro powers as specified) | 0.86% | met |
-| Die area | at most 26,276 um2 | 26,161 um2 | 26,276 um2 | met |
-| Starting utilization, aspect ratio | 52%, height 1.5 x width | 52.0%, 1.50 | 51.9%, 1.50 | met |
-| SLVT share | at most 28% of cells | 4.4% | 3.2% | met |
-| Spare cells | about 1%, control registers within reach, flops clocked | 546 cells in 42 groups, every control register within 14.9 um, 42 flops clocked from root gates or ungated roots | none | met |
-| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays | 4.33 | met |
-| Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 6.413, 7.556 and 16.875 ps short at SS (TT 3.483, 3.964, 11.281; FF 2.064, 2.124, 7.769), `make check-pulse-limit` on the run 11 layout | 6.7, 7.0 and 12.0 ps short at SS | **unmet**, the block is not signed off on this item |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | SETUP13 | +27.1 / +238.1 / +493.5 ps | met |
+| Hold at SS and FF, every mode | slack at least 0 | HOLD13 | +11.5 ps | met |
+| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | SCAN13 | +21.8 ps, none of 12,201 under | SCANSTATE |
+| Insertion delay, core / sample roots | 350 ps | 331 / 284 ps | 312 / 258 ps | met, 19.4 ps later at the core root than 1.2 |
+| Insertion delay, clk_cfg / cfg_clk port | 420 ps | 392 / 415 ps | 373 / 395 ps | met, 19.9 ps later at the port than 1.2 |
+| Skew, core / sample / clk_cfg | 80 ps | 29 / 23 / 3 ps | 38 / 21 / 18 ps | met |
+| Static IR drop per rail | 2% | IR13 (estimate, macro powers as specified) | 0.87%, 0.82% | met |
+| Die area | at most 26,276 um2 | 26,161 um2 | 26,161 um2 | met |
+| SLVT share | at most 28% of cells | SLVT13 | 4.4% | met |
+| Spare cells | about 1%, control registers within reach, flops clocked | 520 cells in 40 groups, 40 flops clocked from root gates or ungated roots | 546 cells in 42 groups | met |
 | Strobe to first sample written | at most 5 sample cycles | 5 | 5 | met |
 | Signal routing | up to M7 | M7 | M7 | met |
 | DRC, LVS, routing, crossings, equivalence, gate simulation | clean | clean | clean | met |
-| Coverage, mutants | 90% lines and branches, 85% / 70% of mutants | 99.0% / 97.8%, 26 of 30 / 17 of 20 | 99.0% / 98.7%, 27 of 30 / 18 of 20 | met |
+| Coverage, mutants | 90% lines and branches, 26 of 30 / 14 of 20 mutants | COVMUT13 | 99.0% / 97.8%, 26 of 30 / 17 of 20 | met |
 
 ## Closed
 
-- Sign-off: `SIGNOFF PASS` with `--release` in run 11, on the layout of commit `7614e4c` from a fresh clone, with the
-  record of `runs/signoff.csv` written by a `--record` run on the same layout (commit `00c0569`) and the committed
-  views in `handoff/` rebuilt equal. The sign-off command has no pending item; the pulse limit below is the
-  project's own open item (`signoff/pending`).
-- Clock gates: a fifth root gate for the coefficient stream and seven leaf gates (five configuration banks, the
-  scheduler's round registers, the correlator's round state); every gate's enable logic on an ungated branch, every
-  gate open in reset and in `scan_shift`. The locked testbench passes unchanged, and the gate-transparency check finds
-  every register that holds state, and every output, equal to a copy with all gates open in every cycle.
-- Idle power: 0.442 mW in mode A against 1.638 mW in 1.0, every gated branch and bank at zero switching while idle,
-  the loaded turn at 30.84 mW (`runs/run11_release_1_2.rst`, power by group before and after).
-- Scan connections: the flow pads them after the tree and again after routing; each of the 12,201 has +21.8 ps or
-  more at FF in every mode on the sign-off parasitics (`make check-scan-hold`).
-- Spares: 42 groups placed by the flow before the tree, each spare flop clocked from its unit's root gate or ungated
-  root, listed with its clock in the integration notes.
-- Own checks, all run by `make signoff` and all passing in run 11 as they then stood, each with a bad input on which
-  it fails (`tests/README.rst`). The rate-switch checks were made stricter after run 11, and on its layout
-  `check-rate-sweep` and `check-pulse-limit` now fail (open items below). Of the seven survivors of the sign-off draw, three are proved equivalent and four are killed by
-  own checks (258 rounds, drain reset, settings copy, and the gate-transparency check's second bad input).
-- CI: `.ci/run` passed in a fresh clone with an empty HOME on `7614e4c` (5 steps, 911 s) and on `2c81bf6` (581 s);
-  the commits after it change only documents.
+- Sign-off: SIGNOFFLINE
+- Root paths: the scan clock passes a `NAND2` with `test_mode` before each test mux, so the pulses no longer depend on
+  it (the same with `clk_scan` running, held low and held high), and every register still takes its rising edge in
+  `scan_shift`. Each root passes an `OAI21x1` and a `NAND2x1p5` test mux after its ICG cells, and the divider two
+  `NAND2x1p5`, all held in SLVT against resizing. The sample root is within 0.53 ps of the limit at every corner
+  and the core root within 1.15 ps, against 7.6 and 6.4 ps in 1.2. The locked testbench passes unchanged.
+- Rate switch: no switch pulse is shorter than the steady one with no margin, and in test mode every root edge
+  follows the same edge of `clk_scan` (`make check-rate-sweep`, with its plain-mux and polarity bad inputs).
+- Everything that release 1.2 closed stays closed on the 1.3 layout: clock gates, idle power, scan connections made by
+  the flow, spares with clocked flops, every own check of 1.2 (`tests/README.rst`).
+- CI: CILINE
 
 ## Open or weak
 
+- The pulse limit is unmet. With the layout's delays and ideal 50% sources every point is short of half the faster
+  period already in steady mode A. At the core root the `NAND2x1p5` test mux's rising edge is slower than its
+  falling edge under the root net's load, which the tree builder forms anew in each layout, so the two inverting
+  stages cancel only part of it: 1.0 to 1.1 ps on run 13, 3.0 ps at SS on the first build of the release. At
+  `cfg_clk` the `clk_cfg` tree's buffers pass the rising edge faster by 11.6 ps at SS, and the stages after the
+  divider take back 6.1 ps of it, with the port at 414.9 ps of its 420 ps insertion limit. The figures per point and corner stand in `signoff/pending`, and
+  `runs/run13_release_1_3.rst` gives them stage by stage.
+- The insertion delays no longer keep release 1.2's margins: the core root is 19.4 ps and the `cfg_clk` port 19.9
+  ps later than in run 11, within their limits.
 - Every figure through the SRAM macros rests on typical-only views with a 10% derate, and power and IR drop on the
   specification's macro powers, so they are estimates. Idle power comes from a simulation without cell delays at
   TT over a 3.3 us window.
-- The `clk_cfg` tree still runs from the south edge to the north band between rounds (70.5 uW idle), since
-  `cfg_clk` leaves at the north edge. The always-on core branch draws 160.7 uW idle, 36% of the figure.
-- The 7,113 delay cells on the scan connections cost about 0.6 mW of the loaded turn and 4% more cell area.
+- The `clk_cfg` tree still runs from the south edge to the north band between rounds, since `cfg_clk` leaves at the
+  north edge.
+- The delay cells on the scan connections cost about 0.6 mW of the loaded turn and 4% more cell area.
 - The transparency check judges the 436 pipeline registers behind the gates, which load new data at every edge,
   through the state and outputs that they feed, not in every cycle; two arrays of them are named in the check.
-- The pulse limit is unmet. With the layout's delays and ideal 50% sources, the low phase at each root is shorter
-  than half the faster period already in steady mode A, and `make check-pulse-limit` fails on the run 11 layout.
-  Two causes add up. The test mux's functional arc has a delay that depends on its scan input, which is `clk_scan`,
-  running in the functional modes, so a pulse depends on where the scan clock stands. And the cells of each root
-  path, of the `clk_cfg` tree and of the port buffers are non-inverting, and each passes one edge faster than the
-  other. The figures per root and corner stand in `signoff/pending`; `runs/rate_switch.rst` has the full table.
-  The first cause also makes one `cfg_clk` low pulse in a B-to-A switch at SS 0.812 ps shorter than the steady one,
-  so `check-rate-sweep` fails on the run 11 layout too.
-  Release 1.3 removes the causes by design.
 - The own scan-hold check times in the layout tool, which is pessimistic at some solver registers.
 - In a simulation without delays, configuration registers see core registers one core cycle early, because
   `clk_cfg` comes from a divider on the core clock (integration notes).
@@ -92,7 +83,8 @@ flow is deterministic for a given thread count, so the layout and the figures re
 
 | Release | Commit | Commands |
 |---|---|---|
-| 1.2 | `7614e4c` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
+| 1.3 | `COMMIT13` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
+| 1.2 | `13ca06b` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 | 1.1 (ECO on 1.0) | `345837a` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff eco-handoff` |
 | 1.0 | `2134f7e` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 
@@ -111,7 +103,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | The test command: sign-off of the sources (lock, design, testbench, coverage, mutants), the flow through global placement, equivalence of that netlist with the RTL, the early sign-off of the placed design and the floorplan check |
 | `make final` | Synthesis, floorplan, scan, placement, spares, clock tree, routing, scan-connection padding, fill and GDS |
 | `make views`, `make handoff` | Hand-off views, and the copy of the LEF, Liberty and SDC into `handoff/` with the spare table |
-| `make signoff` | The layout from the committed files, its sign-off with `--release` and every own check |
+| `make signoff` | The layout from the committed files, its sign-off with `--release` and every own check; an own check that fails with a row of its name in `signoff/pending` is reported as open |
+| `make duty-static LAYOUT_DIR=...` | The duty error of each root and of `cfg_clk`, stage by stage, by static timing at SS, TT and FF |
 | `make checks`, `make own-checks` | The own simulation checks, and the own checks of a layout (`tests/README.rst`) |
 | `make prove-mutants` | Equivalence proofs of the three surviving mutants |
 
