@@ -92,3 +92,85 @@ Sample root  7.556 / 3.964 / 2.124        0.118 / 0.393 / 0.525
 On run 13 every pulse is the same with ``clk_scan`` running, held low and held high, every switch pulse equals the
 steady pulse of its level, and in test mode each root and ``cfg_clk`` follow both edges of ``clk_scan``. The limit is
 unmet at every point and corner. The residue stands in ``signoff/pending``, and the block is not signed off on it.
+
+Sign-off
+--------
+
+The ``--record`` run of the layout of ``fb705b4`` passed 28 checks, with the locked copy compared, and failed one:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1312 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 15 (all): rtl/cal_clock_divider.sv:20: u_clocks.u_divider.divider is never reset
+   SIGNOFF FAIL copepodin_cal (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, levels, faults, record
+
+======================================= ======================== ========================
+Figure                                  Run 13 (1.3)             Run 11 (1.2)
+======================================= ======================== ========================
+Setup, func_A / func_B / scan_shift     +35.8 / +262.5 / +438.5  +27.1 / +238.1 / +493.5
+Hold, worst (FF)                        +9.8 ps                  +11.5 ps
+Power, workload at TT                   89.07 mW                 88.67 mW
+Static IR drop, VDD / VSS               0.86% / 0.81%            0.87% / 0.82%
+Cell area                               9,261 um2                9,234 um2
+Mutants, main / control draw            25 of 30 / 17 of 20      26 of 30 / 17 of 20
+Coverage, lines / branches              99.05% / 97.83%          99.0% / 97.8%
+======================================= ======================== ========================
+
+Insertion delay from ``make check-clock-tree`` at SS in func_A: core root 331.4 ps (run 11: 312.2), sample root
+284.3 ps (258.2), ``clk_cfg`` registers 392.2 ps (373.1) and the ``cfg_clk`` port 414.9 ps (395.0), all within
+their limits of 350 and 420 ps but without release 1.2's margins. Skew is 29.0, 23.0 and 2.5 ps.
+
+Worst paths
+-----------
+
+The three worst paths of each mode at the sign-off corners (``scripts/path_classes.py --worst 3`` on the record run's
+timing reports):
+
+.. code-block:: text
+
+   func_A setup at SS: worst 3 paths
+       +35.8 ps  u_lane[3].u_lane.sample_sum[10]$_DFF_P_/QN -> u_lane[3].u_lane.k1_high[23]$_DFF_P_/D  [correlator lanes]
+       +35.9 ps  u_lane[1].u_lane.sample_sum[2]$_DFF_P_/QN -> u_lane[1].u_lane.k1_low[24]$_DFF_P_/D  [correlator lanes]
+       +35.9 ps  u_lane[1].u_lane.sample_sum[2]$_DFF_P_/QN -> u_lane[1].u_lane.k1_low[23]$_DFF_P_/D  [correlator lanes]
+   func_A hold at FF: worst 3 paths
+        +9.8 ps  fe_sample[191] -> u_capture[5].u_capture.sample_in[31]$_DFF_P_/D  [front-end ports and capture]
+       +10.1 ps  fe_sample[189] -> u_capture[5].u_capture.sample_in[29]$_DFF_P_/D  [front-end ports and capture]
+       +11.0 ps  fe_sample[190] -> u_capture[5].u_capture.sample_in[30]$_DFF_P_/D  [front-end ports and capture]
+   func_A hold at SS: worst 3 paths
+       +27.1 ps  u_clocks.u_divider.divider$_DFF_PN0_/QN -> u_clocks.u_divider.divider$_DFF_PN0_/D  [scheduler, clocks and configuration]
+       +32.7 ps  u_solver.u_cordic.z[11][0]$_DFF_P_/QN -> u_solver.u_cordic.z[12][0]$_DFF_P_/D  [solver]
+       +33.5 ps  u_solver.u_cordic.z[10][1]$_DFF_P_/QN -> u_solver.u_cordic.z[11][1]$_DFF_P_/D  [solver]
+   func_B setup at SS: worst 3 paths
+      +262.5 ps  coef_ready -> u_coef.buffer_head[1]$_DFFE_PP_/D  [coefficient ports and buffer]
+      +268.5 ps  coef_ready -> u_coef.coef_data[37]$_DFFE_PP_/D  [coefficient ports and buffer]
+      +268.7 ps  coef_ready -> u_coef.coef_data[5]$_DFFE_PP_/D  [coefficient ports and buffer]
+   func_B hold at FF: worst 3 paths
+       +10.1 ps  fe_sample[191] -> u_capture[5].u_capture.sample_in[31]$_DFF_P_/D  [front-end ports and capture]
+       +10.4 ps  fe_sample[189] -> u_capture[5].u_capture.sample_in[29]$_DFF_P_/D  [front-end ports and capture]
+       +11.2 ps  fe_sample[190] -> u_capture[5].u_capture.sample_in[30]$_DFF_P_/D  [front-end ports and capture]
+   func_B hold at SS: worst 3 paths
+       +27.1 ps  u_clocks.u_divider.divider$_DFF_PN0_/QN -> u_clocks.u_divider.divider$_DFF_PN0_/D  [scheduler, clocks and configuration]
+       +32.7 ps  u_solver.u_cordic.z[11][0]$_DFF_P_/QN -> u_solver.u_cordic.z[12][0]$_DFF_P_/D  [solver]
+       +33.5 ps  u_solver.u_cordic.z[10][1]$_DFF_P_/QN -> u_solver.u_cordic.z[11][1]$_DFF_P_/D  [solver]
+   scan_shift setup at SS: worst 3 paths
+      +438.5 ps  u_clocks.u_cfg_reset.stage[1]$_DFF_PN0_/QN -> u_clocks.u_core_mux.sync_a[0]$_DFF_PN1_/D  [crossing under a max-delay bound]
+      +442.6 ps  u_clocks.u_smp_reset.stage[2]$_DFF_PN0_/QN -> u_corr.u_smp_reset_sync.stage[0]$_DFF_P_/D  [crossing under a max-delay bound]
+      +451.1 ps  u_sched.abort_cause[0]$_DFFE_PP_/QN -> u_corr.late_panels[2]$_DFFE_PP_/D  [crossing under a max-delay bound]
+   scan_shift hold at FF: worst 3 paths
+       +10.6 ps  u_cfg.pilot_base[2]$_DFFE_PP_/QN -> u_corr.tone_base[2]$_DFFE_PP_/D  [correlator lanes]
+       +10.7 ps  u_cfg.pilot_base[1]$_DFFE_PP_/QN -> u_corr.tone_base[1]$_DFFE_PP_/D  [correlator lanes]
+       +11.5 ps  u_solver.u_cordic.z[3][0]$_DFF_P_/QN -> u_solver.u_cordic.z[4][0]$_DFF_P_/D  [solver]
+   scan_shift hold at SS: worst 3 paths
+       +27.1 ps  u_clocks.u_divider.divider$_DFF_PN0_/QN -> u_clocks.u_divider.divider$_DFF_PN0_/D  [scheduler, clocks and configuration]
+       +32.7 ps  u_solver.u_cordic.z[11][0]$_DFF_P_/QN -> u_solver.u_cordic.z[12][0]$_DFF_P_/D  [solver]
+       +33.5 ps  u_solver.u_cordic.z[10][1]$_DFF_P_/QN -> u_solver.u_cordic.z[11][1]$_DFF_P_/D  [solver]
+
+Not checked or weak
+-------------------
+
+- The release run (``make signoff``) followed the record run; its own-check figures are in the README once read.
+- The duty figures are from ideal 50% sources. The static figures and the sweep agree within 0.1 ps at the roots.
+- The core root's residue depends on the root net that the tree builder forms, so another layout of the same RTL
+  can land anywhere between the two release builds (1.0 and 3.0 ps at SS).
+- Macro timing rests on typical-only views with a 10% derate.
