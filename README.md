@@ -54,7 +54,8 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
   follows the same edge of `clk_scan` (`make check-rate-sweep`, with its plain-mux and polarity bad inputs).
 - Everything that release 1.2 closed stays closed on the 1.3 layout: clock gates, idle power, scan connections made by
   the flow, spares with clocked flops, every own check of 1.2 (`tests/README.rst`).
-- CI: `.ci/run` in a fresh clone of `b92b3a1` with an empty HOME was running at this commit.
+- CI: `.ci/run` passed in a fresh clone of `36593f2` with an empty HOME and CI=true (5 steps, 660 s). Its function
+  step reports the mutant bar as open, as listed in `signoff/pending`.
 
 ## Open or weak
 
