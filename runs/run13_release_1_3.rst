@@ -92,6 +92,9 @@ Sample root  7.556 / 3.964 / 2.124        0.118 / 0.393 / 0.525
 On run 13 every pulse is the same with ``clk_scan`` running, held low and held high, every switch pulse equals the
 steady pulse of its level, and in test mode each root and ``cfg_clk`` follow both edges of ``clk_scan``. The limit is
 unmet at every point and corner. The residue stands in ``signoff/pending``, and the block is not signed off on it.
+On the run 13 RTL and netlist, ``make check-rate-sweep-polarity-bad`` failed on the polarity at both roots and at
+``cfg_clk`` as it must, and ``make check-pulse-limit-bad`` with the run 11 layout as the bad layout missed the limit
+at both roots as it must.
 
 Sign-off
 --------
