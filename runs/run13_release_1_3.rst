@@ -169,10 +169,38 @@ timing reports):
        +32.7 ps  u_solver.u_cordic.z[11][0]$_DFF_P_/QN -> u_solver.u_cordic.z[12][0]$_DFF_P_/D  [solver]
        +33.5 ps  u_solver.u_cordic.z[10][1]$_DFF_P_/QN -> u_solver.u_cordic.z[11][1]$_DFF_P_/D  [solver]
 
+Own checks
+----------
+
+The release run's own checks on the same layout passed the floorplan, utilization, clock-tree, SLVT (4.4%), views
+and scan-hold checks (+22.3 ps worst at FF, none of 12,201 connections under +20 ps). The idle-power check failed:
+
+.. code-block:: text
+
+   MISS: idle standard-cell power is 0.5729 mW, over 0.50 mW
+   idle_power: FAIL, see the MISS lines
+
+Idle power by group in mode A at TT (uW), where it moved from run 11:
+
+=================================== ========= =========
+Group                               Run 11    Run 13
+=================================== ========= =========
+Always-on core branch               160.7     163.7
+Configuration registers on clk_cfg  70.5      117.0
+Scheduler on the sample root        31.8      86.2
+Clock muxes and reset synchronizers 58.9      85.8
+Standard cells, idle                441.7     572.7
+Standard cells, loaded turn         30,839.6  31,255.7
+=================================== ========= =========
+
+The ``clk_cfg`` tree runs from the divider's test mux, which now switches about 19 ps earlier, and the tree builder
+balanced it against the core tree with more buffers (``clk_cfg`` register insertion 392.2 ps against 373.1 ps). The
+sample root's branch and the clock muxes draw more in their trees and root cells: the tree builder's first buffer
+behind each clock pin (``BUFx16f``) could not be taken out because the root cells are held against change. Idle power is unmet in release 1.3 and listed in ``signoff/pending``.
+
 Not checked or weak
 -------------------
 
-- The release run (``make signoff``) followed the record run; its own-check figures are in the README once read.
 - The duty figures are from ideal 50% sources. The static figures and the sweep agree within 0.1 ps at the roots.
 - The core root's residue depends on the root net that the tree builder forms, so another layout of the same RTL
   can land anywhere between the two release builds (1.0 and 3.0 ps at SS).

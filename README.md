@@ -21,18 +21,18 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
 |---|---|---|---|---|
 | Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 0.997, 0.118 and 6.391 ps short at SS (TT 1.142, 0.393, 5.600; FF 1.082, 0.525, 4.570), `make check-pulse-limit` | 6.413, 7.556 and 16.875 ps short at SS (TT 3.483, 3.964, 11.281; FF 2.064, 2.124, 7.769) | **unmet**, the block is not signed off on this item |
 | Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays at SS, TT and FF | 4.33 | met |
-| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | not yet read (own check of the release run, running at this commit) | 0.442 mW (1.43%) | open until read |
-| Standard-cell power of one loaded turn, mode A | at most 31.61 mW, release 1.0's | not yet read (own check of the release run, running at this commit) | 30.84 mW | open until read |
+| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | **0.573 mW** (1.83%) | 0.442 mW (1.43%) | **unmet**, the block is not signed off on this item |
+| Standard-cell power of one loaded turn, mode A | at most 31.61 mW, release 1.0's | 31.26 mW | 30.84 mW | met |
 | Round length, every testbench run | under 36,000 core cycles | 34,346 (workload, A), 35,864 longest | 34,346, 35,864 | met |
 | Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +35.8 / +262.5 / +438.5 ps | +27.1 / +238.1 / +493.5 ps | met |
 | Hold at SS and FF, every mode | slack at least 0 | +9.8 ps worst, at FF | +11.5 ps | met |
-| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | not yet read (own check of the release run, running at this commit) | +21.8 ps, none of 12,201 under | open until read |
+| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | +22.3 ps worst, none of 12,201 under | +21.8 ps, none of 12,201 under | met |
 | Insertion delay, core / sample roots | 350 ps | 331 / 284 ps | 312 / 258 ps | met, 19.4 ps later at the core root than 1.2 |
 | Insertion delay, clk_cfg / cfg_clk port | 420 ps | 392 / 415 ps | 373 / 395 ps | met, 19.9 ps later at the port than 1.2 |
 | Skew, core / sample / clk_cfg | 80 ps | 29 / 23 / 3 ps | 38 / 21 / 18 ps | met |
 | Static IR drop per rail | 2% | 0.86% (VDD), 0.81% (VSS) (estimate, macro powers as specified) | 0.87%, 0.82% | met |
 | Die area | at most 26,276 um2 | 26,161 um2 | 26,161 um2 | met |
-| SLVT share | at most 28% of cells | not yet read (own check of the release run, running at this commit) | 4.4% | met |
+| SLVT share | at most 28% of cells | 4.4% | 4.4% | met |
 | Spare cells | about 1%, control registers within reach, flops clocked | 520 cells in 40 groups, 40 flops clocked from root gates or ungated roots | 546 cells in 42 groups | met |
 | Strobe to first sample written | at most 5 sample cycles | 5 | 5 | met |
 | Signal routing | up to M7 | M7 | M7 | met |
@@ -52,13 +52,17 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
   and the core root within 1.15 ps, against 7.6 and 6.4 ps in 1.2. The locked testbench passes unchanged.
 - Rate switch: no switch pulse is shorter than the steady one with no margin, and in test mode every root edge
   follows the same edge of `clk_scan` (`make check-rate-sweep`, with its plain-mux and polarity bad inputs).
-- Everything that release 1.2 closed stays closed on the 1.3 layout: clock gates, idle power, scan connections made by
-  the flow, spares with clocked flops, every own check of 1.2 (`tests/README.rst`).
+- Release 1.2's other targets hold on the 1.3 layout: clock gates, scan connections made by the flow (+22.3 ps at
+  FF, none under +20 ps), spares with clocked flops, SLVT, insertion within its limits. Idle power does not (below).
 - CI: `.ci/run` passed in a fresh clone of `36593f2` with an empty HOME and CI=true (5 steps, 660 s). Its function
   step reports the mutant bar as open, as listed in `signoff/pending`.
 
 ## Open or weak
 
+- Idle power is unmet: 0.573 mW in mode A against 0.50 mW (1.2: 0.442 mW). The `clk_cfg` tree grew by 46.5 uW, since
+  the tree builder balances its now earlier root with more buffers, the sample root's branch by 54.4 uW, and the
+  clock muxes by 26.9 uW, where the tree builder's first buffer behind each clock pin stays because the root cells
+  are held against change (`runs/run13_release_1_3.rst`). The loaded turn, 31.26 mW, is within its bar.
 - The mutant bar is missed by one: the testbench catches 25 of 30 mutants of the main draw against 26. The survivor
   new to 1.3 is the `clk_cfg` divider register never reset, which only moves `clk_cfg` by one core cycle, and the
   locked testbench times its bus against `cfg_clk` itself. The own four-state check catches it (`tb/README.rst`).
