@@ -49,3 +49,41 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module NAND2xp5_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = !(A && B);
+
+endmodule
+
+module NAND2x1p5_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = !(A && B);
+
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
+
+module INVx3_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
