@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something. ``signoff.csv`` holds the main figures of the current release, written
-by the sign-off command's ``--record`` option: release 1.3 (run 13) from commit RECORDCOMMIT on, and the figures of
+by the sign-off command's ``--record`` option: release 1.3 (run 13) from commit 990094d on, and the figures of
 earlier releases in the file at their commits. The rate-switch record (``rate_switch.rst``) covers the layouts of run
 13 and run 11. The idle power and hand-off views of release 1.0 have records of their own (``idle_power.rst``,
 ``handoff_views.rst``) on the layout of run 04, and the records of runs 11 and 13 give the idle power of 1.2 and 1.3.
@@ -159,12 +159,12 @@ Slack is at the slow corner, hold at the worst corner, both in ns.
      - 9,234
      - run12_duty_measurement.rst
    * - 13
-     - release 1.3, new root paths from the RTL: a fresh clone of ``RUN13COMMIT`` built the layout; a ``--record``
-       sign-off run on it wrote the record (``RECORDCOMMIT``), then ``make signoff`` on the same layout RUN13RESULT
-     - RUN13WNS
+     - release 1.3, new root paths from the RTL: a fresh clone of ``fb705b4`` built the layout; a ``--record``
+       sign-off run on it wrote the record (``990094d``), then ``make signoff`` on the same layout (at ``990094d``) passed 29 sign-off checks and failed the mutant bar (25 of 30); own checks failed on idle power and one mutant proof, the pulse limit open
+     - +0.036
      - 0
-     - RUN13HOLD
+     - +0.010
      - 0
      - 0
-     - RUN13AREA
+     - 9,261
      - run13_release_1_3.rst

@@ -4,9 +4,15 @@ Run 13: release 1.3
 Run 13 built release 1.3 from a fresh clone of commit ``fb705b4`` placed beside the project checkout, so that the
 sign-off command compared the locked copy, with ``build/`` as an empty link. It took two sign-off runs on the same
 layout, because the sign-off command compares a release run with ``runs/signoff.csv`` and takes ``--record`` only in
-a run of its own: first ``signoff run --record`` wrote the record (commit RECORD_COMMIT), and then, after the clone had
-pulled that commit and the documents, one ``make signoff`` rebuilt nothing, signed the layout off with ``--release``
-and ran every own check. SIGNOFF_RESULT
+a run of its own: first ``signoff run --record`` wrote the record (commit ``990094d``), and then, after the clone had
+pulled that commit and the documents, one ``make signoff`` rebuilt nothing, ran the sign-off with ``--release`` and
+every own check (73 min). Its sign-off passed 29 checks, the record among them, and failed the mutant bar (25 of 30
+against 26). Its own checks failed on idle power and on one mutant proof whose cell models lacked the new divider
+cells (mended in ``c29da8d``, after which ``make prove-mutants`` passed in the working tree), with the pulse limit
+open. Release 1.3 is therefore not signed off::
+
+   SIGNOFF FAIL copepodin_cal (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+   signoff: failed: sign-off own-checks prove-mutants, open: check-pulse-limit
 
 Cause and fix
 -------------

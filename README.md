@@ -41,10 +41,12 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
 
 ## Closed
 
-- Sign-off: the `--record` run on the layout of `fb705b4` from a fresh clone placed beside the checkout passed 28
-  checks, the locked copy compared, and failed only the mutant bar (25 of 30 against 26). With that and the pulse
-  limit open, release 1.3 is not signed off by the sign-off command. The `make signoff` release run on the same layout
-  was running at this commit.
+- Sign-off: on the layout of `fb705b4` from a fresh clone placed beside the checkout, the `--record` run passed 28
+  checks and wrote `runs/signoff.csv`, and then one `make signoff` on the same layout (commit `990094d`, run 13, 73 min)
+  passed 29 checks with the locked copy compared and the record matched, and failed the mutant bar alone (25 of 30
+  against 26). Its own checks ended `signoff: failed: sign-off own-checks prove-mutants, open: check-pulse-limit`:
+  idle power missed its bar (below), and one of the three mutant proofs could not elaborate the new divider cells,
+  which commit `c29da8d` mended (`make prove-mutants` then passed in the working tree). Release 1.3 is not signed off.
 - Root paths: the scan clock passes a `NAND2` with `test_mode` before each test mux, so the pulses no longer depend on
   it (the same with `clk_scan` running, held low and held high), and every register still takes its rising edge in
   `scan_shift`. Each root passes an `OAI21x1` and a `NAND2x1p5` test mux after its ICG cells, and the divider two
@@ -55,7 +57,8 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
 - Release 1.2's other targets hold on the 1.3 layout: clock gates, scan connections made by the flow (+22.3 ps at
   FF, none under +20 ps), spares with clocked flops, SLVT, insertion within its limits. Idle power does not (below).
 - CI: `.ci/run` passed in a fresh clone of `36593f2` with an empty HOME and CI=true (5 steps, 660 s). Its function
-  step reports the mutant bar as open, as listed in `signoff/pending`.
+  step reports the mutant bar as open, as listed in `signoff/pending`. The commits after it change documents,
+  `signoff/pending` and the proof cell models, which CI does not run.
 
 ## Open or weak
 
@@ -95,7 +98,7 @@ flow is deterministic for a given thread count, so the layout and the figures re
 
 | Release | Commit | Commands |
 |---|---|---|
-| 1.3 | `fb705b4` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
+| 1.3 | `c29da8d` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 | 1.2 | `13ca06b` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 | 1.1 (ECO on 1.0) | `345837a` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff eco-handoff` |
 | 1.0 | `2134f7e` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
