@@ -79,6 +79,11 @@ module cal_corr_ctrl #(
   localparam logic [3:0] WAKE_CYCLES = 4'd7;
   localparam logic [3:0] HOLD_CYCLES = 4'd8;
 
+  // A sample reset in a round waits this many cycles, and one more, for an abort that the scheduler decided before
+  // it. The scheduler sends that abort at its first edge in the reset, and the abort synchronizer can see it up to
+  // one sample cycle and two core cycles after the reset synchronizer, which is five core cycles in mode B.
+  localparam logic [3:0] REPORT_WAIT = 4'd7;
+
   // ---------------------------------------------------------------------------
   // Always-on part on clk
   // ---------------------------------------------------------------------------
@@ -95,6 +100,7 @@ module cal_corr_ctrl #(
   logic [3:0] wake_count;
   logic       go;
   logic       stop;
+  logic       reset_wait;
   logic       startable;
   logic       correlation_done;
 
@@ -166,6 +172,7 @@ module cal_corr_ctrl #(
       state         <= STATE_IDLE;
       start_pending <= 1'b0;
       wake_count    <= '0;
+      reset_wait    <= 1'b0;
       go            <= 1'b0;
       stop          <= 1'b0;
       round_start   <= 1'b0;
@@ -211,17 +218,24 @@ module cal_corr_ctrl #(
             state        <= STATE_IDLE;
             stop         <= 1'b1;
             round_abort  <= 1'b1;
+            reset_wait   <= 1'b0;
             abort_toggle <= ~abort_toggle;
             abort_cause  <= {1'b0, sched_abort_cause};
             if (sched_abort_cause[0]) begin
               late_panels <= sched_late_panels;
             end
-          end else if (!smp_reset_sync_n) begin
+          end else if (reset_wait && wake_count == 4'd0) begin
             state        <= STATE_IDLE;
             stop         <= 1'b1;
             round_abort  <= 1'b1;
+            reset_wait   <= 1'b0;
             abort_toggle <= ~abort_toggle;
             abort_cause  <= 3'b100;
+          end else if (reset_wait) begin
+            wake_count <= wake_count - 4'd1;
+          end else if (!smp_reset_sync_n) begin
+            reset_wait <= 1'b1;
+            wake_count <= REPORT_WAIT;
           end else if (correlation_done) begin
             state <= STATE_TAIL;
           end

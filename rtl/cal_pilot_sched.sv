@@ -244,22 +244,23 @@ module cal_pilot_sched (
   end
 
   // Report an abort once the writes have drained
-  // These registers see only rst_n, so a sample reset makes no abort event.
+  // These registers see only rst_top_n. A sample reset in the drain sends the decided abort at once, since the
+  // round state is cleared at the same edge, and a sample reset at any other time makes no abort event.
   always_ff @(posedge clk_round) begin
     if (!rst_top_n) begin
       abort_toggle <= 1'b0;
       abort_cause <= '0;
       late_panels <= '0;
-    end else if (rst_n) begin
-      if (late_release) begin
+    end else begin
+      if (rst_n && late_release) begin
         abort_cause <= CAUSE_LATE_RELEASE;
         late_panels <= '0;
       end
-      if (timed_out) begin
+      if (rst_n && timed_out) begin
         abort_cause <= CAUSE_TIMEOUT;
         late_panels <= window_next;
       end
-      if (state == DRAIN && drain_count == DRAIN_CYCLES) begin
+      if (state == DRAIN && (drain_count == DRAIN_CYCLES || !rst_n)) begin
         abort_toggle <= !abort_toggle;
       end
     end
