@@ -181,13 +181,15 @@ proc in_macro {x y margin} {
 }
 
 # Area of one group, and half its extent as the cells are set out below (four to a row)
+# The extent takes one more row and cell step on each side, because legalizing can move a cell that far and the
+# clearance from the clock sources must still hold after it.
 set group_area 0.0
 foreach {label cell copies} $spare_mix {
   set master [$db findMaster $cell$spare_vt]
   set group_area [expr {$group_area + $copies * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set group_half_width [expr {2.0 * $spare_cell_step + 1.0}]
-set group_half_height [expr {2.0 * $row_height}]
+set group_half_width [expr {3.0 * $spare_cell_step + 1.0}]
+set group_half_height [expr {3.0 * $row_height}]
 
 # The nearest bin whose free room, with that of the bins beside it, holds twice a group, clear of the clock
 # sources. The group's area is then taken from it.
