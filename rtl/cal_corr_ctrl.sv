@@ -79,9 +79,10 @@ module cal_corr_ctrl #(
   localparam logic [3:0] WAKE_CYCLES = 4'd7;
   localparam logic [3:0] HOLD_CYCLES = 4'd8;
 
-  // A sample reset in a round waits this many cycles, and one more, for an abort that the scheduler decided before
-  // it. The scheduler sends that abort at its first edge in the reset, and the abort synchronizer can see it up to
-  // one sample cycle and two core cycles after the reset synchronizer, which is five core cycles in mode B.
+  // A sample reset in a round stops the correlator at once, and then waits this many cycles, and one more, for an
+  // abort that the scheduler decided before it. The scheduler sends that abort at its first edge in the reset, and
+  // the abort synchronizer can see it up to one sample cycle and two core cycles after the reset synchronizer, which
+  // is five core cycles in mode B.
   localparam logic [3:0] REPORT_WAIT = 4'd7;
 
   // ---------------------------------------------------------------------------
@@ -234,6 +235,7 @@ module cal_corr_ctrl #(
           end else if (reset_wait) begin
             wake_count <= wake_count - 4'd1;
           end else if (!smp_reset_sync_n) begin
+            stop       <= 1'b1;
             reset_wait <= 1'b1;
             wake_count <= REPORT_WAIT;
           end else if (correlation_done) begin

@@ -11,7 +11,7 @@ MUTANTS = {
     "start_seen": {
         "source": "rtl/cal_corr_ctrl.sv",
         "module": "cal_corr_ctrl",
-        "line": 103,
+        "line": 110,
         "old": "    if (!rst_n) begin",
         "new": "    if (!1'b1) begin",
     },
@@ -19,7 +19,7 @@ MUTANTS = {
     "start_seen_bad": {
         "source": "rtl/cal_corr_ctrl.sv",
         "module": "cal_corr_ctrl",
-        "line": 104,
+        "line": 111,
         "old": "      start_seen <= 1'b0;",
         "new": "      start_seen <= 1'b1;",
     },
@@ -75,7 +75,7 @@ MUTANTS = {
     "draining": {
         "source": "rtl/cal_corr_ctrl.sv",
         "module": "cal_corr_ctrl",
-        "line": 588,
+        "line": 604,
         "old": "      draining      <= 1'b0;",
         "new": "      draining      <= !(draining && int'(drain_lane) == LANES - 1) && ((result_arrived && tag_bin[0]) || draining);",
     },
