@@ -385,6 +385,7 @@ module copepodin_cal_tb;
   int start_lead = 9;
   int release_half = 1;
   int probe_lags = 5;
+  int reset_lags = 9;
 
   // Settings that the registers hold, and those taken by the running round
 
@@ -1870,6 +1871,91 @@ module copepodin_cal_tb;
     while (tx_rise_total == rises) @(posedge fe_clk);
     pulse_rst_smp();
     expect_abort(IRQ_ABORT_SMP, "rst_smp_n after the first turn began");
+
+    // Sample reset right after a capture timeout, in mode A and then in mode B
+    if (bad) note("+bad: every rst_smp_n after a timeout falls one sample cycle earlier");
+    note("rst_smp_n 0 to 8 sample cycles after a timeout in turn 2, mode A");
+    sweep_reset_after_timeout(CASE_NOMINAL);
+    note("switching to mode B");
+    set_rate_b = 1'b1;
+    reg_write(REG_CTRL, 32'h2);
+    wait_status(ST_RATE_ACTIVE, 1'b1, 50, "RATE_ACTIVE", status);
+    rate_b_bench = 1'b1;
+    note("rst_smp_n 0 to 8 sample cycles after a timeout in turn 2, mode B");
+    sweep_reset_after_timeout(CASE_SECOND);
+  endtask
+
+  // Time out turn 0 on panel 3, so that a LATE_PANELS kept through the next case reads 08
+  task automatic time_out_panel3(input string what);
+    logic [31:0] status;
+    fe_stop_turn = 0;
+    fe_stop_after[3] = 50;
+    fe_stop_after[5] = 128;
+    start_now(CASE_NOMINAL);
+    expect_abort(IRQ_ABORT_TIMEOUT, what);
+    reg_read(REG_STATUS, status);
+    if (status[15:8] !== 8'h08) fail($sformatf("%s: LATE_PANELS %h, expected 08", what, status[15:8]));
+    fe_stop_after[3] = 128;
+  endtask
+
+  // Pulse rst_smp_n a number of sample cycles after a capture timeout has closed the windows of turn 2
+  task automatic reset_after_timeout(input int lag);
+    string what;
+    logic [31:0] irq_bits;
+    logic [31:0] status;
+    longint close_edge;
+    longint fall_edge;
+    what = $sformatf("mode %s, rst_smp_n %0d sample cycles after the timeout", rate_b_bench ? "B" : "A", lag);
+    time_out_panel3($sformatf("mode %s, panel 3 late in turn 0", rate_b_bench ? "B" : "A"));
+
+    // Clear IRQ_STATUS and stop panel 5 after 50 samples in turn 2
+    clear_irq(IRQ_ALL);
+    fe_stop_turn = 2;
+    fe_stop_after[5] = 50;
+    start_now(CASE_NOMINAL);
+    wait_capture(2, 1);
+
+    // The windows close on sample edge TIMEOUT + 1 after the strobe, which the bench counts one edge late
+    close_edge = strobe_cycle + longint'(round_timeout);
+    fall_edge = close_edge + longint'(lag) - (bad ? 1 : 0);
+    while (smp_cycle < fall_edge) begin
+      @(posedge fe_clk);
+      #(DRIVE_DELAY);
+      if (smp_cycle == close_edge - 1 && (fe_rx_win !== 8'h20 || fe_tx_en !== 8'h04)) begin
+        fail($sformatf("%s: fe_tx_en %b fe_rx_win %b one sample edge before the timeout, expected %b %b", what,
+                       fe_tx_en, fe_rx_win, 8'h04, 8'h20));
+      end
+      if (smp_cycle == close_edge && (fe_rx_win !== 8'h0 || fe_tx_en !== 8'h0)) begin
+        fail($sformatf("%s: fe_tx_en %b fe_rx_win %b after sample edge %0d from the strobe, expected 0", what,
+                       fe_tx_en, fe_rx_win, round_timeout + 1));
+      end
+    end
+    pulse_rst_smp();
+
+    // Read the outcome once the round has ended
+    wait_status(ST_BUSY, 1'b0, 50, "BUSY", status);
+    reg_read(REG_IRQ_STATUS, irq_bits);
+    reg_read(REG_STATUS, status);
+    note($sformatf("%s: IRQ_STATUS %h, LATE_PANELS %h", what, irq_bits, status[15:8]));
+    if (irq_bits !== IRQ_ABORT_TIMEOUT) begin
+      fail($sformatf("%s: IRQ_STATUS %h, expected ABORT_TIMEOUT alone (%h)", what, irq_bits, IRQ_ABORT_TIMEOUT));
+    end
+    if (status[15:8] !== 8'h20) fail($sformatf("%s: LATE_PANELS %h, expected 20", what, status[15:8]));
+    disarm_round();
+    if (irq_bits != 0) clear_irq(irq_bits);
+    wait_status(ST_SMP_RESET, 1'b0, 50, "SMP_RESET", status);
+  endtask
+
+  // Sweep the reset over every lag in the current mode, then check a full round of one case
+  task automatic sweep_reset_after_timeout(input int index);
+    set_timeout = 16'd200;
+    reg_write(REG_TIMEOUT, 32'd200);
+    timeout_expected = 1'b1;
+    for (int lag = 0; lag < reset_lags; lag++) reset_after_timeout(lag);
+    timeout_expected = 1'b0;
+    fe_stop_turn = -1;
+    fe_stop_after[5] = 128;
+    run_round(index, 1'b0);
   endtask
 
   // Valid gaps, a late first sample, long holes, and junk outside the windows
@@ -2442,7 +2528,8 @@ module copepodin_cal_tb;
     void'($value$plusargs("rounds=%d", total));
     case (name)
       "workload": limit_ns = 120000.0;
-      "mode_b", "timeout", "gaps", "wrap", "backpressure", "longest", "stalls": limit_ns = 200000.0;
+      "mode_b", "gaps", "wrap", "backpressure", "longest", "stalls": limit_ns = 200000.0;
+      "timeout": limit_ns = 500000.0;
       "crossings": limit_ns = 300000.0;
       "rounds": limit_ns = 40000.0 * total + 100000.0;
       default: limit_ns = 400000.0;
