@@ -18,8 +18,7 @@ module tb_drain_reset;
   localparam int LANES = 4;
 
   // Core cycles from rst_smp_n falling to the correlator's stop, and the leads swept across a drain
-  // The correlator waits 8 core cycles for an abort that the scheduler may still send before it stops on a sample reset
-  localparam int ABORT_REACH = 12;
+  localparam int ABORT_REACH = 4;
   localparam int ABORT_LEADS = 6;
 
   localparam logic [11:0] ADDR_CTRL   = 12'h000;
