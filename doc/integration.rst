@@ -139,6 +139,12 @@ finish a switch.
 
 Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. The constraints views hold these values.
 
+``clk_cfg`` comes from a divider on the core root, so in a simulation without delays a ``clk_cfg`` register takes a
+core register's change at the ``clk_cfg`` edge that comes with the core edge making it. In the layout, timed with
+the clock tree, it takes the change at the next ``clk_cfg`` edge, one ``clk_cfg`` cycle later. A latency from the
+core to the configuration registers can therefore read one ``clk_cfg`` cycle shorter in such a simulation, at every
+other phase of the core edge.
+
 ``cfg_clk`` is ``clk_cfg`` forwarded to the north edge, and you time the AXI4-Lite port and ``cfg_irq`` against it.
 The following insertion delays were measured by the project's clock-tree check on the layout of run 13 at the slow
 corner with the layout's extracted parasitics.
@@ -227,8 +233,11 @@ port controls them. Every gate is open while its domain is in reset and while ``
 The register counts are those of the project's idle-power check. Between rounds only the ungated parts run: the core
 root's always-on branch with the gates' enable logic and the event handshakes, the ``clk_cfg`` divider with the
 AXI4-Lite handshake flops and the flops that core events set, the scheduler's synchronizers on the sample root, and
-the clock muxes with the reset synchronizers. ``cfg_clk`` therefore runs at all times. The AXI4-Lite port can be used
-at any time, because its leaf gates open in the cycle in which a channel takes a transfer.
+the clock muxes with the reset synchronizers. ``cfg_clk`` therefore runs between rounds. It is held low for the whole
+of ``rst_n``, because the divider is cleared asynchronously, so a high phase ends at once when ``rst_n`` asserts, and
+it pauses for a few cycles during a rate switch. Reset the logic that you clock with ``cfg_clk`` with ``rst_n``. The
+AXI4-Lite port can be used whenever ``cfg_clk`` runs, because its leaf gates open in the cycle in which a channel
+takes a transfer.
 
 The gates change nothing that you see at the ports. The project's gate transparency check compared every output, and
 every register behind a gate that holds state, with a copy whose gates are held open, in every root cycle after the
@@ -428,12 +437,12 @@ Spare cells
 -----------
 
 The layout of run 13 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
-``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one
-scan flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to the
-group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input from
-the tie net and wire it to the fix in metal. Each spare flop is already on a clock tree: the clock of the unit that it
-stands over, from that unit's root gate or ungated root, never from a leaf gate, so a status bit made with it is
-clocked whenever its unit runs. The spare flops are on no scan chain. Every register of the pilot scheduler, the
+``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one scan
+flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to
+the group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input
+from the tie net and wire it to the fix in metal. Each spare flop is already on a clock tree: the clock of the unit
+that it stands over, from that unit's root gate or ungated root, never from a leaf gate, so a status bit made with it
+is clocked whenever its unit runs. The spare flops are on no scan chain. Every register of the pilot scheduler, the
 configuration registers, the correlator control and the coefficient stream lies within 15 um (Manhattan) of a group.
 The table gives each group's centre and each spare flop's clock.
 

@@ -205,8 +205,9 @@ word from being read while its second half is written. After the turn, every bas
 128.
 
 The release event is sent at the start of bin 15 of the last pass of turns 0 to 6. The prepare event is sent
-ceil((G - 2) x r) core cycles before it, with r = 9/4 in mode A and 3 in mode B, so that both events reach the sample
-domain about two sample cycles apart. G is at most 255, so the prepare always falls after the turn's captures.
+ceil((G - 2) x r) core cycles before it, with r = 9/4 in mode A and 3 in mode B, so that the two events reach the
+sample domain G - 2 sample cycles apart and the release arrives about two sample cycles before the strobe. G is at
+most 255, so the prepare always falls after the turn's captures.
 
 After every odd bin, each active lane puts one 128-bit word into the write queue, which drains into the response
 memories within ``LANES`` cycles. At the end of each turn, once the queue is empty, the correlator signals the turn to
@@ -237,18 +238,23 @@ accepted ``GUARD`` and ``TURNAROUND``.
 
 The margin against 36,000 is about 1,650 cycles in mode A and 820 in mode B. Only the guard of turn 0 adds to the
 round, because the guards of later turns run during the last pass of the turn before, and a turnaround only places
-``fe_tx_en`` inside its guard. The largest ``GUARD`` of 255 sample cycles adds 223 x r core cycles to turn 0, about 502
-in mode A and 669 in mode B, so the round stays under 36,000 in both modes. The testbench run ``longest`` measures
+``fe_tx_en`` inside its guard. The largest ``GUARD`` of 255 sample cycles adds 223 x r core cycles to turn 0, about
+502 in mode A and 669 in mode B, so the round stays under 36,000 in both modes. The testbench run ``longest`` measures
 34,844 core cycles in mode A and 35,864 in mode B at ``GUARD`` 255 with every ``TURNAROUND`` 255.
 
 Aborts
 ~~~~~~
 
-The sample domain aborts a round on a capture timeout or a late release, closes every window, waits until the last
-write has left its pipeline, and then sends the abort event with its cause and ``LATE_PANELS``. The correlator stops,
-tells the solver, and takes the synchronized write counts as its new bases before it accepts a start. A sample reset
-aborts a round in the same way, seen by the core through a synchronizer of ``rst_smp_n``. The bases are reloaded once
-the reset has ended.
+The sample domain aborts a round on a capture timeout or a late release, closes every window, waits five sample
+cycles until the last write has left its pipeline, and then sends the abort event with its cause and
+``LATE_PANELS``. A sample reset within those five cycles sends the event at once, at its first sample edge. The
+correlator stops, tells the solver, and takes the synchronized write counts as its new bases before it accepts a
+start. A sample reset aborts a round in the same way, seen by the core through a synchronizer of ``rst_smp_n``. The
+correlator then stops at once and waits 8 core cycles for an abort event that the sample domain decided before the
+reset. Such an event gives the abort its cause and ``LATE_PANELS``, and without one the round ends with
+``ABORT_SMP_RESET``. The wait covers one sample cycle for the event to be sent and two core cycles more for its
+synchronizer, five core cycles in mode B, so it relies on the sample clock running during the reset. The bases are
+reloaded once the reset has ended.
 
 Clocks and resets
 -----------------
@@ -269,7 +275,8 @@ Clocks and resets
      - 2,034.51, 4,069.01
      - all
    * - ``clk_cfg``
-     - divide-by-2 of the ungated core root, on a buffer after the divider register
+     - divide-by-2 of the ungated core root, at the output of the divider's test mux
+       (``u_clocks.u_divider.u_test_mux/Y``)
      - 1,808.45 / 2,712.67
      - func
    * - ``cfg_clk``
@@ -290,8 +297,8 @@ cancel. In a root mux an ``OAI21x1`` combines the two gated sources and blocks t
 (the test mux) adds the scan clock. In the divider an inverter after the register and two ``NAND2x1p5`` do the
 same. The scan clock reaches each test mux through a ``NAND2xp5`` with ``test_mode``, so it has two inversions
 too, keeps its rising edge at every register, and leaves the test mux's scan input high in the functional modes.
-The flow takes these cells in SLVT and holds them against resizing. The ``cfg_clk`` port is driven through two
-inverters, a small one at the port.
+The flow takes these cells in SLVT and holds them against resizing. The ``cfg_clk`` port is driven through an
+``INVx2`` and then an ``INVx3`` at the port.
 
 Each glitch-free mux (``cal_clock_mux``) selects one of two sources. Its select is synchronized into each source with
 two flops, and each side enables its clock only after the other side has stopped. The mux flops reset

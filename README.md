@@ -88,8 +88,8 @@ clone, unless the row names another source. Release 1.2's figures are from run 1
 - The transparency check judges the 436 pipeline registers behind the gates, which load new data at every edge,
   through the state and outputs that they feed, not in every cycle; two arrays of them are named in the check.
 - The own scan-hold check times in the layout tool, which is pessimistic at some solver registers.
-- In a simulation without delays, configuration registers see core registers one core cycle early, because
-  `clk_cfg` comes from a divider on the core clock (integration notes).
+- In a simulation without delays, configuration registers can see a core register's change one `clk_cfg` cycle
+  earlier than the layout does, because `clk_cfg` comes from a divider on the core clock (integration notes).
 
 ## Rebuilding a release
 
