@@ -782,6 +782,56 @@ module copepodin_cal_tb;
     end
   end
 
+  // cfg_clk held low during rst_n
+
+  int cfg_reset_count = 0;
+  int cfg_reset_low_edges = 0;
+  longint cfg_reset_checked = 0;
+  longint cfg_reset_high = 0;
+  bit cfg_reset_rise_seen = 1'b0;
+  bit cfg_reset_high_seen = 1'b0;
+
+  // Report each kind of failure once per reset, so that a divider that runs through the reset still lets the run end
+  always @(negedge rst_n) begin
+    cfg_reset_count++;
+    cfg_reset_rise_seen = 1'b0;
+    cfg_reset_high_seen = 1'b0;
+  end
+
+  // Skip a rise in the time step of the fall, which comes from the core edge before it. The time of the fall is
+  // written before rst_n falls, and rst_n is high from time 0, so nothing is judged before the first reset.
+  always @(posedge cfg_clk) begin : cfg_reset_rise
+    if (rst_n === 1'b0 && $realtime > block_reset_fall_time && !cfg_reset_rise_seen) begin
+      cfg_reset_rise_seen = 1'b1;
+      fail("cfg_clk rose during rst_n, expected it held low until rst_n rises");
+    end
+  end
+
+  // Count the core edges that see rst_n low, and judge from the third on, when the reset has lasted two core cycles
+  always @(negedge clk_pll_a) begin : cfg_reset_level
+    if (rst_n !== 1'b0) begin
+      cfg_reset_low_edges = 0;
+    end else begin
+      cfg_reset_low_edges++;
+      if (cfg_reset_low_edges >= 3) begin
+        cfg_reset_checked++;
+        if (cfg_clk !== 1'b0) begin
+          cfg_reset_high++;
+          if (!cfg_reset_high_seen) begin
+            fail($sformatf("cfg_clk %b at core edge %0d of rst_n, expected 0", cfg_clk, cfg_reset_low_edges));
+          end
+          cfg_reset_high_seen = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic report_cfg_reset();
+    note($sformatf("cfg_clk during rst_n: %0d core edges checked in %0d resets, %0d of them high", cfg_reset_checked,
+                   cfg_reset_count, cfg_reset_high));
+    if (cfg_reset_checked == 0) fail("cfg_clk was never checked during rst_n");
+  endtask
+
   // AXI4-Lite monitor
 
   bit aw_pending = 1'b0;
@@ -2435,6 +2485,7 @@ module copepodin_cal_tb;
     endcase
     wait (test_done);
     repeat (20) @(posedge cfg_clk);
+    report_cfg_reset();
 
     // Repeat the longest round last, because the sign-off takes the last figure of each run
     if (longest_round > 0) begin
