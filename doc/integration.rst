@@ -2,12 +2,12 @@ Integration notes
 =================
 
 ``copepodin_cal`` is the over-the-air coupling calibration engine, delivered as one flat hard macro in ASAP7. You
-can place, power, time and test it from the views below without reading the RTL. This page describes release 1.3,
-a new layout whose clock roots pass two inverting stages each and whose test muxes see the scan clock only in test
-mode. The clock insertion delays and the rate-switch figures below come from run 13, the layout of commit fb705b4
-built from a fresh clone (record Run 13: release 1.3), and the committed views are those of run 13. The other
-figures on this page come from run 11 (release 1.2, record Run 11: release 1.2) and were not measured again on the
-1.3 layout, unless a row names run 13.
+can place, power, time and test it from the views below without reading the RTL. This page describes release 1.4,
+a new layout of release 1.3 whose clock roots pass two inverting stages each and whose test muxes see the scan clock
+only in test mode. The IR drop, power, clock insertion delays, rate-switch figures and spare cells below come from
+run 14, the layout of commit 6c26c50 built from a fresh clone (record Run 14: release 1.4), and the committed views
+are those of run 14. The other figures on this page come from run 11 (release 1.2, record Run 11: release 1.2) and
+were not measured again, unless a row names run 14.
 
 Views
 -----
@@ -82,10 +82,10 @@ Power
 The supply pins are ``VDD`` and ``VSS``, twelve vertical M9 straps each, 1.6 um wide at a 10.8 um pitch, running from
 y = 2.151 to 194.949 um. Connect your grid to every strap from M9 or above.
 
-The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 11 measured 6.06 mV on
-``VDD`` (0.87%) and 5.77 mV on ``VSS`` (0.82%) in mode A with ideal supplies at the M9 straps. Your chip grid's
+The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 14 measured 6.04 mV on
+``VDD`` (0.86%) and 5.65 mV on ``VSS`` (0.81%) in mode A with ideal supplies at the M9 straps. Your chip grid's
 drop to those straps adds to these figures, so the chip level has about 1.1% per rail left for its own grid. The
-block drew 88.67 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
+block drew 88.73 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
 
 Between rounds the clock gates hold most of the block still (section Clock gates). The project's idle-power check
 measured 0.442 mW of standard-cell power idle in mode A at TT, 1.43% of the 30.84 mW that the standard cells draw in
@@ -146,7 +146,7 @@ core to the configuration registers can therefore read one ``clk_cfg`` cycle sho
 other phase of the core edge.
 
 ``cfg_clk`` is ``clk_cfg`` forwarded to the north edge, and you time the AXI4-Lite port and ``cfg_irq`` against it.
-The following insertion delays were measured by the project's clock-tree check on the layout of run 13 at the slow
+The following insertion delays were measured by the project's clock-tree check on the layout of run 14 at the slow
 corner with the layout's extracted parasitics.
 
 .. list-table::
@@ -156,19 +156,19 @@ corner with the layout's extracted parasitics.
      - func_A (ps)
      - func_B (ps)
    * - Core root, latest clock pin (skew)
-     - 331.4 (29.0)
-     - 329.9 (29.0)
+     - 330.8 (31.6)
+     - 331.1 (31.6)
    * - Sample root, latest clock pin (skew)
-     - 284.3 (23.0)
-     - 283.2 (23.0)
+     - 273.6 (20.9)
+     - 274.3 (20.9)
    * - ``clk_cfg`` registers, latest (skew)
-     - 392.2 (2.5)
-     - 390.7 (2.5)
+     - 387.9 (4.8)
+     - 388.3 (4.8)
    * - ``cfg_clk`` at the port
-     - 414.9
-     - 413.4
+     - 401.6
+     - 401.9
 
-The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 24.1 ps after
+The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 14.9 ps after
 the mean arrival at the ``clk_cfg`` registers in both modes. The port budgets of the AXI4-Lite interface already
 count from the port clock, so you need no extra margin for this offset.
 
@@ -334,7 +334,7 @@ cycles during the switch and then runs at the new period. Switch the chip's timi
 The specification limits a switch to six cycles of the slower source and allows no pulse at either root shorter
 than half the faster period (452.112 ps at the core root, 1,017.253 ps at the sample root, and 904.224 ps at
 ``cfg_clk``). The project's rate sweep makes 24 requests in each direction, stepped across a full period of the
-sources, on the RTL, on the routed netlist of run 13 without delays, and on that netlist with the layout's delays at
+sources, on the RTL, on the routed netlist of run 14 without delays, and on that netlist with the layout's delays at
 SS, TT and FF. It gave the following worst figures.
 
 .. list-table::
@@ -347,39 +347,39 @@ SS, TT and FF. It gave the following worst figures.
      - FF
    * - Select to new core root, A to B (cycles of ``clk_pll_b``)
      - 4.33
-     - 4.13
-     - 4.18
-     - 4.22
+     - 4.12
+     - 4.17
+     - 4.21
    * - Select to new core root, B to A (cycles of ``clk_pll_b``)
      - 4.00
-     - 3.79
-     - 3.85
-     - 3.87
+     - 3.80
+     - 3.83
+     - 3.86
    * - Select to new sample root (cycles of ``clk_smp_b``)
      - 3.78
-     - 3.95
+     - 3.94
      - 3.95
      - 3.95
    * - Shortest pulse at the core root (ps)
      - 452.112
-     - 451.115
-     - 450.970
-     - 451.030
+     - 451.321
+     - 451.066
+     - 451.165
    * - Shortest pulse at the sample root (ps)
      - 1,017.253
-     - 1,017.135
-     - 1,016.860
-     - 1,016.728
+     - 1,016.612
+     - 1,016.328
+     - 1,016.353
    * - Shortest pulse at ``cfg_clk`` (ps)
      - 904.224
-     - 897.833
-     - 898.624
-     - 899.654
+     - 897.991
+     - 899.253
+     - 900.494
 
 Without delays no pulse is shorter than the limit. With the layout's delays each point is short of the limit in
 steady mode A, before any switch, because its path passes one edge a little faster than the other while the
-testbench drives the sources at exactly 50% duty. The core root's high phase is up to 1.1 ps short, the sample
-root's up to 0.5 ps, and the low phase of ``cfg_clk`` 6.4 ps at SS. This target is unmet, and the block is not
+testbench drives the sources at exactly 50% duty. The core root's high phase is up to 1.05 ps short, the sample
+root's up to 0.93 ps, and the low phase of ``cfg_clk`` 6.2 ps at SS. This target is unmet, and the block is not
 signed off on it. No switch gives a pulse shorter than the steady one, and in the functional modes the pulses do not
 depend on ``clk_scan``. Your sources' own duty cycle and jitter add to these figures, so allow for the duty cycle of
 ``cfg_clk`` if your logic uses its falling edge. The record Rate switch describes the sweep. Its static timing of
@@ -436,7 +436,7 @@ through every chain on the routed netlist. Capture was not simulated.
 Spare cells
 -----------
 
-The layout of run 13 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
+The layout of run 14 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
 ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one scan
 flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to
 the group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input

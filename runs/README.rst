@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run that decided something. ``signoff.csv`` holds the main figures of the current release, written
-by the sign-off command's ``--record`` option: release 1.3 (run 13) from commit 990094d on, and the figures of
+by the sign-off command's ``--record`` option: release 1.4 (run 14) from commit 9b5e00a on, and the figures of
 earlier releases in the file at their commits. The rate-switch record (``rate_switch.rst``) covers the layouts of run
-13 and run 11. The idle power and hand-off views of release 1.0 have records of their own (``idle_power.rst``,
-``handoff_views.rst``) on the layout of run 04, and the records of runs 11 and 13 give the idle power of 1.2 and 1.3.
+13 and run 11, and the record of run 14 gives the sweep on its layout. The idle power and hand-off views of release 1.0 have records of their own (``idle_power.rst``,
+``handoff_views.rst``) on the layout of run 04, and the records of runs 11, 13 and 14 give the idle power of 1.2,
+1.3 and 1.4.
 Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
@@ -168,3 +169,14 @@ Slack is at the slow corner, hold at the worst corner, both in ns.
      - 0
      - 9,261
      - run13_release_1_3.rst
+   * - 14
+     - release 1.4, the sample-reset mend: a fresh clone of ``6c26c50`` built the layout; a ``--record`` sign-off run
+       on it wrote the record (``9b5e00a``), then ``make signoff`` on the same layout (at ``0622771``) ended SIGNOFF
+       PASS with 30 checks; own checks failed on idle power, the pulse limit open
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 9,245
+     - run14_release_1_4.rst

@@ -6,7 +6,8 @@ The rate switch moves the core root between ``clk_pll_a`` and ``clk_pll_b`` and 
 switch to complete within six cycles of the slower source and to leave no pulse at either root shorter than half the
 faster period: 452.112 ps at the core root, 1,017.253 ps at the sample root and 904.224 ps at ``cfg_clk``, the core
 root divided by two. This record gives the simulated switch in both directions on the layout of release 1.3 (run 13)
-and of release 1.2 (run 11), and the static timing of the muxes from run 04. Each table names its run.
+and of release 1.2 (run 11), and the static timing of the muxes from run 04. Each table names its run. The sweep on
+the layout of release 1.4 (run 14) is summarized in the record Run 14: release 1.4 and in the integration notes.
 
 How it is run
 -------------

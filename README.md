@@ -5,80 +5,79 @@ antenna panels transmit pilot tones in turn while the other seven capture them. 
 capture to 16 pilot-bin responses, and the solver pairs reciprocal responses, fits each panel's delay, phase and gain
 across the bins and streams 128 correction coefficients to the beamformer. The block, `copepodin_cal`, is one flat
 ASAP7 level at 1,105.92 MHz with 12 SRAM macros, closed in the modes `func_A`, `func_B` and `scan_shift` on one
-layout. Release 1.3, the current one, is a new revision from the RTL of release 1.2's clock roots: the scan clock
-reaches the test muxes only in test mode, and each root passes two inverting stages whose rise and fall errors
-cancel in part. Release 1.2 gated the clocks of everything that holds still between rounds, and 1.3 keeps that. Its
-die is 132.7 x 197.1 um.
+layout. Release 1.4, the current one, is a new layout of release 1.3 with one fault of its RTL mended: a sample
+reset that follows a capture timeout no longer loses the timeout's report. Release 1.3 gave each clock root two
+inverting stages and kept the scan clock off the test muxes outside test mode, and release 1.2 gated the clocks of
+everything that holds still between rounds; 1.4 keeps both. Its die is 132.7 x 197.1 um.
 
-![Layout of release 1.3 (run 13)](runs/run13_layout.png)
+![Layout of release 1.4 (run 14)](runs/run14_layout.png)
 
 ## Targets
 
-Every figure is from run 13 (`runs/run13_release_1_3.rst`), the layout of commit `fb705b4` built from a fresh
-clone, unless the row names another source. Release 1.2's figures are from run 11.
+Every figure is from run 14 (`runs/run14_release_1_4.rst`), the layout of commit `6c26c50` built from a fresh clone
+and signed off at commit `0622771`, unless the row names another source. Release 1.3's figures are from run 13.
 
-| Target | Specification | Release 1.3 | 1.2 | State |
+| Target | Specification | Release 1.4 | 1.3 | State |
 |---|---|---|---|---|
-| Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 0.997, 0.118 and 6.391 ps short at SS (TT 1.142, 0.393, 5.600; FF 1.082, 0.525, 4.570), `make check-pulse-limit` | 6.413, 7.556 and 16.875 ps short at SS (TT 3.483, 3.964, 11.281; FF 2.064, 2.124, 7.769) | **unmet**, the block is not signed off on this item |
-| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist with delays at SS, TT and FF | 4.33 | met |
-| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | **0.573 mW** (1.83%) | 0.442 mW (1.43%) | **unmet**, the block is not signed off on this item |
-| Standard-cell power of one loaded turn, mode A | at most 31.61 mW, release 1.0's | 31.26 mW | 30.84 mW | met |
+| Shortest pulse at the core and sample roots and at the `cfg_clk` port, steady in each mode and through every switch, routed netlist with delays at SS, TT and FF | at least half the faster period (452.112, 1,017.253 and 904.224 ps), no tolerance | 0.791, 0.641 and 6.233 ps short at SS (TT 1.046, 0.925, 4.971; FF 0.947, 0.900, 3.730), `make check-pulse-limit` | 0.997, 0.118 and 6.391 ps short at SS (TT 1.142, 0.393, 5.600; FF 1.082, 0.525, 4.570) | **unmet**, the block is not signed off on this item |
+| Rate switch, both directions | within 6 cycles of the slower source | 4.33 worst over 24 phases, RTL and routed netlist; 4.21 with delays at SS, TT and FF | 4.33 | met |
+| Idle standard-cell power, mode A, TT | at most 0.50 mW (and 15% of full load) | **0.617 mW** (2.00%) | 0.573 mW (1.83%) | **unmet**, the block is not signed off on this item |
+| Standard-cell power of one loaded turn, mode A | at most 31.61 mW, release 1.0's | 30.89 mW | 31.26 mW | met |
+| Capture timeout followed by `rst_smp_n` | `ABORT_TIMEOUT` and `LATE_PANELS` kept | kept at 0 to 8 sample cycles after the close, modes A and B (`+test=timeout`) | lost at 0 to 5 sample cycles | met |
 | Round length, every testbench run | under 36,000 core cycles | 34,346 (workload, A), 35,864 longest | 34,346, 35,864 | met |
-| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +35.8 / +262.5 / +438.5 ps | +27.1 / +238.1 / +493.5 ps | met |
-| Hold at SS and FF, every mode | slack at least 0 | +9.8 ps worst, at FF | +11.5 ps | met |
-| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | +22.3 ps worst, none of 12,201 under | +21.8 ps, none of 12,201 under | met |
-| Insertion delay, core / sample roots | 350 ps | 331 / 284 ps | 312 / 258 ps | met, 19.4 ps later at the core root than 1.2 |
-| Insertion delay, clk_cfg / cfg_clk port | 420 ps | 392 / 415 ps | 373 / 395 ps | met, 19.9 ps later at the port than 1.2 |
-| Skew, core / sample / clk_cfg | 80 ps | 29 / 23 / 3 ps | 38 / 21 / 18 ps | met |
-| Static IR drop per rail | 2% | 0.86% (VDD), 0.81% (VSS) (estimate, macro powers as specified) | 0.87%, 0.82% | met |
+| Setup at SS with OCV, func_A / func_B / scan_shift | slack at least 0 | +32.1 / +246.0 / +455.1 ps | +35.8 / +262.5 / +438.5 ps | met |
+| Hold at SS and FF, every mode | slack at least 0 | +9.0 ps worst, at FF | +9.8 ps | met |
+| Hold of every scan connection at FF, every mode | at least +20 ps, made by the flow | +22.2 ps worst, none of 12,202 under | +22.3 ps, none of 12,201 under | met |
+| Insertion delay, core / sample roots | 350 ps | 331 / 274 ps | 331 / 284 ps | met |
+| Insertion delay, clk_cfg / cfg_clk port | 420 ps | 388 / 402 ps | 392 / 415 ps | met |
+| Skew, core / sample / clk_cfg | 80 ps | 32 / 21 / 5 ps | 29 / 23 / 3 ps | met |
+| Static IR drop per rail | 2% | 0.86% (estimate, macro powers as specified) | 0.86% | met |
 | Die area | at most 26,276 um2 | 26,161 um2 | 26,161 um2 | met |
-| SLVT share | at most 28% of cells | 4.4% | 4.4% | met |
-| Spare cells | about 1%, control registers within reach, flops clocked | 520 cells in 40 groups, 40 flops clocked from root gates or ungated roots | 546 cells in 42 groups | met |
+| SLVT share | at most 28% of cells | 3.9% | 4.4% | met |
+| Spare cells | about 1%, control registers within reach, flops clocked | 520 cells in 40 groups, 40 flops clocked from root gates or ungated roots | 520 cells in 40 groups | met |
 | Strobe to first sample written | at most 5 sample cycles | 5 | 5 | met |
 | Signal routing | up to M7 | M7 | M7 | met |
 | DRC, LVS, routing, crossings, equivalence, gate simulation | clean | clean | clean | met |
-| Coverage, mutants | 90% lines and branches, 26 of 30 / 14 of 20 mutants | 99.0% / 97.8%, **25 of 30** / 17 of 20 | 99.0% / 97.8%, 26 of 30 / 17 of 20 | **unmet** on the main draw, the block is not signed off on this item |
+| Coverage, mutants | 90% lines and branches, 26 of 30 / 14 of 20 mutants | 99.1% / 97.8%, 26 of 30 / 17 of 20 | 99.0% / 97.8%, 25 of 30 / 17 of 20 | met |
 
 ## Closed
 
-- Sign-off: on the layout of `fb705b4` from a fresh clone placed beside the checkout, the `--record` run passed 28
-  checks and wrote `runs/signoff.csv`, and then one `make signoff` on the same layout (commit `990094d`, run 13, 73 min)
-  passed 29 checks with the locked copy compared and the record matched, and failed the mutant bar alone (25 of 30
-  against 26). Its own checks ended `signoff: failed: sign-off own-checks prove-mutants, open: check-pulse-limit`:
-  idle power missed its bar (below), and one of the three mutant proofs could not elaborate the new divider cells,
-  which commit `c29da8d` mended (`make prove-mutants` then passed in the working tree). Release 1.3 is not signed off.
-- Root paths: the scan clock passes a `NAND2` with `test_mode` before each test mux, so the pulses no longer depend on
-  it (the same with `clk_scan` running, held low and held high), and every register still takes its rising edge in
-  `scan_shift`. Each root passes an `OAI21x1` and a `NAND2x1p5` test mux after its ICG cells, and the divider two
-  `NAND2x1p5`, all held in SLVT against resizing. The sample root is within 0.53 ps of the limit at every corner
-  and the core root within 1.15 ps, against 7.6 and 6.4 ps in 1.2. The locked testbench passes unchanged.
-- Rate switch: no switch pulse is shorter than the steady one with no margin, and in test mode every root edge
-  follows the same edge of `clk_scan` (`make check-rate-sweep`, with its plain-mux and polarity bad inputs).
-- Release 1.2's other targets hold on the 1.3 layout: clock gates, scan connections made by the flow (+22.3 ps at
-  FF, none under +20 ps), spares with clocked flops, SLVT, insertion within its limits. Idle power does not (below).
-- CI: `.ci/run` passed in a fresh clone of `36593f2` with an empty HOME and CI=true (5 steps, 660 s). Its function
-  step reports the mutant bar as open, as listed in `signoff/pending`. The commits after it change documents,
-  `signoff/pending` and the proof cell models, which CI does not run.
+- Sign-off: on the layout of `6c26c50` from a fresh clone placed beside the checkout, the `--record` run wrote
+  `runs/signoff.csv`, and then one `make signoff` on the same layout (commit `0622771`, run 14, 71 min) ended
+  `SIGNOFF PASS copepodin_cal: 30 passed` with `--release`, the locked copy compared and the record matched. Its own
+  checks ended `signoff: failed: own-checks, open: check-pulse-limit`, where own-checks failed on idle power alone.
+  Release 1.4 is therefore not signed off: the pulse limit and idle power are unmet, both listed in
+  `signoff/pending`.
+- Sample reset after a capture timeout: the scheduler sends an abort that it has decided at its first edge in a
+  sample reset, and the correlator control stops at once and waits 8 core cycles for it before it ends a round on a
+  sample reset. The `timeout` run sweeps the reset from 0 to 8 sample cycles after the windows close in both modes;
+  on release 1.3's RTL it fails at 0 to 5.
+- Mutant bar: every testbench run checks that `cfg_clk` is held low during `rst_n`, which catches the divider
+  register without its reset, so the main draw is at 26 of 30 again. The row of the mutant bar is gone from
+  `signoff/pending`.
+- Interface: it now gives the status latencies, the exact window and timeout edges, the AXI write edge, when a held
+  start has begun, turn 7's window for a sample reset, and `cfg_clk` during `rst_n` and a rate switch.
+- Release 1.3's root paths, rate switch, clock gates, scan connections made by the flow, spares with clocked flops,
+  SLVT and insertion targets hold on the 1.4 layout.
+- CI: `.ci/run` @CI_LINE@
 
 ## Open or weak
 
-- Idle power is unmet: 0.573 mW in mode A against 0.50 mW (1.2: 0.442 mW). The `clk_cfg` tree grew by 46.5 uW, since
-  the tree builder balances its now earlier root with more buffers, the sample root's branch by 54.4 uW, and the
-  clock muxes by 26.9 uW, where the tree builder's first buffer behind each clock pin stays because the root cells
-  are held against change (`runs/run13_release_1_3.rst`). The loaded turn, 31.26 mW, is within its bar.
-- The mutant bar is missed by one: the testbench catches 25 of 30 mutants of the main draw against 26. The survivor
-  new to 1.3 is the `clk_cfg` divider register never reset, which only moves `clk_cfg` by one core cycle, and the
-  locked testbench times its bus against `cfg_clk` itself. The own four-state check catches it (`tb/README.rst`).
-  The divider was changed back to release 1.2's register after this mutant survived, and that did not remove it.
 - The pulse limit is unmet. With the layout's delays and ideal 50% sources every point is short of half the faster
   period already in steady mode A. At the core root the `NAND2x1p5` test mux's rising edge is slower than its
   falling edge under the root net's load, which the tree builder forms anew in each layout, so the two inverting
-  stages cancel only part of it: 1.0 to 1.1 ps on run 13, 3.0 ps at SS on the first build of the release. At
-  `cfg_clk` the `clk_cfg` tree's buffers pass the rising edge faster by 11.6 ps at SS, and the stages after the
-  divider take back 6.1 ps of it, with the port at 414.9 ps of its 420 ps insertion limit. The figures per point and corner stand in `signoff/pending`, and
-  `runs/run13_release_1_3.rst` gives them stage by stage.
-- The insertion delays no longer keep release 1.2's margins: the core root is 19.4 ps and the `cfg_clk` port 19.9
-  ps later than in run 11, within their limits.
+  stages cancel only part of it (0.8 to 1.1 ps). At `cfg_clk` the `clk_cfg` tree's buffers pass the rising edge
+  faster by 10.0 ps at SS, and the stages after the divider take back 4.6 ps of it. The figures per point and corner
+  stand in `signoff/pending`, and `runs/run14_release_1_4.rst` gives them stage by stage.
+- Idle power is unmet and got worse: 0.617 mW in mode A against 0.50 mW (1.3: 0.573 mW, 1.2: 0.442 mW). Against
+  release 1.2 the always-on core branch grew by 54 uW in this layout's tree, the `clk_cfg` branch by 38 uW, the
+  sample root's branch by 60 uW, and the clock muxes by 27 uW, where the tree builder's first buffer behind each
+  clock pin stays because the root cells are held against change. This release did not work on it.
+- The wait for a decided abort is 8 core cycles, five of which cover mode B. The testbench drops `rst_smp_n` 0.05 ns
+  after a sample edge, so its cases meet only those phases, and a late release, which takes the same path, cannot be
+  made at the ports. The report also needs the sample clock to run during the reset.
+- A simulation saw runt low pulses at both roots when `rst_n` asserts in mode B, down to 19 ps at the core root,
+  because `rst_n` returns the clock muxes to source A at once. No target or check covers this.
 - Every figure through the SRAM macros rests on typical-only views with a 10% derate, and power and IR drop on the
   specification's macro powers, so they are estimates. Idle power comes from a simulation without cell delays at
   TT over a 3.3 us window.
@@ -98,7 +97,8 @@ flow is deterministic for a given thread count, so the layout and the figures re
 
 | Release | Commit | Commands |
 |---|---|---|
-| 1.3 | `c29da8d` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
+| 1.4 | `0622771` or later on the main line | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
+| 1.3 | `9cd334a` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 | 1.2 | `13ca06b` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
 | 1.1 (ECO on 1.0) | `345837a` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff eco-handoff` |
 | 1.0 | `2134f7e` | `make signoff THREADS=8 SIGNOFF_THREADS=8`, then `make handoff` |
