@@ -59,7 +59,8 @@ and signed off at commit `0622771`, unless the row names another source. Release
   start has begun, turn 7's window for a sample reset, and `cfg_clk` during `rst_n` and a rate switch.
 - Release 1.3's root paths, rate switch, clock gates, scan connections made by the flow, spares with clocked flops,
   SLVT and insertion targets hold on the 1.4 layout.
-- CI: `.ci/run` @CI_LINE@
+- CI: `.ci/run` passed in a fresh clone of `45cbd83` with an empty HOME and CI=true (5 steps, 6 min), with the
+  mutant bar passing in its function step. The commits after it change documents only.
 
 ## Open or weak
 
