@@ -103,6 +103,8 @@ set spare_clock_sources {
   u_clocks.u_capture_gate.u_icg   clk_capture
   u_clocks.u_divider.u_test_mux   clk_cfg
 }
+# Ungated roots whose trees stay in the clock control region: only spare flops within the spare reach of it take them
+set spare_region_clocks {clk_core clk_smp}
 
 # Clock tree
 set cts_root_buffer BUFx16f_ASAP7_75t_SL

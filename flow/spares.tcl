@@ -452,7 +452,17 @@ foreach inst [$block getInsts] {
 }
 
 # Clock each spare flop from the unit under it. The nearest register gives the net, and a leaf gate's output is
-# replaced by that gate's input, because a leaf-gated clock runs only while its bank is written.
+# replaced by that gate's input, because a leaf-gated clock runs only while its bank is written. The ungated roots
+# that run between rounds keep their trees inside the clock control region, so a spare flop farther than the spare
+# reach from that region takes the clock of the next register that has a root gate instead.
+set region_box [lindex [[$block findRegion clock_control] getBoundaries] 0]
+lassign [box_microns $region_box] region_x0 region_y0 region_x1 region_y1
+proc region_gap {x y} {
+  global region_x0 region_y0 region_x1 region_y1
+  set dx [expr {max($region_x0 - $x, 0.0, $x - $region_x1)}]
+  set dy [expr {max($region_y0 - $y, 0.0, $y - $region_y1)}]
+  return [expr {$dx + $dy}]
+}
 set report [open [file join $::env(STAGE_DIR) reports spares.tsv] w]
 puts $report [join {group x_um y_um reason cells flop clock net source register} "\t"]
 set clock_counts [dict create]
@@ -473,6 +483,10 @@ foreach entry $spare_flops {
       set driver [driver_of $net]
     }
     if {$driver ne "" && [dict exists $spare_clock_sources [$driver getName]]} {
+      if {[dict get $spare_clock_sources [$driver getName]] in $spare_region_clocks
+          && [region_gap $fx $fy] > $spare_reach} {
+        continue
+      }
       set chosen [list $register $net $driver]
       break
     }
