@@ -306,10 +306,10 @@ domain's own root.
      - The whole block. Mode A is selected, every register returns to its reset value, the twiddle table is
        generated again (about 150 core cycles) and the results read 0
    * - ``rst_smp_n``
-     - 16 cycles of the active sample clock (32.6 ns in mode A, 65.1 ns in mode B)
-     - The sample domain alone. Windows close and ``fe_tx_en`` and ``fe_rx_win`` fall. A round whose captures
-       are not yet correlated ends with ``ABORT_SMP_RESET``. A frame being sent is not disturbed, and a start
-       written during the reset is held until it ends
+     - 16 cycles of the active sample clock, with that clock running (32.6 ns in mode A, 65.1 ns in mode B)
+     - The sample domain alone. Windows close and ``fe_tx_en`` and ``fe_rx_win`` fall. How a round in progress
+       ends is given in the interface specification (section Resets). A frame being sent is not disturbed, and a
+       start written during the reset is held until it ends
 
 While ``rst_n`` is low, ``coef_valid``, ``fe_tx_en``, ``fe_rx_win``, every AXI ready and valid output and
 ``cfg_irq`` are low. After ``rst_n`` rises, an AXI access may start in the first ``cfg_clk`` cycle, and it completes

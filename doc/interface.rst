@@ -125,11 +125,10 @@ effect. A write to a read-only register completes with ``OKAY`` and has no effec
    * - 0x004
      - ``STATUS``
      - RO
-     - bit 0 ``BUSY`` (a round runs, and falls when ``DONE`` or the round's abort bit is set); bit 1
-       ``TABLE_READY``; bit 2 ``STREAM_BUSY`` (a coefficient frame is not yet sent in full, high until ``coef_last``
-       has been transferred); bit 3 ``RATE_ACTIVE`` (the mode that the clock muxes have switched to, 1 for B); bit 4
-       ``SMP_RESET`` (the sample domain is in reset); bit 5 ``START_PENDING``; bits 15:8 ``LATE_PANELS`` (panels whose
-       window had not filled at the last capture timeout)
+     - bit 0 ``BUSY`` (a round runs); bit 1 ``TABLE_READY``; bit 2 ``STREAM_BUSY`` (a coefficient frame is not
+       yet sent in full, high until ``coef_last`` has been transferred); bit 3 ``RATE_ACTIVE`` (the mode that the
+       clock muxes have switched to, 1 for B); bit 4 ``SMP_RESET`` (the sample domain is in reset); bit 5
+       ``START_PENDING``; bits 15:8 ``LATE_PANELS`` (panels whose window had not filled at the last capture timeout)
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -333,9 +332,10 @@ Resets
      - Whole block. Mode A is selected at once, every register returns to its reset value, the twiddle table is
        generated again (about 150 core cycles) and the results read 0
    * - ``rst_smp_n``
-     - 16 cycles of the active sample clock (32.6 ns in mode A, 65.1 ns in mode B)
+     - 16 cycles of the active sample clock, with that clock running (32.6 ns in mode A, 65.1 ns in mode B)
      - Sample domain only. Windows close and ``fe_tx_en`` and ``fe_rx_win`` fall at once. A round is aborted with
-       ``ABORT_SMP_RESET`` by a reset up to the close of turn 7's last window. A reset between that close and the
+       ``ABORT_SMP_RESET`` by a reset up to the close of turn 7's last window, unless a capture timeout has closed
+       the windows first (see Requests that meet). A reset between that close and the
        end of turn 7's correlation, at most 3,994 core cycles later, may abort the round or let it complete, and a
        later one does not affect it. A held start has begun once ``START_PENDING`` has fallen and ``BUSY`` has risen,
        and a reset after that aborts it with ``ABORT_SMP_RESET``. A frame being sent is not disturbed. A start
