@@ -128,29 +128,45 @@ ci-flow: $(STAMPS)/gpl.done
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/proofs/proofs.mk
-OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),own-checks) $(if $(wildcard tests/checks.mk),checks check-pulse-limit) \
+OWN_CHECKS ?= $(if $(wildcard scripts/checks.mk),$(OWN_LAYOUT_CHECKS)) \
+              $(if $(wildcard tests/checks.mk),checks check-pulse-limit) \
               $(if $(wildcard tests/proofs/proofs.mk),prove-mutants)
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --release
 
-# The sign-off run, then every own check on the same layout and its parasitics. An own check that fails and has a
-# row of its own name in signoff/pending stays open, as the sign-off command treats its own pending rows.
+# The sign-off run, then every own check on the same layout and its parasitics, each with its log in owncheck/.
+# An own check that fails stays open only where signoff/pending has a row of its own name and the check, having run
+# to its end, printed that every miss it found lies within the figures of that row; it fails otherwise, and also
+# where it passes under a row, which is then out of date.
 listed_misses = $(shell awk '!/^\#/ && NF && $$1 !~ /:/ {print $$1}' signoff/pending 2>/dev/null)
 
 signoff: final views
-	@failed=""; open=""; \
+	@mkdir -p $(B)/owncheck; failed=""; open=""; \
 	  $(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff || failed=" sign-off"; \
 	  for check in $(OWN_CHECKS); do \
 	    echo "signoff: own checks $$check on $(B)"; \
-	    if $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(B) SIGNOFF_DIR=$(B)/signoff VIEWS_DIR=$(HANDOFF_DIR); then \
+	    log=$(B)/owncheck/$$check.log; \
+	    { $(MAKE) --no-print-directory -k $$check LAYOUT_DIR=$(B) SIGNOFF_DIR=$(B)/signoff VIEWS_DIR=$(HANDOFF_DIR); \
+	      echo $$? > $$log.status; } 2>&1 | tee $$log; \
+	    status=$$(cat $$log.status 2>/dev/null || echo 1); \
+	    case " $(listed_misses) " in *" $$check "*) listed=1;; *) listed=0;; esac; \
+	    if [ "$$status" = 0 ]; then \
+	      if [ $$listed = 1 ]; then \
+	        echo "signoff: $$check passed under its row in signoff/pending, which is out of date"; \
+	        failed="$$failed $$check"; fi; \
 	      continue; fi; \
-	    case " $(listed_misses) " in *" $$check "*) open="$$open $$check";; *) failed="$$failed $$check";; esac; \
+	    if [ $$listed = 1 ] && grep -q "$(LISTED_OPEN_MARK)" $$log && ! grep -q "$(LISTED_WORSE_MARK)" $$log; then \
+	      open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed$${open:+, open:$$open}"; exit 1; fi; \
 	  if [ -n "$$open" ]; then \
 	    echo "signoff: OPEN, the sign-off run and every other own check passed; not signed off on:$$open" \
-	      "(listed in signoff/pending)"; exit 0; fi; \
+	      "(listed in signoff/pending, each within its listed figures)"; exit 0; fi; \
 	  echo "signoff: the sign-off run and every own check passed ($(OWN_CHECKS))"
+
+# Marks that a listed check prints (scripts/listed_figures.py)
+LISTED_OPEN_MARK  = WITHIN LISTED FIGURES
+LISTED_WORSE_MARK = WORSE THAN LISTED
 
 clean:
 	rm -rf $(B)

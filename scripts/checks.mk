@@ -43,13 +43,15 @@ clock_tree_run = $(CLOCK_ENV) CLOCK_MODE=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=
 idle_power_run = $(POWER_ENV) SIM_COMMAND='$(call SIM_GATE,idle_power_harness,$(2)/files.f,)' \
                  python3 $(OWN_DIR)/idle_power.py --netlist $(1) --layout $(FINAL_DEF) \
                  --spef $(FINAL_SPEF) --sdc constraints/func_A.sdc --kit-models $(KIT_MODELS) --work $(2) \
-                 --threads $(OWN_THREADS) $(3)
+                 --threads $(OWN_THREADS) --pending $(PENDING_FILE) $(3)
 
 .PHONY: own-checks check-floorplan check-utilization check-clock-tree check-slvt check-idle-power
 .PHONY: own-checks-bad check-floorplan-bad check-utilization-bad check-clock-tree-bad check-slvt-bad
 .PHONY: check-idle-power-bad
 
-own-checks: check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views check-scan-hold
+OWN_LAYOUT_CHECKS := check-floorplan check-utilization check-clock-tree check-slvt check-idle-power check-views \
+                     check-scan-hold
+own-checks: $(OWN_LAYOUT_CHECKS)
 
 # Placed design against the floorplan and scan targets
 check-floorplan:
@@ -139,6 +141,17 @@ check-idle-power-bad:
 	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power.log --expect "over 0.50 mW" \
 	  $(foreach gate,$(IDLE_POWER_GATES),--expect "($(gate)) is active while idle") -- \
 	  env $(call idle_power_run,$(FINAL_NETLIST),$(OWNCHECK_BUILD)/bad/idle_power,--gates-open)
+
+# The idle figure of the layout's last check-idle-power run against rows that list less, which must count against
+# the layout: with release 1.3's rows, the layout of release 1.4 (run 14) must fail. Give that layout's folder.
+.PHONY: check-idle-power-listed-bad
+check-idle-power-listed-bad:
+	$(need_layout)
+	@echo "$@: reads $(OWNCHECK_BUILD)/idle_power/figures.txt against $(LISTED_BAD_PENDING)"
+	@mkdir -p $(OWNCHECK_BUILD)/bad
+	$(EXPECT_MISS) --log $(OWNCHECK_BUILD)/bad/idle_power_listed.log --expect "WORSE THAN LISTED: idle" -- \
+	  python3 $(OWN_DIR)/listed_figures.py --pending $(LISTED_BAD_PENDING) \
+	  --idle-figures $(OWNCHECK_BUILD)/idle_power/figures.txt
 
 # Hand-off views read back at a chip top, against the port budgets
 .PHONY: check-views check-views-bad

@@ -12,6 +12,8 @@ import sys
 import threading
 from pathlib import Path
 
+import listed_figures
+
 ROOT = Path(__file__).resolve().parents[1]
 HERE = Path(__file__).resolve().parent
 LIMIT_PCT = 15.0
@@ -560,6 +562,8 @@ def main():
     parser.add_argument("--kit-models", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--pending", default=str(listed_figures.DEFAULT_PENDING),
+                        help="rows of listed misses, whose idle figure the layout may not exceed")
     args = parser.parse_args()
 
     for path in [args.netlist, args.layout, args.spef, args.sdc] + ([args.mode_b_sdc] if args.mode_b_sdc else []):
@@ -635,11 +639,12 @@ def main():
         window["vcd"].unlink()
 
     say("step: breakdown by clock branch")
-    return report(plan, results, classify(read_connections(connections)), read_spare_loads(work / "spare_clocks.tsv"))
+    return report(plan, results, classify(read_connections(connections)), read_spare_loads(work / "spare_clocks.tsv"),
+                  work, Path(args.pending))
 
 
 # Breakdown, table and bars from the windows' power runs
-def report(plan, results, classes, spare_loads):
+def report(plan, results, classes, spare_loads, work, pending):
     unassigned = sorted(inst for inst in classes["registers"] if classes["group"][inst] == "unassigned")
     if unassigned:
         raise CheckError(f"{len(unassigned)} registers sit on no known clock branch, for example "
@@ -704,10 +709,25 @@ def report(plan, results, classes, spare_loads):
                 say(f"    {inst} ({master}, {part}) {value * 1e6:.4f} uW")
             status = 1
 
-    print(f"FIGURE idle_power_mw {idle * 1e3:.4f}", flush=True)
-    print(f"FIGURE idle_power_pct {share:.2f}", flush=True)
-    print(f"FIGURE load_power_mw {load * 1e3:.4f}", flush=True)
-    print(f"FIGURE gated_idle_active_uw {worst:.4f}", flush=True)
+    figures = [f"FIGURE idle_power_mw {idle * 1e3:.4f}", f"FIGURE idle_power_pct {share:.2f}",
+               f"FIGURE load_power_mw {load * 1e3:.4f}", f"FIGURE gated_idle_active_uw {worst:.4f}"]
+    for line in figures:
+        print(line, flush=True)
+    (work / "figures.txt").write_text("\n".join(figures) + "\n")
+
+    # A miss listed in signoff/pending stays open only at its listed figure or better, and only the idle figure
+    # can be listed: any other miss counts against the layout
+    worse, note = listed_figures.compare_idle(f"{idle * 1e3:.4f}", pending)
+    listed = listed_figures.read_row(pending, "check-idle-power") is not None
+    if listed and status and (share > LIMIT_PCT or load * 1e3 > LOAD_LIMIT_MW or worst > ZERO_ACTIVITY_UW):
+        worse.append(f"{listed_figures.WORSE_MARK} a miss other than the idle figure, which no row lists")
+    for line in worse:
+        print(f"MISS: {line}", flush=True)
+        status = 1
+    if note:
+        say(note)
+    if status and listed and not worse:
+        say(f"{listed_figures.OPEN_MARK}: the idle figure alone is missed, within the row check-idle-power")
     say("PASS" if status == 0 else "FAIL, see the MISS lines")
     return status
 
@@ -715,6 +735,6 @@ def report(plan, results, classes, spare_loads):
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, listed_figures.ListedError) as error:
         print(f"FAIL: {error}", flush=True)
         sys.exit(2)

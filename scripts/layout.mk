@@ -13,6 +13,10 @@ endif
 
 SIGNOFF_DIR    ?= $(LAYOUT_DIR)/signoff
 OWNCHECK_BUILD ?= $(LAYOUT_DIR)/owncheck
+# Rows of listed misses, whose figures a layout may not lose ground on
+PENDING_FILE   ?= signoff/pending
+# The same rows with release 1.3's figures, against which the layout of release 1.4 must fail
+LISTED_BAD_PENDING ?= tests/listed/release_1_3.pending
 
 # Stop a check that reads a layout unless the folder was given and exists
 define need_layout

@@ -68,8 +68,22 @@ check-rate-sweep:
 
 # The literal pulse limit, read from the table that check-rate-sweep left in RATE_SWEEP_BUILD
 check-pulse-limit:
-	@echo "$@: reads $(RATE_SWEEP_BUILD)/pulses.tsv"
-	@$(rate_sweep_list) python3 tests/rate_switch/pulse_limit.py
+	@echo "$@: reads $(RATE_SWEEP_BUILD)/pulses.tsv and the row check-pulse-limit of $(PENDING_FILE)"
+	@$(rate_sweep_list) PENDING_FILE=$(PENDING_FILE) python3 tests/rate_switch/pulse_limit.py
+
+# The same table against rows that list less, which must count against the layout: with release 1.3's rows, the
+# layout of release 1.4 (run 14) must fail at the sample root
+.PHONY: check-pulse-limit-listed-bad
+check-pulse-limit-listed-bad:
+	@echo "$@: reads $(RATE_SWEEP_BUILD)/pulses.tsv against $(LISTED_BAD_PENDING)"
+	@mkdir -p $(CHECKS_BUILD)
+	@log=$(CHECKS_BUILD)/pulse_limit_listed_bad.log; \
+	  if $(rate_sweep_list) PENDING_FILE=$(LISTED_BAD_PENDING) python3 tests/rate_switch/pulse_limit.py > $$log 2>&1; \
+	  then echo "$@: FAIL, the table passed (log $$log)"; exit 1; fi; \
+	  grep "WORSE THAN LISTED" $$log; \
+	  if grep -q "WITHIN LISTED FIGURES" $$log || ! grep -q "WORSE THAN LISTED: sample root" $$log; then \
+	    echo "$@: FAIL, the sample root was not found worse than listed (log $$log)"; exit 1; fi; \
+	  echo "$@: the sample root is worse than listed, as it must be"
 
 # Replace the core mux by a plain mux in each view, which must fail on the short pulse at the request
 check-rate-sweep-bad:

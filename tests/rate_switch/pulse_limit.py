@@ -9,10 +9,15 @@ from pathlib import Path
 
 import sweep
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+import listed_figures  # noqa: E402
+
 NAME = "pulse_limit"
 WIDTH = re.compile(r"\d+\.\d{3}")
 DECIMAL = re.compile(r"\d+\.\d+")
 STEP = re.compile(r"-|\d+")
+# Views with the layout's delays, by the corner that a listed shortfall names
+LISTED_CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF"}
 
 
 def fail(message):
@@ -111,7 +116,38 @@ def main():
         if margin < 0:
             print(f"{NAME}: MISS: {sweep.POINT_NAMES[point]} at {view}, {level} pulse of {width} ps in {phase} with "
                   f"clk_scan {setting}, {-margin} ps under {sweep.PULSE_MIN_PS[point]} ps", flush=True)
+
+    # A miss listed in signoff/pending stays open only at its listed shortfall or better, corner by corner; a miss
+    # in a view without delays is listed nowhere
+    pending = Path(os.environ.get("PENDING_FILE") or listed_figures.DEFAULT_PENDING)
+    try:
+        row = listed_figures.read_row(pending, "check-pulse-limit")
+        listed = listed_figures.pulse_listed(row) if row is not None else None
+    except listed_figures.ListedError as error:
+        row, listed = "", None
+        print(f"{NAME}: MISS: {listed_figures.WORSE_MARK} {error}", flush=True)
+        misses += 1
+    worse = 0
+    if row is not None:
+        for (point, view), (margin, width, level, phase, setting) in sorted(worst.items()):
+            name = sweep.POINT_NAMES[point]
+            corner = LISTED_CORNERS.get(view)
+            if margin >= 0:
+                continue
+            if listed is None or corner is None:
+                print(f"{NAME}: MISS: {listed_figures.WORSE_MARK} {name} at {view}, {-margin} ps short, which no "
+                      f"listed figure covers", flush=True)
+                worse += 1
+            elif -margin > listed[name][corner]:
+                print(f"{NAME}: MISS: {listed_figures.WORSE_MARK} {name} at {view}, {-margin} ps short, more than "
+                      f"the {listed[name][corner]} ps listed for {corner} in {pending}", flush=True)
+                worse += 1
+            else:
+                print(f"{NAME}: {name} at {view}, {-margin} ps short, within the {listed[name][corner]} ps listed "
+                      f"for {corner}", flush=True)
     if misses:
+        if row is not None and listed is not None and not worse:
+            print(f"{NAME}: {listed_figures.OPEN_MARK}: every miss within the row check-pulse-limit", flush=True)
         fail(f"{misses} functional pulse rows under the limit")
     print(f"{NAME}: PASS, every functional pulse at or above its limit", flush=True)
 
