@@ -316,3 +316,42 @@ root cells. The plan took each fix below before design work started.
        the insertion delay of the new root paths is a target of the release.
      - ``duty-static`` and ``check-rate-sweep`` on the run 11 layout (run 12); the clocks check of the sign-off run
        on the release 1.3 layout.
+
+Review of the layout of release 1.4
+-----------------------------------
+
+The layout of release 1.4 (run 14) was worse than release 1.3 in idle power and at the sample root's shortest
+pulse, both listed misses, and the own checks let it stand as open. Its clock trees, spare table and duty error by
+stage were read against those of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - LR-1
+     - high
+     - A spare flop in the north band that takes an ungated root (``clk_core`` or ``clk_smp``) draws that root's
+       always-on tree across the die, with a detour that the tree builder then balances. Run 14 had one on each root,
+       and its always-on core and sample-root branches drew 94 and 50 uW more than without them.
+     - Only a spare flop within 15 um of the clock region takes an ungated root. A farther one takes the root gate of
+       the next register.
+     - ``check-idle-power`` and the spare table in the integration notes.
+   * - LR-2
+     - high
+     - The root test mux drives the tree builder's first buffer, whose size changes from layout to layout, and that
+       load sets how evenly the test mux passes the two edges (0.9 ps at SS between run 14 and a trial layout).
+     - Each root test mux drives a ``BUFx2`` beside it, and the tree starts behind it. The tree builder's buffer
+       behind each clock pin is removed as the flow intended, which also saves about 26 uW between rounds.
+     - ``check-pulse-limit`` and ``duty-static``.
+   * - LR-3
+     - high
+     - A listed miss that grows passes as open, because the own checks compared a figure only with its target.
+     - Each row of a listed miss gives its figures, and a check that finds a figure over them, or a miss that they do
+       not cover, fails.
+     - ``check-pulse-limit-listed-bad`` and ``check-idle-power-listed-bad``, which fail on the layout of run 14
+       against release 1.3's rows.

@@ -442,7 +442,8 @@ flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every inpu
 the group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input
 from the tie net and wire it to the fix in metal. Each spare flop is already on a clock tree: the clock of the unit
 that it stands over, from that unit's root gate or ungated root, never from a leaf gate, so a status bit made with it
-is clocked whenever its unit runs. The spare flops are on no scan chain. Every register of the pilot scheduler, the
+is clocked whenever its unit runs. Only the spare flops within 15 um of the clock region take ``clk_core`` or
+``clk_smp``, which run between rounds. A farther spare flop runs with the root gate of the next register. The spare flops are on no scan chain. Every register of the pilot scheduler, the
 configuration registers, the correlator control and the coefficient stream lies within 15 um (Manhattan) of a group.
 The table gives each group's centre and each spare flop's clock.
 

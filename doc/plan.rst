@@ -297,8 +297,9 @@ cancel. In a root mux an ``OAI21x1`` combines the two gated sources and blocks t
 (the test mux) adds the scan clock. In the divider an inverter after the register and two ``NAND2x1p5`` do the
 same. The scan clock reaches each test mux through a ``NAND2xp5`` with ``test_mode``, so it has two inversions
 too, keeps its rising edge at every register, and leaves the test mux's scan input high in the functional modes.
-The flow takes these cells in SLVT and holds them against resizing. The ``cfg_clk`` port is driven through an
-``INVx2`` and then an ``INVx3`` at the port.
+The flow takes these cells in SLVT and holds them against resizing. Each root test mux drives a ``BUFx2`` beside it,
+and the tree starts behind that buffer, so that the test mux has the same load in every layout. The ``cfg_clk`` port
+is driven through an ``INVx2`` and then an ``INVx3`` at the port.
 
 Each glitch-free mux (``cal_clock_mux``) selects one of two sources. Its select is synchronized into each source with
 two flops, and each side enables its clock only after the other side has stopped. The mux flops reset
@@ -640,7 +641,9 @@ holds the cells that a control fix usually needs:
 All spares are RVT, like most of the design's cells. Every input but a spare flop's clock is tied to the group's
 ``TIELOx1``, every output is left open, and the combinational cells and tie nets are held against resizing and
 removal. Each spare flop takes the clock of the unit that it stands over, from that unit's root gate, or from its
-ungated root where the unit has none, and never from a leaf gate, whose clock runs only while its bank is written.
+ungated root where the unit has none, and never from a leaf gate, whose clock runs only while its bank is written. An
+ungated root that runs between rounds (``clk_core``, ``clk_smp``) serves only spare flops within 15 um of the clock
+region, so that its tree stays there, and a farther spare flop takes the root gate of the next register.
 The tree then reaches the spare flops like any other register, and their clock power counts in the idle budget.
 Names follow ``spare_gNN_KIND_I`` and the tie nets ``spare_gNN_tie_lo``.
 

@@ -198,6 +198,29 @@ foreach load [$divider_output getITerms] {
   }
 }
 
+# Each root test mux drives a buffer of a set size beside it, and the tree is built behind that buffer, so that the
+# load on the test mux, which sets how evenly it passes the two edges, does not change with the tree from layout to
+# layout. The divider stays on the test mux's own output, ahead of the buffer.
+set root_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_outputs [dict create]
+foreach {root master} $root_buffers {
+  set inst [$block findInst $root]
+  set box [$inst getBBox]
+  set buffer_name [string map {u_test_mux u_root_buffer} $root]
+  unset_dont_touch [get_cells $root]
+  insert_buffer -buffer_cell $master -net [[$inst findITerm Y] getNet] \
+    -location [list [microns [$box xMin]] [microns [expr {[$box yMin] + $root_height}]]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_out
+  set_dont_touch [get_cells [list $root ${buffer_name}*]]
+  set mux_net [[$inst findITerm Y] getNet]
+  foreach load [$mux_net getITerms] {
+    if {[$load isInputSignal]} {
+      dict set root_outputs [[[[$load getInst] findITerm Y] getNet] getName] $mux_net
+    }
+  }
+  puts "flow: $root drives a $master"
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -max_skew $cts_max_skew
@@ -221,6 +244,9 @@ foreach {iterm net} $early_links {
       break
     }
     set net [[$driver findITerm A] getNet]
+  }
+  if {[dict exists $root_outputs [$net getName]]} {
+    set net [dict get $root_outputs [$net getName]]
   }
   $iterm connect $net
 }
@@ -262,7 +288,9 @@ foreach {input register x y chain} $port_links {
 set_dont_touch [get_cells $forward_cells]
 
 # The tree builder drives each clock pin's few loads (mux gates and flops beside the pin) through a large root
-# buffer, which costs insertion delay. A small buffer at the pin takes its place.
+# buffer, which costs insertion delay and power. A small buffer at the pin takes its place. The root cells that the
+# large buffer drives are held against change, which would keep it, so the hold is lifted while it goes.
+unset_dont_touch [get_cells $root_cells]
 foreach clock_port $clock_ports {
   set term [$block findBTerm $clock_port]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -284,6 +312,7 @@ foreach clock_port $clock_ports {
   set_dont_touch [get_cells ${clock_port}_buffer*]
   puts "flow: $clock_port takes a $clock_port_buffer at its pin"
 }
+set_dont_touch [get_cells $root_cells]
 
 # The tree builder also buffers the configuration clock ahead of its test mux, a stage with a single load.
 set lone_buffers {}

@@ -113,9 +113,12 @@ set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set forward_levels 1
 set clock_cell_swaps {u_clocks.u_divider.divider* DFFASRHQNx1_ASAP7_75t_SL}
 set divider_cells u_clocks.u_divider.divider*
-set divider_inverter INVx3_ASAP7_75t_SL
+# The inverter on the divider's output, sized for the duty cycle at cfg_clk
+set divider_inverter INVx5_ASAP7_75t_SL
 set lone_buffer_load u_clocks.u_divider.u_test_mux
 set cts_max_skew 30
+# The buffer that each root test mux drives, the only load besides the divider on the core root
+set root_buffers {u_clocks.u_core_mux.u_test_mux BUFx2_ASAP7_75t_SL u_clocks.u_smp_mux.u_test_mux BUFx2_ASAP7_75t_SL}
 set clock_ports {clk_pll_a clk_pll_b clk_smp_a clk_smp_b clk_scan}
 set unbalanced_sinks {u_clocks.u_divider.* u_clocks.u_core_mux.* u_clocks.u_smp_mux.*}
 set clock_wire_layer M5
