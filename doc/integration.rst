@@ -2,12 +2,12 @@ Integration notes
 =================
 
 ``copepodin_cal`` is the over-the-air coupling calibration engine, delivered as one flat hard macro in ASAP7. You
-can place, power, time and test it from the views below without reading the RTL. This page describes release 1.4,
-a new layout of release 1.3 whose clock roots pass two inverting stages each and whose test muxes see the scan clock
-only in test mode. The IR drop, power, clock insertion delays, rate-switch figures and spare cells below come from
-run 14, the layout of commit 6c26c50 built from a fresh clone (record Run 14: release 1.4), and the committed views
-are those of run 14. The other figures on this page come from run 11 (release 1.2, record Run 11: release 1.2) and
-were not measured again, unless a row names run 14.
+can place, power, time and test it from the views below without reading the RTL. This page describes release 1.5,
+a new layout of release 1.4 whose clock roots pass two inverting stages each and each drive a buffer of their own.
+The IR drop, power, idle power, clock insertion delays, rate-switch figures and spare cells below come from run 15,
+the layout of commit 8a5d187 built from a fresh clone (record Run 15: release 1.5), and the committed views are those
+of run 15. The other figures on this page come from run 11 (release 1.2, record Run 11: release 1.2) and were not
+measured again, unless a row names run 15.
 
 Views
 -----
@@ -82,14 +82,14 @@ Power
 The supply pins are ``VDD`` and ``VSS``, twelve vertical M9 straps each, 1.6 um wide at a 10.8 um pitch, running from
 y = 2.151 to 194.949 um. Connect your grid to every strap from M9 or above.
 
-The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 14 measured 6.04 mV on
+The specification allows a static IR drop of 2% per rail for the block. Sign-off of run 15 measured 6.03 mV on
 ``VDD`` (0.86%) and 5.65 mV on ``VSS`` (0.81%) in mode A with ideal supplies at the M9 straps. Your chip grid's
 drop to those straps adds to these figures, so the chip level has about 1.1% per rail left for its own grid. The
-block drew 88.73 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
+block drew 88.66 mW in the sign-off power run at full load in mode A, of which 59.0 mW is the macros' stated power.
 
 Between rounds the clock gates hold most of the block still (section Clock gates). The project's idle-power check
-measured 0.442 mW of standard-cell power idle in mode A at TT, 1.43% of the 30.84 mW that the standard cells draw in
-a loaded turn, and 0.345 mW idle in mode B. These two figures leave out the macros. A round lasts tens of
+measured 0.453 mW of standard-cell power idle in mode A at TT on run 15, 1.47% of the 30.83 mW that the standard
+cells draw in a loaded turn, and 0.357 mW idle in mode B. These two figures leave out the macros. A round lasts tens of
 microseconds and repeats every few hundred milliseconds, so the idle figure sets the block's average power. Note that
 the supply current steps from the idle to the loaded level when a round starts and back when it ends.
 
@@ -146,7 +146,7 @@ core to the configuration registers can therefore read one ``clk_cfg`` cycle sho
 other phase of the core edge.
 
 ``cfg_clk`` is ``clk_cfg`` forwarded to the north edge, and you time the AXI4-Lite port and ``cfg_irq`` against it.
-The following insertion delays were measured by the project's clock-tree check on the layout of run 14 at the slow
+The following insertion delays were measured by the project's clock-tree check on the layout of run 15 at the slow
 corner with the layout's extracted parasitics.
 
 .. list-table::
@@ -156,17 +156,17 @@ corner with the layout's extracted parasitics.
      - func_A (ps)
      - func_B (ps)
    * - Core root, latest clock pin (skew)
-     - 330.8 (31.6)
-     - 331.1 (31.6)
+     - 305.7 (31.0)
+     - 305.5 (31.0)
    * - Sample root, latest clock pin (skew)
-     - 273.6 (20.9)
-     - 274.3 (20.9)
+     - 265.0 (19.0)
+     - 265.9 (19.0)
    * - ``clk_cfg`` registers, latest (skew)
-     - 387.9 (4.8)
-     - 388.3 (4.8)
+     - 358.8 (4.4)
+     - 358.7 (4.4)
    * - ``cfg_clk`` at the port
-     - 401.6
-     - 401.9
+     - 372.2
+     - 372.1
 
 The latest pin of the core root is the clock of the coefficient memory. ``cfg_clk`` leaves the block 14.9 ps after
 the mean arrival at the ``clk_cfg`` registers in both modes. The port budgets of the AXI4-Lite interface already
@@ -334,7 +334,7 @@ cycles during the switch and then runs at the new period. Switch the chip's timi
 The specification limits a switch to six cycles of the slower source and allows no pulse at either root shorter
 than half the faster period (452.112 ps at the core root, 1,017.253 ps at the sample root, and 904.224 ps at
 ``cfg_clk``). The project's rate sweep makes 24 requests in each direction, stepped across a full period of the
-sources, on the RTL, on the routed netlist of run 14 without delays, and on that netlist with the layout's delays at
+sources, on the RTL, on the routed netlist of run 15 without delays, and on that netlist with the layout's delays at
 SS, TT and FF. It gave the following worst figures.
 
 .. list-table::
@@ -347,39 +347,39 @@ SS, TT and FF. It gave the following worst figures.
      - FF
    * - Select to new core root, A to B (cycles of ``clk_pll_b``)
      - 4.33
-     - 4.12
-     - 4.17
-     - 4.21
+     - 4.13
+     - 4.15
+     - 4.20
    * - Select to new core root, B to A (cycles of ``clk_pll_b``)
      - 4.00
      - 3.80
-     - 3.83
-     - 3.86
+     - 3.84
+     - 3.88
    * - Select to new sample root (cycles of ``clk_smp_b``)
      - 3.78
+     - 3.93
      - 3.94
-     - 3.95
-     - 3.95
+     - 3.94
    * - Shortest pulse at the core root (ps)
      - 452.112
-     - 451.321
-     - 451.066
-     - 451.165
+     - 451.649
+     - 451.701
+     - 451.804
    * - Shortest pulse at the sample root (ps)
      - 1,017.253
-     - 1,016.612
-     - 1,016.328
-     - 1,016.353
+     - 1,017.159
+     - 1,017.014
+     - 1,017.051
    * - Shortest pulse at ``cfg_clk`` (ps)
      - 904.224
-     - 897.991
-     - 899.253
-     - 900.494
+     - 898.262
+     - 899.631
+     - 901.068
 
 Without delays no pulse is shorter than the limit. With the layout's delays each point is short of the limit in
 steady mode A, before any switch, because its path passes one edge a little faster than the other while the
-testbench drives the sources at exactly 50% duty. The core root's high phase is up to 1.05 ps short, the sample
-root's up to 0.93 ps, and the low phase of ``cfg_clk`` 6.2 ps at SS. This target is unmet, and the block is not
+testbench drives the sources at exactly 50% duty. The core root's high phase is up to 0.46 ps short, the sample
+root's up to 0.24 ps, and the low phase of ``cfg_clk`` 6.0 ps at SS. This target is unmet, and the block is not
 signed off on it. No switch gives a pulse shorter than the steady one, and in the functional modes the pulses do not
 depend on ``clk_scan``. Your sources' own duty cycle and jitter add to these figures, so allow for the duty cycle of
 ``cfg_clk`` if your logic uses its falling edge. The record Rate switch describes the sweep. Its static timing of
@@ -436,7 +436,7 @@ through every chain on the routed netlist. Capture was not simulated.
 Spare cells
 -----------
 
-The layout of run 14 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
+The layout of run 15 holds 40 groups of spare cells (520 cells) for fixes in the metal layers. Each group has two
 ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, one scan
 flop ``SDFHx1`` and one each of ``TIELOx1`` and ``TIEHIx1``, all RVT. Every input but a spare flop's clock is tied to
 the group's ``TIELOx1`` through the net ``spare_gNN_tie_lo``, and every output is open. To use a spare, cut its input

@@ -1,6 +1,23 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's RTL, for two listed misses that release 1.4's layout had made worse:
+idle power and the sample root's shortest pulse. The spare flops that the flow hung on the ungated roots in the
+north band had drawn the always-on trees across the die, and the sample root's test mux drove whatever first buffer
+the tree builder chose. Only a spare flop within 15 um of the clock region now takes ``clk_core`` or ``clk_smp``,
+each root test mux drives a ``BUFx2`` of its own, the tree builder's buffer behind each clock pin is removed as the
+flow intended, and the divider's output inverter is an ``INVx5`` (integration notes, sections Clocks and Spare
+cells). The ports behave as in 1.4, and the testbench is that of 1.4.
+
+Idle power is met at 0.453 mW against 0.50 mW. The pulse limit is still unmet, by at most 0.46 ps at the roots and
+6.0 ps at the ``cfg_clk`` port, each figure no worse than any earlier release listed. The own idle-power and
+pulse-limit checks now fail where a figure is worse than its row in ``signoff/pending``, so that a listed miss can no
+longer grow and pass as open. The sign-off run passed, and so did every own check but the pulse limit, so release
+1.5 is not signed off on that item alone (run 15).
+
 Release 1.4
 -----------
 

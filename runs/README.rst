@@ -2,11 +2,11 @@ Runs
 ====
 
 Each row is one run that decided something. ``signoff.csv`` holds the main figures of the current release, written
-by the sign-off command's ``--record`` option: release 1.4 (run 14) from commit 9b5e00a on, and the figures of
+by the sign-off command's ``--record`` option: release 1.5 (run 15) from commit 390d7fd on, and the figures of
 earlier releases in the file at their commits. The rate-switch record (``rate_switch.rst``) covers the layouts of run
-13 and run 11, and the record of run 14 gives the sweep on its layout. The idle power and hand-off views of release 1.0 have records of their own (``idle_power.rst``,
-``handoff_views.rst``) on the layout of run 04, and the records of runs 11, 13 and 14 give the idle power of 1.2,
-1.3 and 1.4.
+13 and run 11, and the records of runs 14 and 15 give the sweep on their layouts. The idle power and hand-off views
+of release 1.0 have records of their own (``idle_power.rst``, ``handoff_views.rst``) on the layout of run 04, and the
+records of runs 11, 13, 14 and 15 give the idle power of 1.2 to 1.5.
 Slack is at the slow corner, hold at the worst corner, both in ns.
 
 .. list-table::
@@ -180,3 +180,15 @@ Slack is at the slow corner, hold at the worst corner, both in ns.
      - 0
      - 9,245
      - run14_release_1_4.rst
+   * - 15
+     - release 1.5, the spare rule and the root buffers: a fresh clone of ``8a5d187`` built the layout; a ``--record``
+       sign-off run on it wrote the record (``390d7fd``, SIGNOFF PASS with 29 checks), then ``make signoff`` on the
+       same layout (at ``8813526``) ended SIGNOFF PASS with 30 checks; every own check passed but the pulse limit,
+       open within its listed figures
+     - +0.035
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 9,283
+     - run15_release_1_5.rst

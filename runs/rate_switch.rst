@@ -7,7 +7,8 @@ switch to complete within six cycles of the slower source and to leave no pulse 
 faster period: 452.112 ps at the core root, 1,017.253 ps at the sample root and 904.224 ps at ``cfg_clk``, the core
 root divided by two. This record gives the simulated switch in both directions on the layout of release 1.3 (run 13)
 and of release 1.2 (run 11), and the static timing of the muxes from run 04. Each table names its run. The sweep on
-the layout of release 1.4 (run 14) is summarized in the record Run 14: release 1.4 and in the integration notes.
+the layouts of release 1.4 (run 14) and release 1.5 (run 15) is summarized in their records, Run 14: release 1.4
+and Run 15: release 1.5, and in the integration notes.
 
 How it is run
 -------------
