@@ -45,18 +45,15 @@ Each step was judged on a trial layout of the full flow, by ``make duty-static``
 the last two by the rate sweep as well. Shortfall against half the faster period in ps at SS / TT / FF, from the
 sweep, or the static error (falling minus rising arrival) where the sweep was not run:
 
-============================= ========== ========================= ========================= =========================
-Layout                        Idle (mW)  Core root                 Sample root               ``cfg_clk`` port
-============================= ========== ========================= ========================= =========================
-Run 14                        0.617      0.791 / 1.046 / 0.947     0.641 / 0.925 / 0.900     6.233 / 4.971 / 3.730
-Trial 1: spare rule           0.487      0.318 / 0.729 / 0.868     0.250 / 0.351 / 0.516     5.838 / 4.966 / 3.892
-Trial 2: and pin buffers      0.461      static -1.73 / -1.16 /    static -1.20 / -0.83 /    static +5.89 / +4.98 /
-                                         -1.08                     -0.89                     +4.14
-Trial 3: and root buffers,    0.438      0.101 / 0.219 / 0.186     0.039 / 0.185 / 0.152     6.022 / 4.490 / 3.056
-divider behind them, INVx5
-Trial 4 (release): divider    0.453      0.463 / 0.411 / 0.308     0.094 / 0.239 / 0.202     5.962 / 4.593 / 3.156
-on the test mux
-============================= ========== ========================= ========================= =========================
+=========================================== ========== ===================== ===================== =====================
+Layout                                      Idle (mW)  Core root             Sample root           ``cfg_clk`` port
+=========================================== ========== ===================== ===================== =====================
+Run 14                                      0.617      0.791 / 1.046 / 0.947 0.641 / 0.925 / 0.900 6.233 / 4.971 / 3.730
+Trial 1: spare rule                         0.487      0.318 / 0.729 / 0.868 0.250 / 0.351 / 0.516 5.838 / 4.966 / 3.892
+Trial 2: and no pin buffers (static error)  0.461      -1.73 / -1.16 / -1.08 -1.20 / -0.83 / -0.89 +5.89 / +4.98 / +4.14
+Trial 3: and root buffers, INVx5            0.438      0.101 / 0.219 / 0.186 0.039 / 0.185 / 0.152 6.022 / 4.490 / 3.056
+Trial 4 (release): divider on the test mux  0.453      0.463 / 0.411 / 0.308 0.094 / 0.239 / 0.202 5.962 / 4.593 / 3.156
+=========================================== ========== ===================== ===================== =====================
 
 Without the pin buffer the roots lose a stage that passed the rising edge faster, so trial 2 is worse at every root.
 The fixed ``BUFx2`` is a lighter load than the tree builder ever gave the test mux, and it brings the roots within
